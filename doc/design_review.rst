@@ -1,0 +1,172 @@
+=============
+Design Review
+=============
+
+1 First Review
+==============
+
+The architecture was reviewed against the requirements before design work
+started. Each finding was shown with a concrete failing case, and the
+architecture was changed as stated. The column "Covered by" names the
+testbench run (``+test=NAME``) or the flow run that covers each finding, and
+the result is entered when that run passes. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Subbands were routed by tag modulo 4, so tags 0, 4, 8 up to 252 all
+       went to lane 0, which needs 64 x 2,100 = 134,400 cycles. Counting the
+       turnaround from the last beat accepted hid the miss, because
+       backpressure delays that beat.
+     - high
+     - Each new subband goes to the lane with the most free slots, and a
+       pending tag to its own lane. The turnaround counts from the last beat
+       first offered.
+     - ``skew_tags``
+     - open until the run passes
+   * - R2
+     - Lane 0 empties its compute bank at cycle 2,132 while the fill bank
+       holds one subband and beats 0 to 9 of the next. The swap split that
+       subband over both banks or wrote into the bank being read. A stream
+       cut short after 20 beats shifted every later subband of the lane.
+     - high
+     - Banks swap only between subbands. A tag change before beat 32 drops
+       the partial subband and counts it.
+     - ``bank_swap``
+     - open until the run passes
+   * - R3
+     - With the staging register in the top, each 32-bit memory write
+       rewrote a whole macro row, and only the last word of an entry
+       survived.
+     - high
+     - The staging registers sit in the analog partition, and the last word
+       commits the entry or row.
+     - ``axi_memory``
+     - open until the run passes
+   * - R4
+     - A beam read between the commits of one codebook entry gave elements
+       0 to 20 new, 22 to 63 old and element 21 from both.
+     - medium
+     - The last word writes all three codebook macros in one cycle.
+     - ``beam_rewrite``
+     - open until the run passes
+   * - R5
+     - A command level from ``aclk`` lasted two ``clk`` cycles, so the
+       hand-off issued two reads. A one-cycle read valid launched on an even ``clk`` edge fell
+       between two ``aclk`` edges, and the R channel hung.
+     - high
+     - Commands act once, qualified by an ``aclk`` phase flag. Results are
+       held in ``clk`` until ``aclk`` takes them.
+     - ``axi_parity``
+     - open until the run passes
+   * - R6
+     - With ``rst_n`` alone the slave kept accepting. A codebook read lost
+       its reply and hung the R channel, and a calibration write was
+       answered OKAY and lost.
+     - high
+     - The AXI4-Lite ports are not ready while either domain is in reset,
+       including the partitions' reset register.
+     - ``reset_clk``
+     - open until the run passes
+   * - R7
+     - A λ write reaching a lane at cycle 300 of a Gram phase regularized
+       some diagonal entries with the old value and some with the new.
+       ``aresetn`` alone set λ to its reset value during a computation.
+     - medium
+     - λ is a ``clk`` register reset by ``rst_n``. Each lane latches it when
+       the Gram phase of a subband starts.
+     - ``lambda_change``, ``reset_aclk``
+     - open until the run passes
+   * - R8
+     - The stock tap command skips rows shorter than 14 µm, so the cells in
+       the 12 µm channels had no tap within the kit's distance.
+     - medium
+     - The floorplan script places taps in every channel row.
+     - floorplan check script and signoff placement check
+     - open until the run passes
+   * - R9
+     - The partitions were sized with 15% growth, but this kit has shown
+       21% to 40%, and each SRAM input needs about five hold buffers. The
+       lane would have reached 57% to 65% and the analog partition 52.8%
+       before its staging registers.
+     - medium
+     - Size with 25% growth, the hold buffers and the 640 staging bits, and
+       resize from the first routed area.
+     - utilization script on every routed partition
+     - open until the run passes
+   * - R10
+     - The sign-off tool's ``utilisation_pct`` counts macro area, so a
+       partition on target reads far above its target there and the two
+       figures could be confused.
+     - low
+     - No design change. The specification names the project's figure, and
+       both are reported.
+     - utilization script on every routed partition
+     - open until the run passes
+
+2 Second Review
+===============
+
+A second review of the changed architecture worked five further cases
+through it. Each is listed below with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A subband cut short was not dropped when the next subband went to
+       another lane, because the lane holding it saw no tag change.
+     - high
+     - The distribution pulses ``est_abort`` on the lane that received the
+       partial subband.
+     - ``bank_swap``
+     - open until the run passes
+   * - S2
+     - The memory port cannot make the top wait, but a beam read could win
+       the macro, so a calibration row already acknowledged could be lost.
+     - high
+     - A memory access always takes the macro at once, and the beam
+       pipeline stalls for one cycle.
+     - ``beam_rewrite``
+     - open until the run passes
+   * - S3
+     - An asynchronously asserted reset reached the synchronously reset
+       flops at an arbitrary time, so some bits of a loaded command reset and
+       others did not.
+     - high
+     - Two plain flops follow the two asynchronously cleared stages of
+       each synchronizer.
+     - ``reset_min``
+     - open until the run passes
+   * - S4
+     - Finishing every caught access with SLVERR broke the protocol for each
+       reset alone. Under ``rst_n`` a presented ``bvalid`` was withdrawn, and
+       after ``aresetn`` a stale response followed.
+     - high
+     - Under ``rst_n`` alone a presented response is held until taken. Under
+       ``aresetn`` the access is discarded without a response and the ``clk``
+       side clears its result.
+     - ``reset_clk``, ``reset_aclk``
+     - open until the run passes
+   * - S5
+     - After ``rst_n`` alone the lanes used a different λ from the one read
+       back over AXI4-Lite.
+     - medium
+     - LAMBDA is held only in the ``clk`` domain.
+     - ``reset_clk``, ``reset_aclk``
+     - open until the run passes
