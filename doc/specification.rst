@@ -311,7 +311,7 @@ reciprocal square root, and the factor, its inverse and G⁻¹ are computed in
 place in the working register file. With pipeline bubbles the program takes
 about 2,100 cycles at one CMAC and about 1,150 cycles at two. Widths,
 rounding and scaling are fixed by the bit-accurate reference model and are
-described in the Lane Arithmetic document.
+described in the Inversion Lane Arithmetic document.
 
 7 Analog Path
 =============

@@ -1,0 +1,188 @@
+// ---------------------------------------------------------------------------
+// lane_banks.sv : ping-pong estimate banks and swap rule
+// ---------------------------------------------------------------------------
+module lane_banks (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // estimate writer
+  input  logic         write_valid,
+  input  logic [4:0]   write_beat,
+  input  logic [127:0] write_data,
+  input  logic         write_complete,
+  input  logic [7:0]   write_tag,
+  input  logic         writer_idle,
+  output logic [3:0]   fill_free_next,
+
+  // subbands for the sequencer
+  output logic         available,
+  output logic [2:0]   start_slot,
+  output logic [7:0]   start_tag,
+  input  logic         start,
+
+  // operand reads
+  input  logic         read_valid,
+  input  logic [7:0]   read_addr,
+  input  logic         read_last,
+  output logic [127:0] read_data,
+
+  output logic         busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Bank state
+  // ---------------------------------------------------------------------------
+
+  logic       fill_bank;
+  logic [3:0] filled;
+  logic [3:0] compute_count;
+  logic [3:0] compute_started;
+  logic [3:0] compute_done;
+  logic       swap;
+
+  // The writer must be between subbands, so a subband never spans two banks.
+  assign swap = compute_done == compute_count && filled != 4'd0 && writer_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_bank       <= 1'b0;
+      filled          <= 4'd0;
+      compute_count   <= 4'd0;
+      compute_started <= 4'd0;
+      compute_done    <= 4'd0;
+    end else if (swap) begin
+      fill_bank       <= !fill_bank;
+      filled          <= 4'd0;
+      compute_count   <= filled;
+      compute_started <= 4'd0;
+      compute_done    <= 4'd0;
+    end else begin
+      filled          <= filled + {3'd0, write_complete};
+      compute_started <= compute_started + {3'd0, start};
+      compute_done    <= compute_done + {3'd0, read_last};
+    end
+  end
+
+  assign fill_free_next = swap ? 4'd8 : 4'd8 - filled - {3'd0, write_complete};
+
+  assign available  = compute_started < compute_count;
+  assign start_slot = compute_started[2:0];
+  assign busy       = filled != 4'd0 || compute_done != compute_count;
+
+  // tags of complete subbands
+  logic [7:0] tags [2][8];
+
+  always_ff @(posedge clk) begin
+    if (write_complete) begin
+      tags[fill_bank][filled[2:0]] <= write_tag;
+    end
+  end
+
+  assign start_tag = tags[!fill_bank][compute_started[2:0]];
+
+  // ---------------------------------------------------------------------------
+  // Macro inputs, all from registers
+  // ---------------------------------------------------------------------------
+
+  logic       write_bank;
+  logic [2:0] write_slot;
+
+  assign write_bank = swap ? !fill_bank : fill_bank;
+  assign write_slot = swap ? 3'd0 : filled[2:0];
+
+  logic [1:0] ce;
+  logic [1:0] we;
+  logic [7:0] addr [2];
+  logic [1:0] capture_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce             <= 2'b00;
+      we             <= 2'b00;
+      capture_enable <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (write_valid && write_bank == 1'(b)) begin
+          ce[b] <= 1'b1;
+          we[b] <= 1'b1;
+        end else if (read_valid && fill_bank != 1'(b)) begin
+          ce[b] <= 1'b1;
+          we[b] <= 1'b0;
+        end else begin
+          ce[b] <= 1'b0;
+          we[b] <= 1'b0;
+        end
+      end
+      capture_enable <= ce & ~we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (write_valid && write_bank == 1'(b)) begin
+        addr[b] <= {write_slot, write_beat};
+      end else if (read_valid) begin
+        addr[b] <= read_addr;
+      end
+    end
+  end
+
+  logic         wdata_clk;
+  logic [127:0] wdata;
+
+  clock_gate u_wdata_gate (
+    .clk     (clk),
+    .enable  (write_valid),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wdata <= write_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros and read capture
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] capture [2];
+  logic         capture_bank;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [127:0] rdata;
+    logic         capture_clk;
+    logic [127:0] captured;
+
+    sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (ce[b]),
+      .we    (we[b]),
+      .addr  (addr[b]),
+      .wdata (wdata),
+      .rdata (rdata)
+    );
+
+    clock_gate u_capture_gate (
+      .clk     (clk),
+      .enable  (capture_enable[b]),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      captured <= rdata;
+    end
+
+    assign capture[b] = captured;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_enable != 2'b00) begin
+      capture_bank <= capture_enable[1];
+    end
+  end
+
+  assign read_data = capture_bank ? capture[1] : capture[0];
+
+endmodule

@@ -1,0 +1,56 @@
+// ---------------------------------------------------------------------------
+// lane_regfile.sv : working register file, 36 complex entries
+// ---------------------------------------------------------------------------
+module lane_regfile (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic [5:0]  read_a_addr,
+  output logic [31:0] read_a_data,
+  input  logic [5:0]  read_b_addr,
+  output logic [31:0] read_b_data,
+  input  logic        write_valid,
+  input  logic [5:0]  write_addr,
+  input  logic [31:0] write_data
+);
+
+  localparam int Entries = 36;
+
+  logic [31:0] entry [Entries];
+
+  // one clock gate an entry, so the entries need no hold multiplexer
+  for (genvar e = 0; e < Entries; e++) begin : g_entry
+    logic        enable;
+    logic        gated_clk;
+    logic [31:0] value;
+
+    assign enable = write_valid && write_addr == 6'(e);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (enable),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= write_data;
+    end
+
+    assign entry[e] = value;
+  end
+
+  // read ports
+  always_comb begin
+    read_a_data = 32'd0;
+    read_b_data = 32'd0;
+    for (int e = 0; e < Entries; e++) begin
+      if (read_a_addr == 6'(e)) begin
+        read_a_data = entry[e];
+      end
+      if (read_b_addr == 6'(e)) begin
+        read_b_data = entry[e];
+      end
+    end
+  end
+
+endmodule
