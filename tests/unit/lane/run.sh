@@ -12,7 +12,7 @@ python3 "$root/tests/unit/lane/gen_vectors.py" --out "$work/vectors" --seed "${S
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_lane -Mdir "$work/obj" -o tb_lane \
-  "$root/tests/unit/lane/ICGx1_ASAP7_75t_R.sv" \
+  "$root/sim/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/sim/models/fakeram_256x128.v" \
   "$root/rtl/common/clock_gate.sv" \
   "$root/rtl/common/sram_256x128.sv" \

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// ICGx1_ASAP7_75t_R.sv : latch clock gate model for the lane testbench
+// ICGx1_ASAP7_75t_R.sv : latch clock gate model for own benches
 // ---------------------------------------------------------------------------
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
