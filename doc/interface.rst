@@ -116,7 +116,7 @@ Subband tag             ``pc_data[135:128]``
 ======================= ======================================================
 
 The scaling of W is fixed by the reference model and is described in the
-Lane Arithmetic document.
+Inversion Lane Arithmetic document.
 
 3.3 Beam Request
 ----------------

@@ -23,67 +23,111 @@ module lane_output (
   output logic         busy
 );
 
+  localparam int BEATS = 32;
+
   // ---------------------------------------------------------------------------
-  // Buffer, two beats
+  // Beat assembly
   // ---------------------------------------------------------------------------
 
-  logic [31:0] sample_data [2][4];
-  logic [7:0]  beat_tag [2];
-  logic        write_entry;
   logic [1:0]  write_sample;
-  logic        read_entry;
-  logic [1:0]  complete;
-  logic        push;
-  logic        pop;
+  logic [4:0]  write_beat;
+  logic [95:0] partial;
+  logic        beat_done;
 
-  assign push = result_valid && write_sample == 2'd3;
+  assign beat_done = result_valid && write_sample == 2'd3;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    for (genvar s = 0; s < 4; s++) begin : g_sample
-      logic        enable;
-      logic        gated_clk;
-      logic [31:0] value;
-
-      assign enable = result_valid && write_entry == 1'(e) && write_sample == 2'(s);
-
-      clock_gate u_gate (
-        .clk     (clk),
-        .enable  (enable),
-        .scan_en (scan_en),
-        .gclk    (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        value <= result_data;
-      end
-
-      assign sample_data[e][s] = value;
-    end
-
-    always_ff @(posedge clk) begin
-      if (result_valid && write_entry == 1'(e) && write_sample == 2'd0) begin
-        beat_tag[e] <= result_tag;
-      end
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      partial <= {result_data, partial[95:32]};
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Buffer, one whole precoder
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] beat_store [BEATS];
+
+  for (genvar b = 0; b < BEATS; b++) begin : g_beat
+    logic         gated_clk;
+    logic [127:0] value;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (beat_done && write_beat == 5'(b)),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= {result_data, partial};
+    end
+
+    assign beat_store[b] = value;
+  end
+
+  // A precoder is sent only once it is complete, so the tag of the next one
+  // can arrive while the current one drains.
+  logic [7:0] tag_store [2];
+  logic       write_parity;
+  logic       read_parity;
+  logic       precoder_done;
+
+  assign precoder_done = beat_done && write_beat == 5'(BEATS - 1);
+
+  always_ff @(posedge clk) begin
+    if (result_valid && write_sample == 2'd0 && write_beat == 5'd0) begin
+      tag_store[write_parity] <= result_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and counts
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] read_beat;
+  logic [1:0] complete;
+  logic       sending;
+  logic       send_valid;
+  logic       send_ready;
+  logic       send;
+  logic       last_sent;
+
+  assign send_valid = sending;
+  assign send       = send_valid && send_ready;
+  assign last_sent  = send && read_beat == 5'(BEATS - 1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_entry  <= 1'b0;
       write_sample <= 2'd0;
-      read_entry   <= 1'b0;
+      write_beat   <= 5'd0;
+      write_parity <= 1'b0;
+      read_beat    <= 5'd0;
+      read_parity  <= 1'b0;
       complete     <= 2'd0;
+      sending      <= 1'b0;
     end else begin
       if (result_valid) begin
         write_sample <= write_sample + 2'd1;
       end
-      if (push) begin
-        write_entry <= !write_entry;
+      if (beat_done) begin
+        write_beat <= write_beat + 5'd1;
       end
-      if (pop) begin
-        read_entry <= !read_entry;
+      if (precoder_done) begin
+        write_parity <= !write_parity;
       end
-      complete <= complete + {1'b0, push} - {1'b0, pop};
+      if (send) begin
+        read_beat <= read_beat + 5'd1;
+      end
+      if (last_sent) begin
+        read_parity <= !read_parity;
+      end
+      complete <= complete + {1'b0, precoder_done} - {1'b0, last_sent};
+      if (last_sent) begin
+        sending <= 1'b0;
+      end else if (!sending && complete != 2'd0) begin
+        sending <= 1'b1;
+      end
     end
   end
 
@@ -91,61 +135,37 @@ module lane_output (
   // Port
   // ---------------------------------------------------------------------------
 
-  // The port registers ready, so the outcome of a shown beat is known only in
-  // the following cycle. Each beat is therefore shown for one cycle, then
-  // held back for one cycle, then shown again or replaced.
-  logic ready_q;
-  logic shown_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-      shown_q <= 1'b0;
-    end else begin
-      ready_q <= pc_ready;
-      shown_q <= pc_valid;
-    end
-  end
-
-  assign pop = shown_q && ready_q;
-
-  logic next_entry;
-  logic show_next;
-
-  assign next_entry = pop ? !read_entry : read_entry;
-  assign show_next  = !pc_valid && (complete - {1'b0, pop}) != 2'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pc_valid <= 1'b0;
-    end else begin
-      pc_valid <= show_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (show_next) begin
-      pc_data <= {beat_tag[next_entry], sample_data[next_entry][3], sample_data[next_entry][2],
-                  sample_data[next_entry][1], sample_data[next_entry][0]};
-    end
-  end
+  // pc_ready acts on the port register in its own cycle, so a precoder leaves
+  // at one beat a cycle; the slice keeps it away from the buffer's read mux.
+  pipe_stage #(
+    .WIDTH (136)
+  ) u_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (send_valid),
+    .in_ready  (send_ready),
+    .in_data   ({tag_store[read_parity], beat_store[read_beat]}),
+    .out_valid (pc_valid),
+    .out_ready (pc_ready),
+    .out_data  (pc_data)
+  );
 
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
 
-  logic [3:0] credit;
+  logic [7:0] credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 4'd8;
+      credit <= 8'd128;
     end else begin
-      credit <= credit - {3'd0, claim} + (pop ? 4'd4 : 4'd0);
+      credit <= credit - {7'd0, claim} + (send ? 8'd4 : 8'd0);
     end
   end
 
-  assign credit_empty = credit == 4'd0;
+  assign credit_empty = credit == 8'd0;
 
-  assign busy = complete != 2'd0 || write_sample != 2'd0 || pc_valid || shown_q;
+  assign busy = complete != 2'd0 || write_sample != 2'd0 || write_beat != 5'd0 || pc_valid;
 
 endmodule

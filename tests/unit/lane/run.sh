@@ -15,6 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/sim/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/sim/models/fakeram_256x128.v" \
   "$root/rtl/common/clock_gate.sv" \
+  "$root/rtl/common/pipe_stage.sv" \
   "$root/rtl/common/sram_256x128.sv" \
   "$root"/rtl/lane/*.sv \
   "$root/tests/unit/lane/tb_lane.sv" > "$work/build.log"

@@ -1,0 +1,203 @@
+// ---------------------------------------------------------------------------
+// top_regs.sv : register file and memory port master, clk domain
+// ---------------------------------------------------------------------------
+module top_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             request,
+  input  logic             request_write,
+  input  logic [15:0]      request_addr,
+  input  logic [31:0]      request_wdata,
+  input  logic [3:0]       request_wstrb,
+  output logic             reply,
+  output logic             reply_error,
+  output logic [31:0]      reply_rdata,
+  output logic             regs_busy,
+
+  output logic [31:0]      lambda,
+  input  logic [3:0]       lane_busy,
+  input  logic [3:0][15:0] lane_drops,
+  input  logic             analog_busy,
+  input  logic             subband_started,
+  input  logic             precoder_sent,
+  input  logic             beam_accepted,
+
+  output logic             mem_req,
+  output logic             mem_we,
+  output logic [12:0]      mem_addr,
+  output logic [31:0]      mem_wdata,
+  input  logic [31:0]      mem_rdata,
+  input  logic             mem_rvalid
+);
+
+  localparam logic [31:0] IDENTIFIER   = 32'h4246_5701;
+  localparam logic [31:0] LAMBDA_RESET = 32'h0001_0000;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    EXECUTE,
+    READ_WAIT
+  } state_t;
+
+  state_t           state;
+
+  logic             register_page;
+  logic             codebook_window;
+  logic             calibration_window;
+  logic             target_register;
+  logic             target_memory;
+  logic             target_error;
+  logic [3:0]       register_index;
+  logic [12:0]      memory_addr;
+
+  logic [3:0]       lane_busy_q;
+  logic [3:0][15:0] lane_drops_q;
+  logic             analog_busy_q;
+  logic [31:0]      subbands;
+  logic [31:0]      precoders;
+  logic [31:0]      beams;
+  logic [31:0]      register_value;
+  logic             register_mapped;
+
+  // The request fields are read straight from the aclk command registers,
+  // which hold still until the reply has been taken, so no copy is kept.
+  assign register_page      = request_addr[15:6] == 10'd0;
+  assign codebook_window    = request_addr[15:14] == 2'b01 && request_addr[5:4] != 2'b11;
+  assign calibration_window = request_addr[15:11] == 5'b10000;
+
+  // request sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state   <= IDLE;
+      reply   <= 1'b0;
+      mem_req <= 1'b0;
+    end else begin
+      reply   <= 1'b0;
+      mem_req <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (request) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          state <= EXECUTE;
+        end
+        EXECUTE: begin
+          if (target_memory && !request_write) begin
+            mem_req <= 1'b1;
+            state   <= READ_WAIT;
+          end else begin
+            mem_req <= target_memory;
+            reply   <= 1'b1;
+            state   <= IDLE;
+          end
+        end
+        READ_WAIT: begin
+          if (mem_rvalid) begin
+            reply <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign regs_busy = state != IDLE || reply;
+
+  // A memory window write needs all four strobes because the partition
+  // stages whole words only.
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      target_register <= register_page;
+      target_memory   <= (codebook_window || calibration_window) && (!request_write || request_wstrb == 4'hF);
+      target_error    <= !register_page && !((codebook_window || calibration_window) && (!request_write || request_wstrb == 4'hF));
+      register_index  <= request_addr[5:2];
+      memory_addr     <= calibration_window ? {1'b1, 3'b000, request_addr[10:2]} : {1'b0, request_addr[13:2]};
+    end
+  end
+
+  // memory port
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE && target_memory) begin
+      mem_we    <= request_write;
+      mem_addr  <= memory_addr;
+      mem_wdata <= request_wdata;
+    end
+  end
+
+  // status copies
+  always_ff @(posedge clk) begin
+    lane_busy_q   <= lane_busy;
+    lane_drops_q  <= lane_drops;
+    analog_busy_q <= analog_busy;
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      subbands  <= 32'd0;
+      precoders <= 32'd0;
+      beams     <= 32'd0;
+    end else begin
+      if (subband_started) begin
+        subbands <= subbands + 32'd1;
+      end
+      if (precoder_sent) begin
+        precoders <= precoders + 32'd1;
+      end
+      if (beam_accepted) begin
+        beams <= beams + 32'd1;
+      end
+    end
+  end
+
+  // lambda
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lambda <= LAMBDA_RESET;
+    end else if (state == EXECUTE && target_register && request_write && register_index == 4'd1) begin
+      for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
+        if (request_wstrb[byte_lane]) begin
+          lambda[8*byte_lane +: 8] <= request_wdata[8*byte_lane +: 8];
+        end
+      end
+    end
+  end
+
+  // read multiplexer
+  always_comb begin
+    register_value  = 32'd0;
+    register_mapped = 1'b1;
+    case (register_index)
+      4'd0:    register_value = IDENTIFIER;
+      4'd1:    register_value = lambda;
+      4'd2:    register_value = {27'd0, analog_busy_q, lane_busy_q};
+      4'd4:    register_value = {16'd0, lane_drops_q[0]};
+      4'd5:    register_value = {16'd0, lane_drops_q[1]};
+      4'd6:    register_value = {16'd0, lane_drops_q[2]};
+      4'd7:    register_value = {16'd0, lane_drops_q[3]};
+      4'd8:    register_value = subbands;
+      4'd9:    register_value = precoders;
+      4'd10:   register_value = beams;
+      default: register_mapped = 1'b0;
+    endcase
+  end
+
+  // reply
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      reply_error <= target_error || (target_register && !register_mapped);
+      reply_rdata <= (target_register && !request_write) ? register_value : 32'd0;
+    end else if (state == READ_WAIT && mem_rvalid) begin
+      reply_error <= 1'b0;
+      reply_rdata <= mem_rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# analog_weights.toml : sign-off configuration of the analog weight partition
+# -----------------------------------------------------------------------------
+include = "signoff/analog_weights.limits.toml"
+design  = "designs/analog_weights.json"
+
+[files]
+synth = "build/analog_weights/1_synth.v"
+odb   = "build/analog_weights/6_final.odb"
+gds   = "build/analog_weights/6_final.gds"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/analog_weights.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/analog_weights.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"

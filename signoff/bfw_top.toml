@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# bfw_top.toml : sign-off configuration of the top, revision A0
+# -----------------------------------------------------------------------------
+include  = "signoff/bfw_top.limits.toml"
+design   = "designs/bfw_top.json"
+patience = 4
+
+[files]
+synth = "build/bfw_top/1_synth.v"
+odb   = "build/bfw_top/6_final.odb"
+gds   = "build/bfw_top/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Hardened partitions and memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "inversion_lane"
+lef  = "build/views/inversion_lane.lef"
+gds  = "build/inversion_lane/6_final.gds"
+lib  = { slow = "build/views/inversion_lane_ss.lib", typical = "build/views/inversion_lane_tt.lib", fast = "build/views/inversion_lane_ff.lib" }
+
+[[macro]]
+name = "analog_weights"
+lef  = "build/views/analog_weights.lef"
+gds  = "build/analog_weights/6_final.gds"
+lib  = { slow = "build/views/analog_weights_ss.lib", typical = "build/views/analog_weights_tt.lib", fast = "build/views/analog_weights_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bfw_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bfw_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Resets and scan
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+reason = "asynchronous reset pins, each released through its own synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"

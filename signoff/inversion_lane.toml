@@ -1,0 +1,34 @@
+# -----------------------------------------------------------------------------
+# inversion_lane.toml : sign-off configuration of the inversion lane
+# -----------------------------------------------------------------------------
+include = "signoff/inversion_lane.limits.toml"
+design  = "designs/inversion_lane.json"
+
+[files]
+synth = "build/inversion_lane/1_synth.v"
+odb   = "build/inversion_lane/6_final.odb"
+gds   = "build/inversion_lane/6_final.gds"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/inversion_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/inversion_lane.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"
