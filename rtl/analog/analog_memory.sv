@@ -35,7 +35,7 @@ module analog_memory (
   logic         calibration_commit;
   logic         codebook_read;
   logic         calibration_read;
-  logic [2:0]   beam_macros;
+  logic         beam_entry_read;
   logic [3:0]   read_source;
 
   logic [383:0] codebook_stage;
@@ -97,10 +97,9 @@ module analog_memory (
   assign read_source[2] = codebook_read && address_q[3:2] == 2'd2;
   assign read_source[3] = calibration_read;
 
-  // macros holding each beat
-  assign beam_macros[0] = beam_beat == 2'd0 || beam_beat == 2'd1;
-  assign beam_macros[1] = beam_beat == 2'd1 || beam_beat == 2'd2;
-  assign beam_macros[2] = beam_beat == 2'd2 || beam_beat == 2'd3;
+  // The first beat reads the whole entry, which the combine stage holds
+  // for the request, so a commit between beats cannot split a request.
+  assign beam_entry_read = beam_read && beam_beat == 2'd0;
 
   // staging registers
   analog_staging #(
@@ -135,7 +134,7 @@ module analog_memory (
       calibration_enable       <= 1'b0;
       calibration_write_enable <= 1'b0;
     end else begin
-      codebook_enable          <= {3{codebook_commit}} | read_source[2:0] | ({3{beam_read}} & beam_macros);
+      codebook_enable          <= {3{codebook_commit}} | read_source[2:0] | {3{beam_entry_read}};
       codebook_write_enable    <= codebook_commit;
       calibration_enable       <= calibration_commit || calibration_read || beam_read;
       calibration_write_enable <= calibration_commit;

@@ -5,10 +5,12 @@ module analog_weights_tb;
 
   localparam int MAX_REQUESTS = 4096;
   localparam int TIMEOUT      = 400000;
+  localparam int ENTRY_ROUNDS = 4;
 
   typedef enum int {BEAM_IDLE, BEAM_STREAM, BEAM_REPEAT} beam_mode_t;
   typedef enum int {CHECK_STREAM, CHECK_REWRITE} check_mode_t;
   typedef enum int {MEM_OFF, MEM_LOAD, MEM_READBACK, MEM_RANDOM, MEM_DRAIN, MEM_REWRITE} mem_mode_t;
+  typedef enum int {VERSION_NONE, VERSION_OLD, VERSION_NEW} version_t;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -135,10 +137,14 @@ module analog_weights_tb;
   int          received;
   int          first_beat_cycle;
   int          last_beat_cycle;
-  int          rewrite_base;
+  int          rewrite_old;
+  int          rewrite_new;
   int          old_beats;
   int          new_beats;
   logic        seen_new;
+  logic        whole_request;
+  version_t    request_version;
+  int          mixed_requests;
 
   always @(posedge clk) begin
     if (stall_left > 0) begin
@@ -151,6 +157,17 @@ module analog_weights_tb;
       elem_ready <= $urandom_range(99) < ready_percent;
     end
   end
+
+  // Every beat of a request must come from one codebook entry version.
+  function automatic void note_version(input version_t version);
+    if (whole_request && request_version != VERSION_NONE && request_version != version) begin
+      mixed_requests++;
+      fail($sformatf("request %0d beat %0d is from the %s entry, earlier beats from the %s one",
+                     received / 4, received % 4, version == VERSION_NEW ? "new" : "old",
+                     version == VERSION_NEW ? "old" : "new"));
+    end
+    request_version = version;
+  endfunction
 
   always @(posedge clk) begin
     int          position;
@@ -171,13 +188,18 @@ module analog_weights_tb;
         end
       end else begin
         position = received % 4;
-        old_word = rewrite_beats[rewrite_base + position];
-        new_word = rewrite_beats[rewrite_base + 4 + position];
+        if (position == 0) begin
+          request_version = VERSION_NONE;
+        end
+        old_word = rewrite_beats[rewrite_old + position];
+        new_word = rewrite_beats[rewrite_new + position];
         if (old_word != new_word && elem_data === new_word) begin
           new_beats++;
           seen_new = 1'b1;
+          note_version(VERSION_NEW);
         end else if (old_word != new_word && elem_data === old_word) begin
           old_beats++;
+          note_version(VERSION_OLD);
           if (seen_new) begin
             fail($sformatf("beat %0d from the old entry after a new one", received));
           end
@@ -429,16 +451,21 @@ module analog_weights_tb;
     beam_mode = BEAM_IDLE;
   endtask
 
-  task automatic rewrite(input logic calibration, input int base, input logic [31:0] word,
-                         input int index, input logic [383:0] data, output int old_count,
-                         output int new_count);
+  // Beats [old_base +: 4] and [new_base +: 4] of rewrite_beats are the
+  // request's beats before and after the write.
+  task automatic rewrite(input logic calibration, input int old_base, input int new_base,
+                         input logic [31:0] word, input int index, input logic [383:0] data,
+                         output int old_count, output int new_count);
     @(negedge clk);
     received            = 0;
     old_beats           = 0;
     new_beats           = 0;
     seen_new            = 1'b0;
+    whole_request       = !calibration;
+    request_version     = VERSION_NONE;
     check_mode          = CHECK_REWRITE;
-    rewrite_base        = base;
+    rewrite_old         = old_base;
+    rewrite_new         = new_base;
     accepted            = 0;
     repeat_word         = word;
     repeat_left         = 64;
@@ -471,6 +498,7 @@ module analog_weights_tb;
     int    start_cycle;
     int    old_count;
     int    new_count;
+    int    entry_index;
 
     if (!$value$plusargs("vectors=%s", directory)) begin
       directory = ".";
@@ -498,6 +526,9 @@ module analog_weights_tb;
     repeat_left      = 0;
     accepted         = 0;
     check_mode       = CHECK_STREAM;
+    whole_request    = 1'b0;
+    request_version  = VERSION_NONE;
+    mixed_requests   = 0;
     ready_percent    = 100;
     stall_left       = 0;
     received         = 0;
@@ -561,11 +592,21 @@ module analog_weights_tb;
     $display("analog_weights_tb: random %0d requests in %0d cycles, %0d macro accesses (%0d with beams in flight), %0d reads checked",
              random_count, cycle - start_cycle, macro_accesses, busy_accesses, reads_checked);
 
-    // entry and row rewritten under traffic
-    rewrite(1'b0, 0, rewrite_words[0], rewrite_words[1], rewrite_entry[0], old_count, new_count);
-    $display("analog_weights_tb: codebook entry %0d rewritten under traffic, %0d old and %0d new beats",
-             rewrite_words[1], old_count, new_count);
-    rewrite(1'b1, 8, rewrite_words[2], rewrite_words[3], {128'd0, rewrite_row[0]}, old_count, new_count);
+    // entry rewritten under traffic, new and original in turn
+    entry_index = rewrite_words[1];
+    for (int round = 0; round < ENTRY_ROUNDS; round++) begin
+      if (round % 2 == 0) begin
+        rewrite(1'b0, 0, 4, rewrite_words[0], entry_index, rewrite_entry[0], old_count, new_count);
+      end else begin
+        rewrite(1'b0, 4, 0, rewrite_words[0], entry_index, codebook_init[entry_index], old_count, new_count);
+      end
+      $display("analog_weights_tb: codebook entry %0d rewritten under traffic (round %0d), %0d old and %0d new beats",
+               entry_index, round, old_count, new_count);
+    end
+    $display("analog_weights_tb: found %0d requests with beats from two codebook entry versions", mixed_requests);
+
+    // row rewritten under traffic
+    rewrite(1'b1, 8, 12, rewrite_words[2], rewrite_words[3], {128'd0, rewrite_row[0]}, old_count, new_count);
     $display("analog_weights_tb: calibration row %0d rewritten under traffic, %0d old and %0d new beats",
              rewrite_words[3], old_count, new_count);
 
