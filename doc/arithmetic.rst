@@ -151,27 +151,28 @@ The pivot d(j) = l(j,j)² is taken from the accumulator as X = acc 2\ :sup:`30` 
 
 so that 1/sqrt(d) = m 2\ :sup:`e-15`. T is 2\ :sup:`14`/sqrt(x) at the start of the segment, lowered by half the largest chord error, and S is the drop of 2\ :sup:`14`/sqrt(x) over the segment (at most 500). The table is ``rtl/lane/lane_rsqrt_table.sv``, written by ``python3 -m bfw_model.rsqrt`` from model/. The largest relative error is 9.0 x 10\ :sup:`-5` (about 1.5 LSB of m), checked for every X below 5,000 and 200,000 random X.
 
-The unit has five stages, each one register: clamp, normalize (pair leading-zero count and shift), table, 10 x 10 multiply, subtract. The pivot registers (eight mantissas and exponents) take the result five clock edges after the accumulator takes the pivot.
+The unit has six stages, each one register: clamp, normalize (pair leading-zero count and shift), table, two 10 x 5 partial products of S f, their sum rounded to the correction, subtract. The pivot registers (eight mantissas and exponents) take the result six clock edges after the accumulator takes the pivot. The largest exponent is kept in a register as the pivots arrive, and pivot 0 restarts it, so F is ready one cycle after the last pivot is written.
 
 6. Pipeline and Schedule
 ------------------------
 
 A step passes through the stages below, one cycle each. Cycle 0 is the cycle in which the sequencer issues it.
 
-=======  ========================  ============================================================
+=======  ========================  ==================================================================================
 Cycle    Stage                     Work
-=======  ========================  ============================================================
-0        issue                     scoreboard check on the decoded step
-1        read                      register file (36:1), operand registers (32:1) or pivot (8:1)
-2        multiply 1                eight 16 x 8 half products, split on the second operand
-3        multiply 2                complex product, conjugation signs, load and wide paths
-4        accumulate                40-bit add or subtract, writeback shift selected
-5        shift                     arithmetic shift of {acc, 0}
-6        round                     add 1, drop bit 0, saturate
-7        write                     register file entry or precoder buffer
-=======  ========================  ============================================================
+=======  ========================  ==================================================================================
+0        issue                     scoreboard check on the one-hot operand selects
+1        read                      register file or operand registers by one-hot select, or pivot (8:1)
+2        multiply 1                sixteen 16 x 4 products, split on the nibbles of the second operand
+3        multiply 2                four real products, two carry-save rows and one carry chain each
+4        multiply 3                complex product, conjugation and negation as term inversions, load and wide paths
+5        accumulate                40-bit add, writeback shift selected
+6        shift                     arithmetic shift of {acc, 0}
+7        round                     add 1, drop bit 0, saturate
+8        write                     register file entry or precoder buffer
+=======  ========================  ==================================================================================
 
-A scoreboard holds one pending bit per register file entry and per pivot. The bit is set when the last step of the producing dot product issues and is cleared one cycle before the value is written, so a dependent step can issue 7 cycles after that last step (the write lands in cycle 7 and the dependent read is in its own cycle 1). A step that reads a pivot can issue 9 cycles after the last step of the pivot's dot product. The first step of the inverse waits until every pivot is written, because its shift uses F. The program orders the Cholesky terms of column j between the pivot j and its scale steps, which hides the reciprocal square root. The sums of the Cholesky pivot and the inverse terms take the most recently written operand last.
+A scoreboard holds one pending bit per register file entry and per pivot. The bit is set when the last step of the producing dot product issues and is cleared one cycle before the value is written, so a dependent step can issue 8 cycles after that last step (the write lands in cycle 8 and the dependent read is in its own cycle 1). A step that reads a pivot can issue 11 cycles after the last step of the pivot's dot product. The first step of the inverse waits until every pivot is written, because its shift uses F. The program orders the Cholesky terms of column j between the pivot j and its scale steps, which hides the reciprocal square root. The sums of the Cholesky pivot and the inverse terms take the most recently written operand last.
 
 The measured schedule of one subband at one CMAC is given below (unit testbench, no stalls).
 
@@ -179,13 +180,13 @@ The measured schedule of one subband at one CMAC is given below (unit testbench,
 Phase                  Steps  Cycles  Bubbles
 =====================  =====  ======  =======
 Row load and Gram      588    588     0
-Cholesky               141    170     29
-Inverse                120    161     41
+Cholesky               141    178     37
+Inverse                120    173     53
 Column norms, Ginv     156    156     0
 Precoder               1024   1024    0
 =====================  =====  ======  =======
 
-From the cycle in which a subband's Gram phase starts to its last precoder beat takes 2,109 cycles. The next subband starts when the last precoder step has issued, while the pipeline and the precoder buffer still drain, so under full load a precoder leaves every 2,100 cycles.
+From the cycle in which a subband's Gram phase starts to its last precoder beat takes 2,162 cycles. The next subband starts when the last precoder step has issued, while the pipeline and the precoder buffer still drain, so under full load a precoder leaves every 2,120 cycles.
 
 The estimate words come from the compute bank into eight 128-bit operand registers. During the Gram phase words 0 to 3 hold row u and words 4 to 7 row v. During the precoder phase word v holds chains 4q .. 4q+3 of user v. A read is requested with the step that last uses the word it replaces, and the new word is in the operand register from the fifth cycle after that step's issue (request register, bank input register, macro, capture register, operand register), so neither phase stalls on a read. The row load before the Gram phase covers the first four reads, and the last eight inverse Gram steps fetch the first precoder block.
 
@@ -217,6 +218,6 @@ Every lane port is registered at the port. The lane asserts ``est_ready`` only w
 
 The two banks swap when the compute bank has been read for the last time, the fill bank holds at least one complete subband and the writer is between subbands. The compute bank counts as read when the last estimate read of its last subband is issued, which is 256 cycles before that subband's precoder phase ends. λ is taken from ``cfg_lambda`` when a subband's Gram phase starts.
 
-Because ``pc_ready`` is registered, the lane shows each precoder beat for one cycle and keeps ``pc_valid`` low in the next, when it learns whether the beat was taken. It then shows the next beat, or the same beat again. A precoder therefore leaves in at least 64 cycles. The precoder buffer holds two beats, and the sequencer holds back the precoder phase when the buffer has no room.
+The precoder buffer holds one whole precoder of 32 beats. A precoder is sent only when all its beats are in the buffer, one beat a cycle through a register slice at the port, so with ``pc_ready`` held high it leaves in 32 cycles. The buffer gives the sequencer one credit per precoder entry (128 after reset) and returns four with every beat sent, and the sequencer holds back the precoder phase while no credit is left.
 
 ``CMACS_PER_LANE`` must be 1. Other values stop elaboration.

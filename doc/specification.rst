@@ -549,7 +549,7 @@ well under 377 ps. The top keeps its part within the 610 ps, namely the
 clock-to-output delay of its flop and the wire with its repeaters for an
 input, or the wire, repeaters and its flop's setup for an output. The
 uncertainty is counted once, in the partition's check. In shift every
-partition port gets 60% of the 10 ns period, 6 ns.
+partition port gets 2 ns of the 10 ns period, as the top's scan ports do.
 
 13 Timing Targets
 =================

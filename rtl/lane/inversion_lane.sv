@@ -122,12 +122,12 @@ module inversion_lane #(
   logic        issue;
   logic [1:0]  issue_kind;
   logic [1:0]  issue_a_source;
-  logic [5:0]  issue_a_entry;
+  logic [35:0] issue_a_select;
   logic [2:0]  issue_a_word;
   logic [1:0]  issue_a_sample;
   logic        issue_a_conj;
   logic [1:0]  issue_b_source;
-  logic [5:0]  issue_b_entry;
+  logic [35:0] issue_b_select;
   logic [2:0]  issue_b_word;
   logic [1:0]  issue_b_sample;
   logic        issue_b_conj;
@@ -177,12 +177,12 @@ module inversion_lane #(
     .issue                (issue),
     .issue_kind           (issue_kind),
     .issue_a_source       (issue_a_source),
-    .issue_a_entry        (issue_a_entry),
+    .issue_a_select       (issue_a_select),
     .issue_a_word         (issue_a_word),
     .issue_a_sample       (issue_a_sample),
     .issue_a_conj         (issue_a_conj),
     .issue_b_source       (issue_b_source),
-    .issue_b_entry        (issue_b_entry),
+    .issue_b_select       (issue_b_select),
     .issue_b_word         (issue_b_word),
     .issue_b_sample       (issue_b_sample),
     .issue_b_conj         (issue_b_conj),
@@ -225,11 +225,9 @@ module inversion_lane #(
   // Operand fetch
   // ---------------------------------------------------------------------------
 
-  logic [2:0]  h_a_word;
-  logic [1:0]  h_a_sample;
+  logic [31:0] h_a_select;
   logic [31:0] h_a_data;
-  logic [2:0]  h_b_word;
-  logic [1:0]  h_b_sample;
+  logic [31:0] h_b_select;
   logic [31:0] h_b_data;
   logic        fetch_busy;
 
@@ -250,11 +248,9 @@ module inversion_lane #(
     .read_addr    (bank_read_addr),
     .read_last    (bank_read_last),
     .read_data    (bank_read_data),
-    .a_word       (h_a_word),
-    .a_sample     (h_a_sample),
+    .a_select     (h_a_select),
     .a_data       (h_a_data),
-    .b_word       (h_b_word),
-    .b_sample     (h_b_sample),
+    .b_select     (h_b_select),
     .b_data       (h_b_data),
     .busy         (fetch_busy)
   );
@@ -263,24 +259,24 @@ module inversion_lane #(
   // Register file
   // ---------------------------------------------------------------------------
 
-  logic [5:0]  rf_a_addr;
+  logic [35:0] rf_a_select;
   logic [31:0] rf_a_data;
-  logic [5:0]  rf_b_addr;
+  logic [35:0] rf_b_select;
   logic [31:0] rf_b_data;
   logic        wb_valid;
   logic [5:0]  wb_addr;
   logic [31:0] wb_data;
 
   lane_regfile u_regfile (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .read_a_addr (rf_a_addr),
-    .read_a_data (rf_a_data),
-    .read_b_addr (rf_b_addr),
-    .read_b_data (rf_b_data),
-    .write_valid (wb_valid),
-    .write_addr  (wb_addr),
-    .write_data  (wb_data)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_a_select (rf_a_select),
+    .read_a_data   (rf_a_data),
+    .read_b_select (rf_b_select),
+    .read_b_data   (rf_b_data),
+    .write_valid   (wb_valid),
+    .write_addr    (wb_addr),
+    .write_data    (wb_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -321,12 +317,12 @@ module inversion_lane #(
     .issue           (issue),
     .issue_kind      (issue_kind),
     .issue_a_source  (issue_a_source),
-    .issue_a_entry   (issue_a_entry),
+    .issue_a_select  (issue_a_select),
     .issue_a_word    (issue_a_word),
     .issue_a_sample  (issue_a_sample),
     .issue_a_conj    (issue_a_conj),
     .issue_b_source  (issue_b_source),
-    .issue_b_entry   (issue_b_entry),
+    .issue_b_select  (issue_b_select),
     .issue_b_word    (issue_b_word),
     .issue_b_sample  (issue_b_sample),
     .issue_b_conj    (issue_b_conj),
@@ -338,14 +334,12 @@ module inversion_lane #(
     .issue_dest      (issue_dest),
     .issue_shift     (issue_shift),
     .issue_column    (issue_column),
-    .rf_a_addr       (rf_a_addr),
-    .rf_b_addr       (rf_b_addr),
+    .rf_a_select     (rf_a_select),
+    .rf_b_select     (rf_b_select),
     .rf_a_data       (rf_a_data),
     .rf_b_data       (rf_b_data),
-    .h_a_word        (h_a_word),
-    .h_a_sample      (h_a_sample),
-    .h_b_word        (h_b_word),
-    .h_b_sample      (h_b_sample),
+    .h_a_select      (h_a_select),
+    .h_b_select      (h_b_select),
     .h_a_data        (h_a_data),
     .h_b_data        (h_b_data),
     .pivot_column    (pivot_column),

@@ -9,12 +9,12 @@ module lane_cmac (
   input  logic        issue,
   input  logic [1:0]  issue_kind,
   input  logic [1:0]  issue_a_source,
-  input  logic [5:0]  issue_a_entry,
+  input  logic [35:0] issue_a_select,
   input  logic [2:0]  issue_a_word,
   input  logic [1:0]  issue_a_sample,
   input  logic        issue_a_conj,
   input  logic [1:0]  issue_b_source,
-  input  logic [5:0]  issue_b_entry,
+  input  logic [35:0] issue_b_select,
   input  logic [2:0]  issue_b_word,
   input  logic [1:0]  issue_b_sample,
   input  logic        issue_b_conj,
@@ -28,14 +28,12 @@ module lane_cmac (
   input  logic [2:0]  issue_column,
 
   // operand reads
-  output logic [5:0]  rf_a_addr,
-  output logic [5:0]  rf_b_addr,
+  output logic [35:0] rf_a_select,
+  output logic [35:0] rf_b_select,
   input  logic [31:0] rf_a_data,
   input  logic [31:0] rf_b_data,
-  output logic [2:0]  h_a_word,
-  output logic [1:0]  h_a_sample,
-  output logic [2:0]  h_b_word,
-  output logic [1:0]  h_b_sample,
+  output logic [31:0] h_a_select,
+  output logic [31:0] h_b_select,
   input  logic [31:0] h_a_data,
   input  logic [31:0] h_b_data,
   output logic [2:0]  pivot_column,
@@ -93,14 +91,12 @@ module lane_cmac (
   logic        read_valid;
   logic [1:0]  read_kind;
   logic [1:0]  read_a_source;
-  logic [5:0]  read_a_entry;
-  logic [2:0]  read_a_word;
-  logic [1:0]  read_a_sample;
+  logic [35:0] read_a_select;
+  logic [31:0] read_a_h_select;
   logic        read_a_conj;
   logic [1:0]  read_b_source;
-  logic [5:0]  read_b_entry;
-  logic [2:0]  read_b_word;
-  logic [1:0]  read_b_sample;
+  logic [35:0] read_b_select;
+  logic [31:0] read_b_h_select;
   logic        read_b_conj;
   logic        read_negate;
   logic        read_first;
@@ -119,36 +115,32 @@ module lane_cmac (
     end
   end
 
+  // The step fields are taken every cycle, so the issue decision does not
+  // gate them. read_valid qualifies them.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      read_kind     <= issue_kind;
-      read_a_source <= issue_a_source;
-      read_a_entry  <= issue_a_entry;
-      read_a_word   <= issue_a_word;
-      read_a_sample <= issue_a_sample;
-      read_a_conj   <= issue_a_conj;
-      read_b_source <= issue_b_source;
-      read_b_entry  <= issue_b_entry;
-      read_b_word   <= issue_b_word;
-      read_b_sample <= issue_b_sample;
-      read_b_conj   <= issue_b_conj;
-      read_negate   <= issue_negate;
-      read_first    <= issue_first;
-      read_lambda   <= issue_lambda;
-      read_last     <= issue_last;
-      read_target   <= issue_target;
-      read_dest     <= issue_dest;
-      read_shift    <= issue_shift;
-      read_column   <= issue_column;
-    end
+    read_kind       <= issue_kind;
+    read_a_source   <= issue_a_source;
+    read_a_select   <= issue_a_select;
+    read_a_h_select <= 32'd1 << {issue_a_word, issue_a_sample};
+    read_a_conj     <= issue_a_conj;
+    read_b_source   <= issue_b_source;
+    read_b_select   <= issue_b_select;
+    read_b_h_select <= 32'd1 << {issue_b_word, issue_b_sample};
+    read_b_conj     <= issue_b_conj;
+    read_negate     <= issue_negate;
+    read_first      <= issue_first;
+    read_lambda     <= issue_lambda;
+    read_last       <= issue_last;
+    read_target     <= issue_target;
+    read_dest       <= issue_dest;
+    read_shift      <= issue_shift;
+    read_column     <= issue_column;
   end
 
-  assign rf_a_addr    = read_a_entry;
-  assign rf_b_addr    = read_b_entry;
-  assign h_a_word     = read_a_word;
-  assign h_a_sample   = read_a_sample;
-  assign h_b_word     = read_b_word;
-  assign h_b_sample   = read_b_sample;
+  assign rf_a_select  = read_a_select;
+  assign rf_b_select  = read_b_select;
+  assign h_a_select   = read_a_h_select;
+  assign h_b_select   = read_b_h_select;
   assign pivot_column = read_column;
 
   logic [31:0] operand_a_next;
@@ -168,7 +160,7 @@ module lane_cmac (
   end
 
   // ---------------------------------------------------------------------------
-  // Multiply, first stage: half products
+  // Multiply, first stage: nibble products
   // ---------------------------------------------------------------------------
 
   logic        mul1_valid;
@@ -222,16 +214,26 @@ module lane_cmac (
   assign b_re = operand_b[15:0];
   assign b_im = operand_b[31:16];
 
-  // Each 16x16 product is split on the second operand into a signed high
-  // byte and an unsigned low byte, so one stage holds a 16x8 multiply.
-  logic signed [23:0] rr_high;
-  logic signed [23:0] rr_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ri_high;
-  logic signed [23:0] ri_low;
-  logic signed [23:0] ir_high;
-  logic signed [23:0] ir_low;
+  // Each 16x16 product is split on the second operand into a signed top
+  // nibble and three unsigned nibbles, so this stage holds a 16x4 multiply.
+  function automatic logic signed [19:0] nibble_product(input logic signed [15:0] value,
+                                                        input logic [15:0] factor,
+                                                        input int nibble);
+    logic signed [4:0]  digit;
+    logic signed [19:0] product;
+    if (nibble == 3) begin
+      digit = $signed({factor[15], factor[15:12]});
+    end else begin
+      digit = $signed({1'b0, factor[4*nibble +: 4]});
+    end
+    product = value * digit;
+    return product;
+  endfunction
+
+  logic signed [19:0] rr_piece [4];
+  logic signed [19:0] ii_piece [4];
+  logic signed [19:0] ri_piece [4];
+  logic signed [19:0] ir_piece [4];
 
   logic        mul2_valid;
   logic [31:0] mul2_pass;
@@ -257,14 +259,12 @@ module lane_cmac (
 
   always_ff @(posedge clk) begin
     if (mul1_valid) begin
-      rr_high     <= 24'(a_re * $signed(b_re[15:8]));
-      rr_low      <= 24'(a_re * $signed({1'b0, b_re[7:0]}));
-      ii_high     <= 24'(a_im * $signed(b_im[15:8]));
-      ii_low      <= 24'(a_im * $signed({1'b0, b_im[7:0]}));
-      ri_high     <= 24'(a_re * $signed(b_im[15:8]));
-      ri_low      <= 24'(a_re * $signed({1'b0, b_im[7:0]}));
-      ir_high     <= 24'(a_im * $signed(b_re[15:8]));
-      ir_low      <= 24'(a_im * $signed({1'b0, b_re[7:0]}));
+      for (int n = 0; n < 4; n++) begin
+        rr_piece[n] <= nibble_product(a_re, b_re, n);
+        ii_piece[n] <= nibble_product(a_im, b_im, n);
+        ri_piece[n] <= nibble_product(a_re, b_im, n);
+        ir_piece[n] <= nibble_product(a_im, b_re, n);
+      end
       mul2_pass   <= operand_a;
       mul2_kind   <= mul1_kind;
       mul2_a_conj <= mul1_a_conj;
@@ -281,44 +281,141 @@ module lane_cmac (
   end
 
   // ---------------------------------------------------------------------------
-  // Multiply, second stage: complex product
+  // Multiply, second stage: real products
   // ---------------------------------------------------------------------------
 
-  logic signed [39:0] rr_full;
-  logic signed [39:0] ii_full;
-  logic signed [39:0] ri_full;
-  logic signed [39:0] ir_full;
-  logic signed [39:0] product_re_next;
-  logic signed [39:0] product_im_next;
+  // The carry-save rows are written out, so that synthesis builds one
+  // compressor tree and a single carry chain per product.
+  function automatic logic [39:0] majority(input logic [39:0] x,
+                                           input logic [39:0] y,
+                                           input logic [39:0] z);
+    return (x & y) | (x & z) | (y & z);
+  endfunction
 
-  assign rr_full = 40'(rr_high) * 40'sd256 + 40'(rr_low);
-  assign ii_full = 40'(ii_high) * 40'sd256 + 40'(ii_low);
-  assign ri_full = 40'(ri_high) * 40'sd256 + 40'(ri_low);
-  assign ir_full = 40'(ir_high) * 40'sd256 + 40'(ir_low);
+  function automatic logic signed [31:0] piece_sum(input logic signed [19:0] piece [4]);
+    logic [39:0] row [4];
+    logic [39:0] sum_first;
+    logic [39:0] carry_first;
+    logic [39:0] sum_second;
+    logic [39:0] carry_second;
+    for (int n = 0; n < 4; n++) begin
+      row[n] = 40'(piece[n]) << (4 * n);
+    end
 
-  // conjugation flips the sign of an imaginary part
+    sum_first    = row[0] ^ row[1] ^ row[2];
+    carry_first  = majority(row[0], row[1], row[2]) << 1;
+
+    sum_second   = sum_first ^ carry_first ^ row[3];
+    carry_second = majority(sum_first, carry_first, row[3]) << 1;
+
+    return 32'(sum_second + carry_second);
+  endfunction
+
+  logic signed [31:0] rr;
+  logic signed [31:0] ii;
+  logic signed [31:0] ri;
+  logic signed [31:0] ir;
+
+  // Conjugation and negation become inversions of the two terms of each
+  // complex part, so -32768 is never negated.
+  logic        mul3_valid;
+  logic [31:0] mul3_pass;
+  logic [1:0]  mul3_kind;
+  logic        re_invert_x;
+  logic        re_invert_y;
+  logic        im_invert_x;
+  logic        im_invert_y;
+  logic        mul3_first;
+  logic        mul3_lambda;
+  logic        mul3_last;
+  logic [2:0]  mul3_target;
+  logic [5:0]  mul3_dest;
+  logic [2:0]  mul3_shift;
+  logic [2:0]  mul3_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mul3_valid <= 1'b0;
+    end else begin
+      mul3_valid <= mul2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mul2_valid) begin
+      rr          <= piece_sum(rr_piece);
+      ii          <= piece_sum(ii_piece);
+      ri          <= piece_sum(ri_piece);
+      ir          <= piece_sum(ir_piece);
+      mul3_pass   <= mul2_pass;
+      mul3_kind   <= mul2_kind;
+      if (mul2_kind == KindLoad || mul2_kind == KindWide) begin
+        re_invert_x <= mul2_negate;
+        re_invert_y <= mul2_negate;
+        im_invert_x <= mul2_negate;
+        im_invert_y <= mul2_negate;
+      end else begin
+        re_invert_x <= mul2_negate;
+        re_invert_y <= mul2_negate ^ (mul2_a_conj == mul2_b_conj);
+        im_invert_x <= mul2_negate ^ mul2_b_conj;
+        im_invert_y <= mul2_negate ^ mul2_a_conj;
+      end
+      mul3_first  <= mul2_first;
+      mul3_lambda <= mul2_lambda;
+      mul3_last   <= mul2_last;
+      mul3_target <= mul2_target;
+      mul3_dest   <= mul2_dest;
+      mul3_shift  <= mul2_shift;
+      mul3_column <= mul2_column;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiply, third stage: complex product
+  // ---------------------------------------------------------------------------
+
+  // x and y with inversion flags give x' + y' + flags, that is +-x +-y
+  function automatic logic [39:0] signed_pair(input logic [39:0] x,
+                                              input logic [39:0] y,
+                                              input logic        invert_x,
+                                              input logic        invert_y);
+    logic [39:0] term_x;
+    logic [39:0] term_y;
+    logic [39:0] flags;
+    logic [39:0] sum;
+    logic [39:0] carry;
+    term_x = x ^ {40{invert_x}};
+    term_y = y ^ {40{invert_y}};
+    flags  = {38'd0, invert_x & invert_y, invert_x ^ invert_y};
+    sum    = term_x ^ term_y ^ flags;
+    carry  = majority(term_x, term_y, flags) << 1;
+    return sum + carry;
+  endfunction
+
+  logic [39:0] re_x;
+  logic [39:0] re_y;
+  logic [39:0] im_x;
+  logic [39:0] im_y;
+
   always_comb begin
-    case (mul2_kind)
+    case (mul3_kind)
       KindLoad: begin
-        product_re_next = 40'($signed(mul2_pass[15:0])) * 40'sd32768;
-        product_im_next = 40'($signed(mul2_pass[31:16])) * 40'sd32768;
+        re_x = 40'($signed(mul3_pass[15:0])) << 15;
+        re_y = 40'd0;
+        im_x = 40'($signed(mul3_pass[31:16])) << 15;
+        im_y = 40'd0;
       end
       KindWide: begin
-        product_re_next = {2'b00, mul2_pass, 6'd0};
-        product_im_next = 40'sd0;
+        re_x = {2'b00, mul3_pass, 6'd0};
+        re_y = 40'd0;
+        im_x = 40'd0;
+        im_y = 40'd0;
       end
       default: begin
-        if (mul2_a_conj == mul2_b_conj) begin
-          product_re_next = rr_full - ii_full;
-        end else begin
-          product_re_next = rr_full + ii_full;
-        end
-        case ({mul2_a_conj, mul2_b_conj})
-          2'b00:   product_im_next = ri_full + ir_full;
-          2'b01:   product_im_next = ir_full - ri_full;
-          2'b10:   product_im_next = ri_full - ir_full;
-          default: product_im_next = -(ri_full + ir_full);
-        endcase
+        re_x = 40'(rr);
+        re_y = 40'(ii);
+        im_x = 40'(ri);
+        im_y = 40'(ir);
       end
     endcase
   end
@@ -326,7 +423,6 @@ module lane_cmac (
   logic               acc_in_valid;
   logic signed [39:0] product_re;
   logic signed [39:0] product_im;
-  logic               acc_in_negate;
   logic               acc_in_first;
   logic               acc_in_lambda;
   logic               acc_in_last;
@@ -339,22 +435,21 @@ module lane_cmac (
     if (!rst_n) begin
       acc_in_valid <= 1'b0;
     end else begin
-      acc_in_valid <= mul2_valid;
+      acc_in_valid <= mul3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mul2_valid) begin
-      product_re    <= product_re_next;
-      product_im    <= product_im_next;
-      acc_in_negate <= mul2_negate;
-      acc_in_first  <= mul2_first;
-      acc_in_lambda <= mul2_lambda;
-      acc_in_last   <= mul2_last;
-      acc_in_target <= mul2_target;
-      acc_in_dest   <= mul2_dest;
-      acc_in_shift  <= mul2_shift;
-      acc_in_column <= mul2_column;
+    if (mul3_valid) begin
+      product_re    <= signed_pair(re_x, re_y, re_invert_x, re_invert_y);
+      product_im    <= signed_pair(im_x, im_y, im_invert_x, im_invert_y);
+      acc_in_first  <= mul3_first;
+      acc_in_lambda <= mul3_lambda;
+      acc_in_last   <= mul3_last;
+      acc_in_target <= mul3_target;
+      acc_in_dest   <= mul3_dest;
+      acc_in_shift  <= mul3_shift;
+      acc_in_column <= mul3_column;
     end
   end
 
@@ -411,13 +506,8 @@ module lane_cmac (
 
   always_ff @(posedge clk) begin
     if (acc_in_valid) begin
-      if (acc_in_negate) begin
-        acc_re <= base_re - product_re;
-        acc_im <= base_im - product_im;
-      end else begin
-        acc_re <= base_re + product_re;
-        acc_im <= base_im + product_im;
-      end
+      acc_re     <= base_re + product_re;
+      acc_im     <= base_im + product_im;
       acc_last   <= acc_in_last;
       acc_target <= acc_in_target;
       acc_dest   <= acc_in_dest;
@@ -507,7 +597,7 @@ module lane_cmac (
 
   assign out_data = wb_data;
 
-  assign busy = read_valid || mul1_valid || mul2_valid || acc_in_valid || acc_valid
+  assign busy = read_valid || mul1_valid || mul2_valid || mul3_valid || acc_in_valid || acc_valid
                 || shift_valid || wb_valid || out_valid;
 
 endmodule

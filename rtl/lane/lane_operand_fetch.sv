@@ -24,11 +24,9 @@ module lane_operand_fetch (
   input  logic [127:0] read_data,
 
   // operand reads
-  input  logic [2:0]   a_word,
-  input  logic [1:0]   a_sample,
+  input  logic [31:0]  a_select,
   output logic [31:0]  a_data,
-  input  logic [2:0]   b_word,
-  input  logic [1:0]   b_sample,
+  input  logic [31:0]  b_select,
   output logic [31:0]  b_data,
 
   output logic         busy
@@ -139,8 +137,15 @@ module lane_operand_fetch (
     assign word[w] = value;
   end
 
-  assign a_data = word[a_word][32*a_sample +: 32];
-  assign b_data = word[b_word][32*b_sample +: 32];
+  // sample reads, one-hot selects of word and sample
+  always_comb begin
+    a_data = 32'd0;
+    b_data = 32'd0;
+    for (int n = 0; n < 32; n++) begin
+      a_data = a_data | (word[n / 4][32*(n % 4) +: 32] & {32{a_select[n]}});
+      b_data = b_data | (word[n / 4][32*(n % 4) +: 32] & {32{b_select[n]}});
+    end
+  end
 
   assign busy = request_valid || held_valid || pending_valid != 3'b000;
 

@@ -4,9 +4,9 @@
 module lane_regfile (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [5:0]  read_a_addr,
+  input  logic [35:0] read_a_select,
   output logic [31:0] read_a_data,
-  input  logic [5:0]  read_b_addr,
+  input  logic [35:0] read_b_select,
   output logic [31:0] read_b_data,
   input  logic        write_valid,
   input  logic [5:0]  write_addr,
@@ -39,17 +39,13 @@ module lane_regfile (
     assign entry[e] = value;
   end
 
-  // read ports
+  // read ports, one-hot selects
   always_comb begin
     read_a_data = 32'd0;
     read_b_data = 32'd0;
     for (int e = 0; e < Entries; e++) begin
-      if (read_a_addr == 6'(e)) begin
-        read_a_data = entry[e];
-      end
-      if (read_b_addr == 6'(e)) begin
-        read_b_data = entry[e];
-      end
+      read_a_data = read_a_data | (entry[e] & {32{read_a_select[e]}});
+      read_b_data = read_b_data | (entry[e] & {32{read_b_select[e]}});
     end
   end
 

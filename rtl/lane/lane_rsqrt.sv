@@ -125,54 +125,86 @@ module lane_rsqrt (
   end
 
   // ---------------------------------------------------------------------------
-  // Interpolate
+  // Interpolate, first stage: partial products
   // ---------------------------------------------------------------------------
 
-  logic        interp_valid;
-  logic [2:0]  interp_column;
-  logic [3:0]  interp_zeros;
-  logic [15:0] interp_base;
-  logic [19:0] interp_product;
+  logic        partial_valid;
+  logic [2:0]  partial_column;
+  logic [3:0]  partial_zeros;
+  logic [15:0] partial_base;
+  logic [14:0] partial_high;
+  logic [14:0] partial_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      interp_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      interp_valid <= lookup_valid;
+      partial_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      interp_column  <= lookup_column;
-      interp_zeros   <= lookup_zeros;
-      interp_base    <= lookup_base;
-      interp_product <= lookup_slope * lookup_fraction;
+      partial_column <= lookup_column;
+      partial_zeros  <= lookup_zeros;
+      partial_base   <= lookup_base;
+      partial_high   <= lookup_slope * lookup_fraction[9:5];
+      partial_low    <= lookup_slope * lookup_fraction[4:0];
     end
   end
 
   // The sequencer is released one cycle before the pivot is written, because
   // the reading step takes its operand one cycle after issue.
-  assign release_valid  = lookup_valid;
-  assign release_column = lookup_column;
+  assign release_valid  = partial_valid;
+  assign release_column = partial_column;
+
+  // ---------------------------------------------------------------------------
+  // Interpolate, second stage: rounded correction
+  // ---------------------------------------------------------------------------
+
+  logic        round_valid;
+  logic [2:0]  round_column;
+  logic [3:0]  round_zeros;
+  logic [15:0] round_base;
+  logic [10:0] correction;
+  logic [10:0] correction_next;
+
+  assign correction_next = 11'(({1'b0, partial_high, 5'd0} + {6'd0, partial_low} + 21'd512) >> 10);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      round_column <= partial_column;
+      round_zeros  <= partial_zeros;
+      round_base   <= partial_base;
+      correction   <= correction_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pivot registers
   // ---------------------------------------------------------------------------
 
-  logic [10:0] correction;
   logic [15:0] mantissa_next;
+  logic [3:0]  exponent_next;
 
-  assign correction    = 11'((21'(interp_product) + 21'd512) >> 10);
-  assign mantissa_next = interp_base - {5'd0, correction};
+  assign mantissa_next = round_base - {5'd0, correction};
+  assign exponent_next = round_zeros + 4'd1;
 
   logic [15:0] mantissa [8];
   logic [3:0]  exponent [8];
 
   always_ff @(posedge clk) begin
-    if (interp_valid) begin
-      mantissa[interp_column] <= mantissa_next;
-      exponent[interp_column] <= interp_zeros + 4'd1;
+    if (round_valid) begin
+      mantissa[round_column] <= mantissa_next;
+      exponent[round_column] <= exponent_next;
     end
   end
 
@@ -184,15 +216,13 @@ module lane_rsqrt (
     end
   end
 
-  // largest pivot exponent plus one guard bit
+  // Largest pivot exponent, kept as the pivots arrive. Column 0 is the first
+  // pivot of every subband, so it restarts the maximum.
   logic [3:0] exponent_max;
 
-  always_comb begin
-    exponent_max = 4'd0;
-    for (int c = 0; c < 8; c++) begin
-      if (exponent[c] > exponent_max) begin
-        exponent_max = exponent[c];
-      end
+  always_ff @(posedge clk) begin
+    if (round_valid && (round_column == 3'd0 || exponent_next > exponent_max)) begin
+      exponent_max <= exponent_next;
     end
   end
 
@@ -200,6 +230,6 @@ module lane_rsqrt (
     linv_exponent <= {1'b0, exponent_max} + 5'd1;
   end
 
-  assign busy = clamp_valid || norm_valid || lookup_valid || interp_valid;
+  assign busy = clamp_valid || norm_valid || lookup_valid || partial_valid || round_valid;
 
 endmodule

@@ -16,12 +16,12 @@ module lane_sequencer (
   output logic        issue,
   output logic [1:0]  issue_kind,
   output logic [1:0]  issue_a_source,
-  output logic [5:0]  issue_a_entry,
+  output logic [35:0] issue_a_select,
   output logic [2:0]  issue_a_word,
   output logic [1:0]  issue_a_sample,
   output logic        issue_a_conj,
   output logic [1:0]  issue_b_source,
-  output logic [5:0]  issue_b_entry,
+  output logic [35:0] issue_b_select,
   output logic [2:0]  issue_b_word,
   output logic [1:0]  issue_b_sample,
   output logic        issue_b_conj,
@@ -628,8 +628,6 @@ module lane_sequencer (
 
   logic       s_valid;
   logic       s_compute;
-  logic       s_reads_a;
-  logic       s_reads_b;
   logic       s_reads_pivot;
   logic       s_barrier;
   logic       s_claim;
@@ -642,10 +640,7 @@ module lane_sequencer (
 
   always_comb begin
     hazard = 1'b0;
-    if (s_reads_a && pending[issue_a_entry]) begin
-      hazard = 1'b1;
-    end
-    if (s_reads_b && pending[issue_b_entry]) begin
+    if ((pending & (issue_a_select | issue_b_select)) != 36'd0) begin
       hazard = 1'b1;
     end
     if (s_reads_pivot && pivot_pending[issue_column]) begin
@@ -658,6 +653,14 @@ module lane_sequencer (
       hazard = 1'b1;
     end
   end
+
+  // Register operands are read through one-hot selects, which also feed the
+  // scoreboard check. A step that reads no register has an empty select.
+  logic reads_a;
+  logic reads_b;
+
+  assign reads_a = d_compute && d_a_source == SourceReg;
+  assign reads_b = d_compute && d_kind == KindMac && d_b_source == SourceReg;
 
   assign step_issue = s_valid && !hazard;
   assign load_step  = !s_valid || step_issue;
@@ -694,20 +697,18 @@ module lane_sequencer (
   always_ff @(posedge clk) begin
     if (load_step) begin
       s_compute        <= d_compute;
-      s_reads_a        <= d_compute && d_a_source == SourceReg;
-      s_reads_b        <= d_compute && d_kind == KindMac && d_b_source == SourceReg;
       s_reads_pivot    <= d_compute && (d_a_source == SourcePivot || d_b_source == SourcePivot);
       s_barrier        <= d_barrier;
       s_claim          <= d_claim;
       s_precoder_start <= d_precoder_start;
       issue_kind       <= d_kind;
       issue_a_source   <= d_a_source;
-      issue_a_entry    <= d_a_entry;
+      issue_a_select   <= reads_a ? 36'd1 << d_a_entry : 36'd0;
       issue_a_word     <= d_a_word;
       issue_a_sample   <= d_a_sample;
       issue_a_conj     <= d_a_conj;
       issue_b_source   <= d_b_source;
-      issue_b_entry    <= d_b_entry;
+      issue_b_select   <= reads_b ? 36'd1 << d_b_entry : 36'd0;
       issue_b_word     <= d_b_word;
       issue_b_sample   <= d_b_sample;
       issue_b_conj     <= d_b_conj;
