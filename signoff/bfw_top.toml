@@ -57,3 +57,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# -----------------------------------------------------------------------------
+# Faults of the project's own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+patch   = "tests/faults/bvalid_no_reset.patch"
+command = "bash scripts/check_four_state.sh"
+says    = "FOUR-STATE FAIL"

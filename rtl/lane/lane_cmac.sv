@@ -230,10 +230,10 @@ module lane_cmac (
     return product;
   endfunction
 
-  logic signed [19:0] rr_piece [4];
-  logic signed [19:0] ii_piece [4];
-  logic signed [19:0] ri_piece [4];
-  logic signed [19:0] ir_piece [4];
+  logic [3:0][19:0]   rr_piece;
+  logic [3:0][19:0]   ii_piece;
+  logic [3:0][19:0]   ri_piece;
+  logic [3:0][19:0]   ir_piece;
 
   logic        mul2_valid;
   logic [31:0] mul2_pass;
@@ -292,14 +292,14 @@ module lane_cmac (
     return (x & y) | (x & z) | (y & z);
   endfunction
 
-  function automatic logic signed [31:0] piece_sum(input logic signed [19:0] piece [4]);
+  function automatic logic signed [31:0] piece_sum(input logic [3:0][19:0] piece);
     logic [39:0] row [4];
     logic [39:0] sum_first;
     logic [39:0] carry_first;
     logic [39:0] sum_second;
     logic [39:0] carry_second;
     for (int n = 0; n < 4; n++) begin
-      row[n] = 40'(piece[n]) << (4 * n);
+      row[n] = 40'($signed(piece[n])) << (4 * n);
     end
 
     sum_first    = row[0] ^ row[1] ^ row[2];
