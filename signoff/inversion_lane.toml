@@ -13,6 +13,11 @@ gds   = "build/inversion_lane/6_final.gds"
 name  = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+# the analog partition's macro, met only by the bench around the lane
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
