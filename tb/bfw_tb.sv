@@ -391,6 +391,7 @@ module bfw_tb;
     lambda_busy  = 1'b0;
     lambda_value = LAMBDA_RESET;
     lambda_event(0);
+    choice_reset();
   endfunction
 
   always @(negedge rst_n) begin
@@ -548,6 +549,97 @@ module bfw_tb;
     job.length = length;
     estimate_jobs.push_back(job);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Lane choice
+  // ---------------------------------------------------------------------------
+  // Directed runs predict the lane of each subband from the distribution
+  // rules. The prediction holds only while no precoder completes between the
+  // openings it covers, so those runs queue their subbands in one burst.
+  int choice_tags [4][$];
+  int choice_rotation;
+  int choice_drops [4];
+
+  function automatic void choice_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      choice_tags[lane].delete();
+      choice_drops[lane] = 0;
+    end
+    choice_rotation = 0;
+  endfunction
+
+  function automatic void choice_idle();
+    for (int lane = 0; lane < 4; lane++) begin
+      choice_tags[lane].delete();
+    end
+  endfunction
+
+  function automatic int choice_open(int tag);
+    int least;
+    int tied;
+    int lane;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      foreach (choice_tags[candidate][i]) begin
+        if (choice_tags[candidate][i] == tag) begin
+          choice_tags[candidate].push_back(tag);
+          return candidate;
+        end
+      end
+    end
+
+    least = 16;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      if (choice_tags[candidate].size() < least) begin
+        least = choice_tags[candidate].size();
+      end
+    end
+    tied = 0;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      if (choice_tags[candidate].size() == least) begin
+        tied++;
+      end
+    end
+
+    lane = choice_rotation;
+    for (int step = 0; step < 4; step++) begin
+      lane = (choice_rotation + step) % 4;
+      if (choice_tags[lane].size() == least) begin
+        break;
+      end
+    end
+    if (tied > 1) begin
+      choice_rotation = (lane + 1) % 4;
+    end
+    choice_tags[lane].push_back(tag);
+    return lane;
+  endfunction
+
+  function automatic logic [3:0] choice_busy();
+    logic [3:0] busy;
+    for (int lane = 0; lane < 4; lane++) begin
+      busy[lane] = choice_tags[lane].size() > 0;
+    end
+    return busy;
+  endfunction
+
+  function automatic int planned_subband(int tag, int channel);
+    estimate_jobs.push_back(full_job(tag, channel));
+    return choice_open(tag);
+  endfunction
+
+  // The abort reaches the lane before the next opening, so the drop is
+  // modelled at once.
+  function automatic int planned_partial(int tag, int channel, int length);
+    job_t job;
+    int   lane;
+    job = full_job(tag, channel);
+    job.length = length;
+    estimate_jobs.push_back(job);
+    lane = choice_open(tag);
+    void'(choice_tags[lane].pop_back());
+    choice_drops[lane]++;
+    return lane;
+  endfunction
 
   task automatic send_paused(int tag, int channel, int beat, int after_precoders, int cycles);
     job_t job;
@@ -1525,6 +1617,100 @@ module bfw_tb;
   // ---------------------------------------------------------------------------
   // bank_swap
   // ---------------------------------------------------------------------------
+  task automatic check_lane_drops(string what);
+    int total;
+    read_drops(total);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (drops_lane[lane] != choice_drops[lane]) begin
+        fail($sformatf("%s: DROPS %0d %0d %0d %0d, expected %0d %0d %0d %0d", what, drops_lane[0], drops_lane[1],
+                       drops_lane[2], drops_lane[3], choice_drops[0], choice_drops[1], choice_drops[2], choice_drops[3]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_lane_busy(string what);
+    logic [31:0] status;
+    read_value(ADDR_STATUS, status);
+    if (status[3:0] != choice_busy()) begin
+      fail($sformatf("%s: STATUS lane busy %b, expected %b", what, status[3:0], choice_busy()));
+    end
+  endtask
+
+  // Partial subbands land in lanes with a pending tag of their own and in
+  // the least loaded lane, so each lane ends with a different drop count.
+  task automatic drop_lanes();
+    void'(planned_subband(80, 32));
+    void'(planned_subband(81, 33));
+    void'(planned_subband(82, 34));
+    void'(planned_partial(83, 35, 3));
+    void'(planned_partial(81, 36, 17));
+    void'(planned_partial(80, 37, 9));
+    void'(planned_partial(81, 38, 1));
+    void'(planned_partial(80, 39, 30));
+    void'(planned_partial(81, 40, 31));
+    void'(planned_subband(84, 41));
+    wait_estimates_taken(800, "partial subbands");
+    ticks(40);
+    check_lane_busy("partial subbands");
+    check_lane_drops("partial subbands");
+    wait_idle(15000, "partial subbands");
+    choice_idle();
+
+    // an abort at every beat position
+    for (int length = 1; length < BEATS; length++) begin
+      void'(planned_partial(90 + length % 2, 42 + length % 8, length));
+    end
+    void'(planned_subband(92, 50));
+    wait_idle(8000, "abort sweep");
+    choice_idle();
+    check_lane_drops("abort sweep");
+  endtask
+
+  // A tag still pending in a loaded lane follows it there, behind the
+  // subbands already queued, while other lanes stand empty.
+  task automatic pending_lane();
+    int first;
+    int lane;
+    first = planned_subband(70, 51);
+    void'(planned_subband(70, 52));
+    void'(planned_subband(70, 53));
+    void'(planned_subband(71, 54));
+    lane = planned_subband(70, 55);
+    if (lane != first) begin
+      fail("lane choice model sent a pending tag elsewhere");
+    end
+    void'(planned_subband(72, 56));
+    wait_estimates_taken(800, "pending tag");
+    ticks(40);
+    check_lane_busy("pending tag");
+    wait_idle(15000, "pending tag");
+    choice_idle();
+  endtask
+
+  // Each round gives every lane one more subband, so the rounds walk every
+  // position of the pending tag lists. A repeated tag and a new tag, both
+  // cut short, probe the lists while each lane holds one subband.
+  task automatic list_positions();
+    int tag;
+    for (int round = 0; round < 17; round++) begin
+      tag = 100 + 5 * round;
+      for (int k = 0; k < 4; k++) begin
+        void'(planned_subband(tag + k, (4 * round + k) % SUBBANDS));
+      end
+      void'(planned_partial(tag + round % 4, 60, 1 + round));
+      void'(planned_partial(tag + 4, 61, 2));
+      wait_estimates_taken(800, "list positions");
+      check_lane_busy($sformatf("list positions, round %0d", round));
+      wait_idle(6000, "list positions");
+      choice_idle();
+    end
+    void'(planned_subband(99, 62));
+    wait_idle(6000, "list positions");
+    choice_idle();
+    check_lane_drops("list positions");
+  endtask
+
   task automatic test_bank_swap();
     int          drops_before;
     int          drops_after;
@@ -1532,6 +1718,10 @@ module bfw_tb;
     int          changed;
     logic [31:0] status;
     start_up(0);
+
+    drop_lanes();
+    pending_lane();
+    list_positions();
 
     // One tag keeps every subband in one lane. Each pause lasts until the
     // precoders of the compute bank have left, so the bank empties while the
