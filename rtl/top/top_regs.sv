@@ -158,13 +158,32 @@ module top_regs (
   end
 
   // lambda
+  // The write lands one cycle after the decode, because lambda fans out to
+  // all four lanes and the decode and the fan-out do not fit in one cycle.
+  logic [3:0]  lambda_strobe;
+  logic [31:0] lambda_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lambda_strobe <= 4'd0;
+    end else if (state == EXECUTE && target_register && request_write && register_index == 4'd1) begin
+      lambda_strobe <= request_wstrb;
+    end else begin
+      lambda_strobe <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lambda_data <= request_wdata;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lambda <= LAMBDA_RESET;
-    end else if (state == EXECUTE && target_register && request_write && register_index == 4'd1) begin
+    end else begin
       for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
-        if (request_wstrb[byte_lane]) begin
-          lambda[8*byte_lane +: 8] <= request_wdata[8*byte_lane +: 8];
+        if (lambda_strobe[byte_lane]) begin
+          lambda[8*byte_lane +: 8] <= lambda_data[8*byte_lane +: 8];
         end
       end
     end
