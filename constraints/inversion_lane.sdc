@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# inversion_lane.sdc : inversion lane, func and shift modes
+# -----------------------------------------------------------------------------
+
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset and
+# times the functional clock with scan_en free, so that shift paths get hold
+# repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# -----------------------------------------------------------------------------
+# Clock clk
+# -----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+  set period      10000.0
+  set budget      2000.0
+  set scan_budget 2000.0
+} elseif {$mode eq "func"} {
+  set period      1017.25
+  set budget      610.0
+  set scan_budget 610.0
+} else {
+  set period      1017.25
+  set budget      610.0
+  set scan_budget 203.0
+}
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+# Shift holds scan_en high, so every flop shifts and every clock gate is open
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Functional mode holds scan_en low, so flops capture and gates follow their enables
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Boundary
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The macros have a typical view alone, so they take twice the derate
+set macros [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late  1.10 -cell_delay $macros
+
+# -----------------------------------------------------------------------------
+# Ports against the mean clock arrival
+# -----------------------------------------------------------------------------
+
+# Every port is registered at the boundary, so the top keeps 60% of the period
+# in the functional mode and the tester 2 ns of 10 in shift.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Estimates in, precoders out
+set estimate_in  [get_ports {est_valid est_data[*] est_tag[*] est_abort}]
+set estimate_out [get_ports est_ready]
+set precoder_in  [get_ports pc_ready]
+set precoder_out [get_ports {pc_valid pc_data[*]}]
+set_input_delay  {*}$outside -max $budget $estimate_in
+set_input_delay  {*}$outside -min 0       $estimate_in
+set_output_delay {*}$outside -max $budget $estimate_out
+set_output_delay {*}$outside -min 0       $estimate_out
+set_input_delay  {*}$outside -max $budget $precoder_in
+set_input_delay  {*}$outside -min 0       $precoder_in
+set_output_delay {*}$outside -max $budget $precoder_out
+set_output_delay {*}$outside -min 0       $precoder_out
+
+# Regularization term and status
+set config_in  [get_ports {cfg_lambda[*]}]
+set status_out [get_ports {sts_drops[*] sts_busy}]
+set_input_delay  {*}$outside -max $budget $config_in
+set_input_delay  {*}$outside -min 0       $config_in
+set_output_delay {*}$outside -max $budget $status_out
+set_output_delay {*}$outside -min 0       $status_out
+
+# Reset
+set_input_delay  {*}$outside -max $budget [get_ports rst_n]
+set_input_delay  {*}$outside -min 0       [get_ports rst_n]
+
+# Scan. scan_en only switches in shift, at 10 ns with 2 ns outside. The flow
+# leaves it free at the functional period, so there it gets the same share,
+# 20% of the period, to keep its buffer tree from holding setup repair.
+set scan_in  [get_ports {scan_en scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max $scan_budget $scan_in
+set_input_delay  {*}$outside -min 0            $scan_in
+set_output_delay {*}$outside -max $budget      $scan_out
+set_output_delay {*}$outside -min 0            $scan_out

@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# gds.py : stream of the routed DEF with the cells' layout
+# -----------------------------------------------------------------------------
+
+import os
+import re
+import sys
+
+import pya
+
+results = os.environ["RESULTS"]
+design = os.environ["DESIGN"]
+platform = os.environ["PLATFORM_DIR"]
+
+# The technology's LEF path counts from the DEF's folder, so every LEF is
+# named here by its full path; otherwise the signal vias go missing.
+technology = pya.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+options.lefdef_config.lef_files = os.environ["PICTURE_LEFS"].split()
+
+layout = pya.Layout()
+layout.read(f"{results}/6_final.def", options)
+top = layout.cell(design)
+
+# Cell abstracts from the LEF give way to the cells' own layout
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for vt in os.environ["VT_LIST"].split():
+    layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
+
+stream = pya.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(design).copy_tree(top)
+
+# The kit's SRAMs have no layout; any other empty cell is an error
+empty = [cell.name for cell in stream.each_cell()
+         if cell.is_empty() and cell.name != design and not re.match(r"fakeram", cell.name)]
+if empty:
+    sys.exit(f"cells without layout: {' '.join(sorted(empty)[:20])}")
+
+stream.write(f"{results}/6_final.gds")
+print(f"wrote {results}/6_final.gds")

@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# route.tcl : global and detailed routing, filler
+# -----------------------------------------------------------------------------
+
+set ::env(STAGE_IN)     5_cts.odb
+set ::env(LOAD_CORNERS) "ss ff"
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/report.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_rc -clock -layer M5
+
+# Layers: signals up to the level's top layer, clocks from M4
+set bottom M2
+set top    $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment $bottom-$top 0.25
+
+# -----------------------------------------------------------------------------
+# Global route and repair
+# -----------------------------------------------------------------------------
+
+global_route \
+  -congestion_report_file $::env(REPORTS)/6_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_figures 6_global_route
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+detailed_route \
+  -output_drc $::env(REPORTS)/6_route_drc.rpt \
+  -verbose    1
+
+# Filler in every gap, then the supplies again. Decap cells carry M1 inside
+# and are left out here, since they can break spacing to the routed wires.
+set vt $::env(VT_FIRST)
+filler_placement [list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt]
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS)/6_route.odb

@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# views.tcl : partition abstract and timing view for one corner
+# -----------------------------------------------------------------------------
+# PARTITION, CORNER (ss, tt or ff), PARTITION_ODB and VIEWS from top.mk
+
+set partition $::env(PARTITION)
+set corner    $::env(CORNER)
+set views     $::env(VIEWS)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Views of one corner
+# -----------------------------------------------------------------------------
+# Each view is written in a session of its own corner. With several corners
+# loaded, every view would get the slow clock-to-output and hide hold misses.
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
+foreach lib $::env(SS_LIBS) {
+  read_liberty [string map [list _SS_ _${corner_tag}_] $lib]
+}
+
+read_db $::env(PARTITION_ODB)
+
+# The SRAMs have one typical view
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && ![info exists read($master)]} {
+    read_liberty $::env(LIB_DIR)/$master.lib
+    set read($master) 1
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The partition's own SDC less its port drivers and derates. A driving cell
+# on the clock port would be counted into every arc of the view, and the
+# top's 5% derate covers the view's arcs once.
+set source [open constraints/$partition.sdc]
+set text   [read $source]
+close $source
+set kept {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} continue
+  lappend kept $line
+}
+file mkdir $views
+set sdc $views/${partition}_views.sdc
+set target [open $sdc w]
+puts $target [join $kept "\n"]
+close $target
+read_sdc $sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(PARTITION_SPEF)]} {
+  read_spef $::env(PARTITION_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Write
+# -----------------------------------------------------------------------------
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
+}
+write_timing_model -library_name ${partition}_$corner -cell_name $partition $views/${partition}_$corner.lib
