@@ -220,4 +220,4 @@ The two banks swap when the compute bank has been read for the last time, the fi
 
 The precoder buffer holds one whole precoder of 32 beats. A precoder is sent only when all its beats are in the buffer, one beat a cycle through a register slice at the port, so with ``pc_ready`` held high it leaves in 32 cycles. The buffer gives the sequencer one credit per precoder entry (128 after reset) and returns four with every beat sent, and the sequencer holds back the precoder phase while no credit is left.
 
-``CMACS_PER_LANE`` must be 1. Other values stop elaboration.
+The lane has one multiply-accumulate unit, and the schedule above is written for it.

@@ -39,9 +39,10 @@ Analog partition  ``analog_weights`` ``u_analog``            19,000 cells       
 
 The block holds about 122,000 cells and 12 SRAMs as placed. The lane is
 hardened once and placed four times, the analog partition once, and the top
-twice, in the A0 and B0 outlines. The lane parameter ``CMACS_PER_LANE`` is 1
-and is not overridden at instantiation. A value of 2 is allowed and halves
-the compute time at the cost of a second multiplier.
+twice, in the A0 and B0 outlines. Each lane has one complex
+multiply-accumulate unit (the accepted range is one or two). One unit meets
+the turnaround with margin (section 9), so the schedule is written for one
+and the count is not a parameter of the RTL.
 
 1.2 Memories
 ------------

@@ -1,9 +1,7 @@
 // ---------------------------------------------------------------------------
 // inversion_lane.sv : zero-forcing precoder lane
 // ---------------------------------------------------------------------------
-module inversion_lane #(
-  parameter int CMACS_PER_LANE = 1
-) (
+module inversion_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -26,11 +24,6 @@ module inversion_lane #(
   output logic [15:0]  sts_drops,
   output logic         sts_busy
 );
-
-  // Only one multiply-accumulate unit is implemented.
-  if (CMACS_PER_LANE != 1) begin : g_cmacs_check
-    $error("inversion_lane: CMACS_PER_LANE must be 1");
-  end
 
   // chains are stitched by the flow
   assign scan_out = 4'd0;
