@@ -26,3 +26,8 @@ analog-%:
 # constraint that matches nothing, an illegal macro or an open supply
 ci-flow:
 	$(FLOW) LEVEL=inversion_lane ci
+
+# Every check of a landing: make ci
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

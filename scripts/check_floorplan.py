@@ -33,6 +33,8 @@ pin_sides             = [("est_", "west"), ("s_axi_", "west"), ("scan_", "west")
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--reference", help="A0 database that a B0 database must keep")
+parser.add_argument("--growth", type=float, default=0.0,
+                    help="points of utilization that the clock tree and repair still add")
 arguments = parser.parse_args()
 
 results = []
@@ -153,10 +155,12 @@ if level in utilization_target:
                     for instance in cells + taps)
     free_area = um(core.dx()) * um(core.dy()) - macro_area
     utilization = 100.0 * cell_area / free_area if free_area > 0 else 0.0
-    target = utilization_target[level]
+    # A database from before the tree is held to the target less the growth
+    # that the tree and hold repair still bring.
+    target = utilization_target[level] - arguments.growth
     report("utilization", abs(utilization - target) <= utilization_tolerance and cell_area > 0,
            f"{utilization:.1f}% ({cell_area:.0f} um2 over {free_area:.0f} um2), "
-           f"target {target:.0f} +/- {utilization_tolerance:.0f}")
+           f"target {target:.1f} +/- {utilization_tolerance:.0f}")
 
 # -----------------------------------------------------------------------------
 # Routing layers
