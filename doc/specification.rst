@@ -508,6 +508,36 @@ absorbs the whole change. The beam request ingress moves into the central
 channel. North pins keep their x positions, order and layers on the new
 edge. All other pins and the keep-out keep their coordinates.
 
+10.4 Outline Set From Synthesis
+-------------------------------
+
+The first synthesis gave a lane of 44,627 cells (6,212 µm² of standard
+cells), most of the growth over the first estimate being the whole-precoder
+buffer of section 6 (4,096 bits with its read multiplexer), and an analog
+partition of 10,789 cells. The lane keeps its 80 µm spine edge and takes its
+height from the area, and the analog partition keeps the height that its
+84 µm macros set. The partition outlines and the A0 outline follow from
+these sizes with the strips, spine and channels above. The table lists the
+outline that the floorplan script derives from the partition databases.
+
+====================== ================== ================== =============
+Region                 Lower left (µm)    Size (µm)          Orientation
+====================== ================== ================== =============
+Die, A0                0, 0               205.848 x 640.170
+Die, B0                0, 0               205.848 x 608.161
+``u_analog``           16.896, 20.52      115.452 x 94.5     R0
+``u_lane2``            16.896, 126.9      79.92 x 229.5      MX
+``u_lane3``            108.672, 126.9     79.92 x 229.5      MX
+``u_lane0``            16.896, 376.38     79.92 x 229.5      R0
+``u_lane1``            108.672, 376.38    79.92 x 229.5      R0
+====================== ================== ================== =============
+
+The die width is 17 + 2 x 79.92 + 12 + 17 µm, rounded up to whole sites. The
+height below the north strip is 20 + 94.5 + 12 + 2 x 229.5 + 20 µm, and the
+north strip of 34.29 µm exceeds 5% of the A0 height (32.01 µm), so B0 keeps
+a strip of 2.28 µm above the lanes. The channel between the lane columns is
+11.86 µm, the lower channel 11.88 µm and the spine 19.98 µm.
+
 11 Layers and Power
 ===================
 

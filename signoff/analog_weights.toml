@@ -55,3 +55,12 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["beam_data[22]", "beam_data[23]", "beam_data[24]", "beam_data[25]", "beam_data[26]",
+          "beam_data[27]", "beam_data[28]", "beam_data[29]", "beam_data[30]", "beam_data[31]"]
+reason = "reserved bits of the beam request, ignored by the specification"

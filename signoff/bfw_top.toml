@@ -65,3 +65,12 @@ reason = "scan flops are swapped in and chained by the flow after synthesis"
 patch   = "tests/faults/bvalid_no_reset.patch"
 command = "bash scripts/check_four_state.sh"
 says    = "FOUR-STATE FAIL"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["beam_data[22]", "beam_data[23]", "beam_data[24]", "beam_data[25]", "beam_data[26]",
+          "beam_data[27]", "beam_data[28]", "beam_data[29]", "beam_data[30]", "beam_data[31]"]
+reason = "reserved bits of the beam request, ignored by the specification"
