@@ -9,7 +9,7 @@ The architecture was reviewed against the requirements before design work
 started. Each finding was shown with a concrete failing case, and the
 architecture was changed as stated. The column "Covered by" names the
 testbench run (``+test=NAME``) or the flow run that covers each finding, and
-the result is entered when that run passes. The findings are listed below.
+the result names the run that passed. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ the result is entered when that run passes. The findings are listed below.
        pending tag to its own lane. The turnaround counts from the last beat
        first offered.
      - ``skew_tags``
-     - open until the run passes
+     - passes, bench at 840612d
    * - R2
      - Lane 0 empties its compute bank at cycle 2,132 while the fill bank
        holds one subband and beats 0 to 9 of the next. The swap split that
@@ -41,7 +41,7 @@ the result is entered when that run passes. The findings are listed below.
      - Banks swap only between subbands. A tag change before beat 32 drops
        the partial subband and counts it.
      - ``bank_swap``
-     - open until the run passes
+     - passes, bench at 840612d
    * - R3
      - With the staging register in the top, each 32-bit memory write
        rewrote a whole macro row, and only the last word of an entry
@@ -50,14 +50,14 @@ the result is entered when that run passes. The findings are listed below.
      - The staging registers sit in the analog partition, and the last word
        commits the entry or row.
      - ``axi_memory``
-     - open until the run passes
+     - passes, bench at 840612d
    * - R4
      - A beam read between the commits of one codebook entry gave elements
        0 to 20 new, 22 to 63 old and element 21 from both.
      - medium
      - The last word writes all three codebook macros in one cycle.
      - ``beam_rewrite``
-     - open until the run passes
+     - passes after a fix, bench at 840612d
    * - R5
      - A command level from ``aclk`` lasted two ``clk`` cycles, so the
        hand-off issued two reads. A one-cycle read valid launched on an even ``clk`` edge fell
@@ -66,7 +66,7 @@ the result is entered when that run passes. The findings are listed below.
      - Commands act once, qualified by an ``aclk`` phase flag. Results are
        held in ``clk`` until ``aclk`` takes them.
      - ``axi_parity``
-     - open until the run passes
+     - passes, bench at 840612d
    * - R6
      - With ``rst_n`` alone the slave kept accepting. A codebook read lost
        its reply and hung the R channel, and a calibration write was
@@ -75,7 +75,7 @@ the result is entered when that run passes. The findings are listed below.
      - The AXI4-Lite ports are not ready while either domain is in reset,
        including the partitions' reset register.
      - ``reset_clk``
-     - open until the run passes
+     - passes, bench at 840612d
    * - R7
      - A λ write reaching a lane at cycle 300 of a Gram phase regularized
        some diagonal entries with the old value and some with the new.
@@ -84,14 +84,14 @@ the result is entered when that run passes. The findings are listed below.
      - λ is a ``clk`` register reset by ``rst_n``. Each lane latches it when
        the Gram phase of a subband starts.
      - ``lambda_change``, ``reset_aclk``
-     - open until the run passes
+     - passes, bench at 840612d
    * - R8
      - The stock tap command skips rows shorter than 14 µm, so the cells in
        the 12 µm channels had no tap within the kit's distance.
      - medium
      - The floorplan script places taps in every channel row.
      - floorplan check script and signoff placement check
-     - open until the run passes
+     - passes, floorplan check and early placement check on A0 placed
    * - R9
      - The partitions were sized with 15% growth, but this kit has shown
        21% to 40%, and each SRAM input needs about five hold buffers. The
@@ -101,7 +101,7 @@ the result is entered when that run passes. The findings are listed below.
      - Size with 25% growth, the hold buffers and the 640 staging bits, and
        resize from the first routed area.
      - utilization script on every routed partition
-     - open until the run passes
+     - open: lane 53.5% and analog 48.0% after the tree, routed lane not yet measured
    * - R10
      - The sign-off tool's ``utilisation_pct`` counts macro area, so a
        partition on target reads far above its target there and the two
@@ -110,7 +110,7 @@ the result is entered when that run passes. The findings are listed below.
      - No design change. The specification names the project's figure, and
        both are reported.
      - utilization script on every routed partition
-     - open until the run passes
+     - open: both figures to be reported from the routed partitions
 
 2 Second Review
 ===============
@@ -135,7 +135,7 @@ through it. Each is listed below with its fix.
      - The distribution pulses ``est_abort`` on the lane that received the
        partial subband.
      - ``bank_swap``
-     - open until the run passes
+     - passes, bench at 840612d
    * - S2
      - The memory port cannot make the top wait, but a beam read could win
        the macro, so a calibration row already acknowledged could be lost.
@@ -143,7 +143,7 @@ through it. Each is listed below with its fix.
      - A memory access always takes the macro at once, and the beam
        pipeline stalls for one cycle.
      - ``beam_rewrite``
-     - open until the run passes
+     - passes, bench at 840612d
    * - S3
      - An asynchronously asserted reset reached the synchronously reset
        flops at an arbitrary time, so some bits of a loaded command reset and
@@ -152,7 +152,7 @@ through it. Each is listed below with its fix.
      - Two plain flops follow the two asynchronously cleared stages of
        each synchronizer.
      - ``reset_min``
-     - open until the run passes
+     - passes, bench at 840612d
    * - S4
      - Finishing every caught access with SLVERR broke the protocol for each
        reset alone. Under ``rst_n`` a presented ``bvalid`` was withdrawn, and
@@ -162,11 +162,47 @@ through it. Each is listed below with its fix.
        ``aresetn`` the access is discarded without a response and the ``clk``
        side clears its result.
      - ``reset_clk``, ``reset_aclk``
-     - open until the run passes
+     - passes, bench at 840612d
    * - S5
      - After ``rst_n`` alone the lanes used a different λ from the one read
        back over AXI4-Lite.
      - medium
      - LAMBDA is held only in the ``clk`` domain.
      - ``reset_clk``, ``reset_aclk``
-     - open until the run passes
+     - passes, bench at 840612d
+
+3 Later Findings
+================
+
+Runs of the full design found two more faults in the implementation of the
+plan. They are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - The lane sent each precoder while computing it, one beat about every
+       32 cycles. Since the merge forwards whole precoders, one lane held the
+       port for up to 971 cycles and the others stalled, and 64 subbands took
+       57,812 cycles against 39,321.
+     - high
+     - The lane holds a whole precoder and sends it at one beat a cycle once
+       it is complete.
+     - ``workload``, ``skew_tags``
+     - passes, 31,208 cycles, bench at 840612d
+   * - F2
+     - The analog partition read the codebook for each beat, so a commit
+       between two beats of one request gave that request two entry
+       versions.
+     - medium
+     - The first beat reads all three macros, and the request's phases are
+       held for its four beats.
+     - ``beam_rewrite``
+     - passes, bench at 840612d

@@ -1,0 +1,12 @@
+run,level,rtl commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC markers,standard-cell area (um2),record
+lane-1,inversion_lane,ddf0bf9,placement,-239.3,-19618,,,,3558.3 (synthesis),lane_placement.rst
+lane-2,inversion_lane,ddf0bf9,placement,-12.1,-19.5,+16.1,,,3913.4 (synthesis),lane_placement.rst
+lane-3,inversion_lane,6d47754,placement,+24.0,0,+11.2,,,6212.2 (synthesis),lane_placement.rst
+lane-4,inversion_lane,6d47754,clock tree and repair,+6.2,0,+2.2,,,7961.9,flow_notes.md
+analog-1,analog_weights,638c38d,placement,+3.2,0,+13.6,,,1386.7 (synthesis),flow_notes.md
+analog-3,analog_weights,638c38d,placement,+99.0,0,+11.9,,,1508.2 (synthesis),flow_notes.md
+analog-4,analog_weights,a550ee7,clock tree and repair,-4.4,-9.3,-51.4,,,2251.9,flow_notes.md
+analog-5,analog_weights,a550ee7,global route,-4.1,,-24.1,0,,2251.9,flow_notes.md
+analog-6,analog_weights,a550ee7,GDS and signoff run,-5.3,-9.1,-13.7,0,0 (router); drc 0 judged,2213.6,analog_signoff.rst
+top-a0-1,bfw_top A0,588b21a,placement,-27.0,-127,+20.2,,,1786.8 (synthesis),flow_notes.md
+top-b0-1,bfw_top B0,588b21a,placement,-73.8,-1084,+20.3,,,1786.8 (synthesis),flow_notes.md
