@@ -5,6 +5,15 @@
 set ::env(STAGE_IN) 3_pdn.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# The layer range is kept in the database, where later stages and the
+# floorplan check read it
+if {[info exists ::env(TOP_ROUTING_LAYER)]} {
+  set top $::env(TOP_ROUTING_LAYER)
+} else {
+  set top $::env(MAX_ROUTING_LAYER)
+}
+set_routing_layers -signal M2-$top
+
 # Synthesis buffers go, ports get their own
 remove_buffers
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_$::env(VT_FIRST)
