@@ -53,10 +53,14 @@ for inst in list(block.getInsts()):
     inst.findITerm("SI").connect(net)
     swapped += 1
 
-# The RTL ties the scan outputs low; stitching drives them
+# The RTL ties this level's own scan outputs low; stitching drives them.
+# Bits that carry a hardened partition's chain stay as they are.
+own_chains = set()
+for entry in os.environ["SCAN_CHAINS"].split():
+    own_chains.update(f"scan_out[{number}]" for number in entry.split(":")[1].split(","))
 ties = set()
 for bterm in block.getBTerms():
-    if re.fullmatch(r"scan_out\[\d+\]", bterm.getName()) and bterm.getNet() is not None:
+    if bterm.getName() in own_chains and bterm.getNet() is not None:
         net = bterm.getNet()
         for iterm in net.getITerms():
             if iterm.isOutputSignal():
