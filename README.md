@@ -61,8 +61,10 @@ databases.
 
 - Routing, views from routed partitions, IR drop and the sign-off runs of the
   lane and the top; the first whole `signoff run` of the analog partition.
-- The top's scan chains into the partitions are cut by the scan swap stage
-  at the top (the floorplan check fails `partition_chains`).
+- The top's scan swap stage cut the partition chains (the floorplan check
+  failed `partition_chains` on the A0 placement at 588b21a). The stage now
+  detaches only the top's own scan outputs (bcc3ba9); the top was re-run
+  through scan stitching, but the check was not run on the result.
 - The lane is 80 x 229.5 um rather than the planned 80 x 130 um, because of
   the whole-precoder buffer (`runs/turnaround.rst`); the die grew from the
   planned 206 x 436 um to 205.848 x 640.170 um.
