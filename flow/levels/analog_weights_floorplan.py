@@ -18,6 +18,7 @@ design.readDb(f"{results}/2_1_floorplan.odb")
 block = design.getBlock()
 core = block.getCoreArea()
 die = block.getDieArea()
+micron = block.getDbUnitsPerMicron()
 
 
 def um(value):
@@ -70,7 +71,7 @@ place(calibration[0], (core.xMax() - calibration_width) // site * site, "R0")
 for inst in codebook + calibration:
     box = inst.getBBox()
     print(f"macro {inst.getName():40s} {inst.getMaster().getName():18s} {inst.getOrient():3s} "
-          f"at {box.xMin() / 1000:8.3f} {box.yMin() / 1000:8.3f}")
+          f"at {box.xMin() / micron:8.3f} {box.yMin() / micron:8.3f}")
 
 halo = os.environ["MACRO_HALO"]
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
@@ -91,12 +92,12 @@ place_row(block, memory, "north", beam_start - 4.0 - len(memory) * pitch, pitch,
 
 # Element words along the whole south edge
 elements = ports(block, "elem_valid", "elem_ready", "elem_data*")
-spread = (die.dx() / 1000 - 4.0) / len(elements)
+spread = (die.dx() / micron - 4.0) / len(elements)
 place_row(block, elements, "south", 2.0, spread, "M5")
 
 # Clock, reset and scan on the west edge, below the macros
 control = ports(block, "clk", "rst_n", "scan_en", "scan_in*", "scan_out*")
-below = min(inst.getBBox().yMin() for inst in codebook) / 1000
+below = min(inst.getBBox().yMin() for inst in codebook) / micron
 place_row(block, control, "west", below / 2 - len(control) * pitch / 2, pitch, "M4")
 
 check_all_placed(block)

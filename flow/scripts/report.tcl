@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Cell count, area, utilization over the core less macros, threshold
-# voltage mix (taps left out) and slack, into reports/STAGE_figures.txt
+# voltage mix (taps left out) and slack, into reports/STAGE_figures.txt.
+# Filler carries no logic and is left out of every figure.
 proc report_figures {stage} {
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -17,6 +18,7 @@ proc report_figures {stage} {
     set master [$inst getMaster]
     set size   [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     set name   [$master getName]
+    if {[string match FILLER* $name]} continue
     if {[$master isBlock]} {
       set macros [expr {$macros + $size}]
       continue
