@@ -112,7 +112,7 @@ FORCE:
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn global place cts route finish image ci clean
+.PHONY: synth floorplan pdn global place cts route eco finish image ci clean script
 .DELETE_ON_ERROR:
 
 synth:     $(RESULTS)/1_synth.v
@@ -122,6 +122,7 @@ global:    $(RESULTS)/4_2_scan.odb
 place:     $(RESULTS)/4_place.odb $(RESULTS)/4_place.png
 cts:       $(RESULTS)/5_cts.odb
 route:     $(RESULTS)/6_route.odb
+eco:       $(RESULTS)/6_eco.odb
 finish:    $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.v: $(RTL) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script $(RESULTS)/.synth.settings
@@ -162,7 +163,20 @@ $(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(SDC) $(SCRIPTS)/cts.tcl
 $(RESULTS)/6_route.odb: $(RESULTS)/5_cts.odb $(SDC) $(SCRIPTS)/route.tcl $(RESULTS)/.route.settings
 	$(OPENROAD) -log $(LOGS)/6_route.log $(SCRIPTS)/route.tcl
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_route.odb $(SCRIPTS)/finish.tcl
+# The ECO times the routed database on its own extraction, then fixes hold
+# with delay cells, setup by sizing and clock slew by the drivers' size.
+ECO_REPAIR         ?= 1
+ECO_HOLD_MARGIN    ?= 10
+ECO_CLOCK_SLEW     ?= 60
+export ECO_REPAIR ECO_HOLD_MARGIN ECO_CLOCK_SLEW
+
+$(RESULTS)/6_route.spef: $(RESULTS)/6_route.odb $(SCRIPTS)/extract.tcl
+	$(OPENROAD) -log $(LOGS)/6_2_extract.log $(SCRIPTS)/extract.tcl
+
+$(RESULTS)/6_eco.odb: $(RESULTS)/6_route.odb $(RESULTS)/6_route.spef $(SDC) $(SCRIPTS)/eco.tcl
+	$(OPENROAD) -log $(LOGS)/6_3_eco.log $(SCRIPTS)/eco.tcl
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_eco.odb $(SCRIPTS)/finish.tcl
 	$(OPENROAD) -log $(LOGS)/7_finish.log $(SCRIPTS)/finish.tcl
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SCRIPTS)/gds.py
@@ -179,3 +193,8 @@ ci: $(RESULTS)/4_2_scan.odb $(SCRIPTS)/ci_checks.tcl
 
 clean:
 	rm -rf $(RESULTS)
+
+# A script of one's own with the level's settings, for a look at a database:
+# make -f flow/flow.mk LEVEL=analog_weights SCRIPT=look.tcl script
+script:
+	$(OPENROAD) $(SCRIPT)

@@ -2,7 +2,7 @@
 # finish.tcl : final database, DEF, netlist and parasitics for the stream
 # -----------------------------------------------------------------------------
 
-set ::env(STAGE_IN)     6_route.odb
+set ::env(STAGE_IN)     6_eco.odb
 set ::env(LOAD_CORNERS) "ss ff"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/report.tcl

@@ -27,7 +27,12 @@ global_route \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+
+# Hold repair needs the delay cells here too: with buffers alone, the port
+# paths that share a driver with a setup-critical load stayed 57 ps short.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -35,6 +40,9 @@ global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_figures 6_global_route
+report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(REPORTS)/6_global_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS)/6_global_hold.txt
+write_db $::env(RESULTS)/6_0_global_route.odb
 
 # -----------------------------------------------------------------------------
 # Detailed route

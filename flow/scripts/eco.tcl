@@ -1,0 +1,179 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : hold, setup and clock slew fixes on the routed database
+# -----------------------------------------------------------------------------
+
+set ::env(STAGE_IN)     6_route.odb
+set ::env(LOAD_CORNERS) "ss ff"
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/report.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(RESULTS)/6_route.spef
+}
+
+set reports $::env(REPORTS)
+set block   [ord::get_db_block]
+set margin  $::env(ECO_HOLD_MARGIN)
+set slew    $::env(ECO_CLOCK_SLEW)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/6_eco_before_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_eco_before_hold.txt
+
+# The global router follows every edit from here on, so that the changed
+# nets get new guides
+set bottom M2
+set top    $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment $bottom-$top 0.25
+global_route -start_incremental
+
+# Masters before the edits, so that new and resized cells can be found
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set drivers {}
+
+# A level with ECO_REPAIR = 0 is only timed here and passes through
+if {$::env(ECO_REPAIR)} {
+
+# -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+
+# A clock net whose sinks see more than ECO_CLOCK_SLEW at the slow corner
+# gets its driver one size up, a clock gate within its own family.
+set upsize {
+  BUFx4_ASAP7_75t   BUFx8_ASAP7_75t
+  BUFx8_ASAP7_75t   BUFx12_ASAP7_75t
+  BUFx12_ASAP7_75t  BUFx16f_ASAP7_75t
+  ICGx1_ASAP7_75t   ICGx2_ASAP7_75t
+  ICGx2_ASAP7_75t   ICGx3_ASAP7_75t
+  ICGx3_ASAP7_75t   ICGx4_ASAP7_75t
+}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $slew} continue
+  set net    [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set inst   [get_cells -of_objects $driver]
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if {![regexp {^(.*_ASAP7_75t)_(\S+)$} $master -> family vt]} continue
+  if {![dict exists $upsize $family]} continue
+  dict set drivers [get_full_name $inst] [dict get $upsize $family]_$vt
+}
+dict for {name master} $drivers {
+  puts "clock slew: $name to $master"
+  replace_cell [get_cells $name] $master
+}
+
+# -----------------------------------------------------------------------------
+# Setup and hold
+# -----------------------------------------------------------------------------
+
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+repair_timing -hold -hold_margin $margin
+
+# Hold repair buffers at the driver and so leaves an endpoint that shares its
+# driver with a setup-critical load; those get a delay cell on their own pin.
+set delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+for {set round 0} {$round < 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -slack_max $margin]
+  if {![llength $ends]} break
+  set count 0
+  foreach path $ends {
+    set pin   [get_property $path endpoint]
+    set need  [expr {$margin - [get_property $path slack]}]
+    set room  [get_property $pin slack_max]
+    set index [expr {min(3, int($need / 15.0))}]
+    if {$room < 30.0 + 15.0 * $index} continue
+    insert_buffer -buffer_cell [lindex $delays $index] -load_pins [list $pin]
+    incr count
+  }
+  puts "hold round $round: [llength $ends] endpoints, $count delay cells"
+  if {!$count} break
+}
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+
+}
+
+# -----------------------------------------------------------------------------
+# Legal placement of the new and resized cells
+# -----------------------------------------------------------------------------
+
+# Only new and resized cells may move; every other cell is locked meanwhile
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO: [dict size $drivers] clock drivers resized, [llength $changed] cells new or resized"
+
+# A clean database passes through unchanged, without another detailed route
+if {![llength $changed]} {
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  write_db $::env(RESULTS)/6_eco.odb
+  report_figures 6_eco
+  exit
+}
+remove_fillers
+
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Route the changed nets
+# -----------------------------------------------------------------------------
+
+# Nets of every moved, resized or new cell lose what is left of their wires
+# and are routed again; the rest keep theirs.
+set touched 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "ECO: $touched nets rerouted"
+global_route -end_incremental
+
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+
+set fillers {}
+foreach vt $::env(VT_LIST) {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS)/6_eco.odb
+report_figures 6_eco
