@@ -103,6 +103,16 @@ for {set chain 0} {$chain < 23} {incr chain} {
 
 set_input_delay  {*}$clk_outside -max 410 $test_in
 set_input_delay  {*}$clk_outside -min 0   $test_in
+
+# Flow only: the scan ports switch only in shift, where the shift mode times
+# them at 10 ns, and sign-off holds scan_en low in this mode. At the
+# functional period the scan_en tree over the whole die and into every
+# partition (about 800 ps inside a lane), and chains that cross the die to a
+# partition, can never meet setup, so the flow times their hold alone.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
+}
 set_output_delay {*}$clk_outside -max 410 $test_out
 set_output_delay {*}$clk_outside -min 0   $test_out
 

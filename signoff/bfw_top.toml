@@ -1,14 +1,20 @@
 # -----------------------------------------------------------------------------
-# bfw_top.toml : sign-off configuration of the top, revision A0
+# bfw_top.toml : sign-off configuration of the top, A0 and B0
 # -----------------------------------------------------------------------------
+# B0: signoff run signoff/bfw_top.toml -D revision=B0 -D results=build/bfw_top/B0
 include  = "signoff/bfw_top.limits.toml"
+name     = "bfw_top_$revision"
 design   = "designs/bfw_top.json"
 patience = 4
 
+[vars]
+revision = "A0"
+results  = "build/bfw_top"
+
 [files]
-synth = "build/bfw_top/1_synth.v"
-odb   = "build/bfw_top/6_final.odb"
-gds   = "build/bfw_top/6_final.gds"
+synth = "$results/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Hardened partitions and memories

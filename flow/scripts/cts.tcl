@@ -60,6 +60,10 @@ foreach entry $macros {
   [$macro findITerm clk] connect $leaf
 }
 
+# A level with hardened blocks balances its tree against theirs
+if {$::env(BLOCK_SS_LIBS) ne ""} {
+  source $::env(SCRIPTS_DIR)/balance.tcl
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival

@@ -30,6 +30,27 @@ for cell in layout.each_cell():
 for vt in os.environ["VT_LIST"].split():
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
 
+# Hardened blocks bring their own stream. Their standard cells are the
+# top's, while their vias and other cells of their own take the block's name
+# as a prefix, so that none meets a top cell of the same name. The block's
+# emptied abstract is marked a ghost cell, which the read then fills.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for block_gds in os.environ.get("BLOCK_GDS", "").split():
+    block = pya.Layout()
+    block.read(block_gds)
+    name = block.top_cell().name
+    for cell in block.each_cell():
+        if cell.name != name and not re.search(r"_ASAP7_75t_|^fakeram", cell.name):
+            cell.name = f"{name}_{cell.name}"
+    renamed = f"{results}/{name}_merge.gds"
+    block.write(renamed)
+    if layout.cell(name) is None:
+        sys.exit(f"block {name} is not placed in {design}")
+    layout.cell(name).ghost_cell = True
+    layout.read(renamed, merge)
+    os.remove(renamed)
+
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)

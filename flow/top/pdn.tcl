@@ -41,8 +41,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # -----------------------------------------------------------------------------
 # Each partition's supply pins are M6 straps, reached from the top's M7.
+# In B0 the upper lanes end 17 nm below the core's top edge less a 1 um
+# halo, a channel that no strap fits, so the halo there reaches the edge.
+set halo [expr {$::env(REVISION) eq "B0" ? 1.1 : 1.0}]
 define_pdn_grid -name partitions -macro -cells {inversion_lane analog_weights} \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -16,14 +16,20 @@ override RESULTS  = build/bfw_top$(if $(filter B0,$(REVISION)),/B0)
 # Partition views
 # -----------------------------------------------------------------------------
 # The partitions are hard blocks here, read as an abstract and a timing view
-# per corner that are written from each partition's own database.
+# per corner that are written from each partition's own database. The
+# abstract blocks M1 to M6 over the whole partition but at its signal pins,
+# whatever the database's stage, so the top can be laid out from a partition
+# that is still being routed. Its timing views are then estimates, and are written again from
+# the final database before sign-off.
 PARTITIONS        = inversion_lane analog_weights
-PARTITION_STAGE  ?= 4_place
+VIEW_STAGE_inversion_lane ?= 6_final
+VIEW_STAGE_analog_weights ?= 6_final
 VIEWS             = build/views
 BLOCK_LEFS        = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef)
 BLOCK_SS_LIBS     = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_ss.lib)
 BLOCK_FF_LIBS     = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_ff.lib)
 BLOCK_TT_LIBS     = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_tt.lib)
+BLOCK_GDS         = $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
 
 # Synthesis; the reset synchronizers need the asynchronous-clear flop
 SYNTH_PERIOD      = 1017.25
@@ -40,8 +46,7 @@ HOLD_BUFFERS      = 0
 TAP_DISTANCE      = 25
 
 # Routing layers: signals on M2 to M7, M8 and M9 for the power mesh only
-MIN_ROUTING_LAYER = M2
-MAX_ROUTING_LAYER = M7
+TOP_ROUTING_LAYER = M7
 
 # Power grid
 PDN_TCL           = flow/top/pdn.tcl
@@ -56,25 +61,34 @@ SCAN_CHAINS       = clk:20,21,22 aclk:23
 SCAN_EXCLUDE      = _sync\.stage[1-4]
 
 export SYNTH_PERIOD CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS TAP_DISTANCE \
-       MIN_ROUTING_LAYER MAX_ROUTING_LAYER REVISION PLACE_DENSITY PLACE_PADDING SCAN_CHAINS SCAN_EXCLUDE \
-       BLOCK_TT_LIBS
+       TOP_ROUTING_LAYER REVISION PLACE_DENSITY PLACE_PADDING SCAN_CHAINS SCAN_EXCLUDE \
+       BLOCK_TT_LIBS BLOCK_GDS
 
 # -----------------------------------------------------------------------------
 # View rules
 # -----------------------------------------------------------------------------
-# The stages keep their default goal; synthesis waits for every view.
+# The layout stages wait for the abstracts alone. A view file is replaced
+# only when its content changes, so timing views written again from a later
+# database of the same partition leave the top's layout as it is.
 .DEFAULT_GOAL := synth
-$(RESULTS)/1_synth.v: $(BLOCK_LEFS) $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS) $(BLOCK_TT_LIBS)
+$(RESULTS)/1_synth.v: $(BLOCK_LEFS)
+$(RESULTS)/6_final.gds: $(BLOCK_GDS)
 
-$(VIEWS)/%.lef $(VIEWS)/%_ss.lib: build/%/$(PARTITION_STAGE).odb constraints/%.sdc flow/top/views.tcl
+.PHONY: views
+views: $(BLOCK_LEFS) $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS) $(BLOCK_TT_LIBS)
+
+define views
+$(VIEWS)/$(1).lef: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/top/views.tcl
 	@mkdir -p $(VIEWS)
-	PARTITION=$* CORNER=ss VIEWS=$(VIEWS) PARTITION_ODB=$< PARTITION_SPEF=build/$*/$(PARTITION_STAGE).spef \
-	  $(OPENROAD) -log $(VIEWS)/$*_ss.log flow/top/views.tcl
-
-$(VIEWS)/%_ff.lib: build/%/$(PARTITION_STAGE).odb constraints/%.sdc flow/top/views.tcl
-	PARTITION=$* CORNER=ff VIEWS=$(VIEWS) PARTITION_ODB=$< PARTITION_SPEF=build/$*/$(PARTITION_STAGE).spef \
-	  $(OPENROAD) -log $(VIEWS)/$*_ff.log flow/top/views.tcl
-
-$(VIEWS)/%_tt.lib: build/%/$(PARTITION_STAGE).odb constraints/%.sdc flow/top/views.tcl
-	PARTITION=$* CORNER=tt VIEWS=$(VIEWS) PARTITION_ODB=$< PARTITION_SPEF=build/$*/$(PARTITION_STAGE).spef \
-	  $(OPENROAD) -log $(VIEWS)/$*_tt.log flow/top/views.tcl
+	for corner in ss tt ff; do \
+	  PARTITION=$(1) CORNER=$$$$corner VIEWS=$(VIEWS) PARTITION_ODB=$$< \
+	    PARTITION_SPEF=build/$(1)/$(VIEW_STAGE_$(1)).spef \
+	    $$(OPENROAD) -log $(VIEWS)/$(1)_$$$$corner.log flow/top/views.tcl || exit 1; \
+	done
+	$$(PYTHON_EXE) flow/top/abstract.py $(VIEWS)/new/$(1).lef.raw $(VIEWS)/new/$(1).lef
+	for file in $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib; do \
+	  cmp -s $(VIEWS)/new/$$$$file $(VIEWS)/$$$$file || cp $(VIEWS)/new/$$$$file $(VIEWS)/$$$$file; \
+	done
+$(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib: $(VIEWS)/$(1).lef
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))

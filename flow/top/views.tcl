@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # views.tcl : partition abstract and timing view for one corner
 # -----------------------------------------------------------------------------
-# PARTITION, CORNER (ss, tt or ff), PARTITION_ODB and VIEWS from top.mk
+# PARTITION, CORNER (ss, tt or ff), PARTITION_ODB, PARTITION_SPEF and VIEWS
+# from top.mk; the views go to VIEWS/new first.
 
 set partition $::env(PARTITION)
 set corner    $::env(CORNER)
@@ -46,11 +47,13 @@ foreach line [split $text "\n"] {
   lappend kept $line
 }
 file mkdir $views
-set sdc $views/${partition}_views.sdc
+set sdc $views/${partition}_${corner}_views.sdc
 set target [open $sdc w]
 puts $target [join $kept "\n"]
 close $target
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(PARTITION_SPEF)]} {
@@ -62,7 +65,12 @@ if {[file exists $::env(PARTITION_SPEF)]} {
 # -----------------------------------------------------------------------------
 # Write
 # -----------------------------------------------------------------------------
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
+set new $views/new
+file mkdir $new
+write_timing_model -library_name ${partition}_$corner -cell_name $partition $new/${partition}_$corner.lib
+if {$corner ne "ss"} {
+  exit
 }
-write_timing_model -library_name ${partition}_$corner -cell_name $partition $views/${partition}_$corner.lib
+
+# abstract.py turns the raw abstract into the one the top reads
+write_abstract_lef -bloat_occupied_layers $new/$partition.lef.raw
