@@ -31,3 +31,21 @@ ci-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Every level from RTL to GDS, sign-off and the project's own checks; hours
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+
+# make scan-flush-inversion_lane, scan-flush-analog_weights, scan-flush-bfw_top;
+# other netlists with SCAN_FLUSH_FLAGS="--netlist FILE"
+scan-flush-%:
+	bash scripts/scan_flush.sh $(SCAN_FLUSH_FLAGS) $*
+
+# The same run with chain 1 tied to 0, which must end in SCAN FLUSH FAIL
+scan-broken-%:
+	bash scripts/scan_flush.sh $(SCAN_FLUSH_FLAGS) --break 1 $*
