@@ -160,8 +160,11 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
 $(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(SDC) $(SCRIPTS)/cts.tcl
 	$(OPENROAD) -log $(LOGS)/5_cts.log $(SCRIPTS)/cts.tcl
 
-$(RESULTS)/6_route.odb: $(RESULTS)/5_cts.odb $(SDC) $(SCRIPTS)/route.tcl $(RESULTS)/.route.settings
+$(RESULTS)/6_0_global_route.odb: $(RESULTS)/5_cts.odb $(SDC) $(SCRIPTS)/route.tcl $(RESULTS)/.route.settings
 	$(OPENROAD) -log $(LOGS)/6_route.log $(SCRIPTS)/route.tcl
+
+$(RESULTS)/6_route.odb: $(RESULTS)/6_0_global_route.odb $(SCRIPTS)/detail_route.tcl
+	$(OPENROAD) -log $(LOGS)/6_1_detail_route.log $(SCRIPTS)/detail_route.tcl
 
 # The ECO times the routed database on its own extraction, then fixes hold
 # with delay cells, setup by sizing and clock slew by the drivers' size.
