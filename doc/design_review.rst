@@ -101,7 +101,8 @@ the result names the run that passed. The findings are listed below.
      - Size with 25% growth, the hold buffers and the 640 staging bits, and
        resize from the first routed area.
      - utilization script on every routed partition
-     - open: lane 53.5% and analog 48.0% after the tree, routed lane not yet measured
+     - passes, lane 54.2% and analog 48.9% routed (targets 53% and 48%,
+       within 3 points), first full pass
    * - R10
      - The sign-off tool's ``utilisation_pct`` counts macro area, so a
        partition on target reads far above its target there and the two
@@ -110,7 +111,8 @@ the result names the run that passed. The findings are listed below.
      - No design change. The specification names the project's figure, and
        both are reported.
      - utilization script on every routed partition
-     - open: both figures to be reported from the routed partitions
+     - passes, analog 48.9% by the project's figure against 77.1% as
+       ``utilisation_pct`` in its sign-off run, first full pass
 
 2 Second Review
 ===============

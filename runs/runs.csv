@@ -10,3 +10,7 @@ analog-5,analog_weights,a550ee7,global route,-4.1,,-24.1,0,,2251.9,flow_notes.md
 analog-6,analog_weights,a550ee7,GDS and signoff run,-5.3,-9.1,-13.7,0,0 (router); drc 0 judged,2213.6,analog_signoff.rst
 top-a0-1,bfw_top A0,588b21a,placement,-27.0,-127,+20.2,,,1786.8 (synthesis),flow_notes.md
 top-b0-1,bfw_top B0,588b21a,placement,-73.8,-1084,+20.3,,,1786.8 (synthesis),flow_notes.md
+analog-7,analog_weights,6930385,GDS and signoff run after ECO,-14.0,-14.0,+8.0,0,0 (router); drc passes,2293.5,first_full_pass.rst
+lane-5,inversion_lane,6930385,GDS and signoff run,+14.3 (flow),0,-21.7 (flow; scan_en to SE),0,0 (router),8057.9,first_full_pass.rst
+top-a0-2,bfw_top A0,6930385,global route; detailed route stopped (DRT-0073),-121.8 (flow),-9730.3,-137.2,0,,2979.0,first_full_pass.rst
+top-b0-2,bfw_top B0,6930385,global route; detailed route stopped (DRT-0073),-119.8 (flow),-12011.1,-67.3,0,,2937.1,first_full_pass.rst

@@ -18,58 +18,100 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-The design is **not signed off**. Every level has been synthesized and
-placed on its designed floorplan; the partitions have clock trees, and the
-analog partition is routed to GDS. No level has a complete sign-off run yet.
+The design is **not signed off**. Every level has its clock tree and is
+globally routed; the lane and the analog partition are routed to GDS and
+have a whole `signoff run`. The top, in A0 and B0, stops before detailed
+routing: the router finds no access point on three partition pins
+(DRT-0073, see Open). The figures below come from the runs at commit
+6930385 of the RTL, recorded in `runs/first_full_pass.rst`; sign-off
+figures are those of `signoff run` in `build/signoff/NAME`, recorded in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, `build/so_top_bench2` at 840612d |
-| Beam request to first element word | 11 cycles | 9 | same run |
-| Precoder interval, one CMAC | about 2,100 cycles | 2,120 | lane unit bench, 6d47754 |
-| Setup at SS, lane | 0 ps | +24.0 placed, +6.2 after tree and repair | flow, lane, 6d47754 |
-| Setup at SS, analog partition | 0 ps | +5.4 routed (flow's own report) | flow, analog, a550ee7 |
-| Hold, analog partition | 0 ps | -17.2 routed (flow's own report, SS and FF) | same run |
-| Setup at SS, top A0 / B0 | 0 ps | -27.0 / -73.8 placed, before the lambda fix | flow, top, 588b21a |
-| SLVT share | at most 32% | lane 6.6%, analog 10.2%, top 9.7% | flow reports above |
-| Utilization, lane / analog | 53% / 48% | 53.5% / 48.0% after the tree | flow, `5_cts` figures |
-| Plain channels at the top | at most 12 um | 11.88 um | `scripts/check_floorplan.py`, A0 placed |
+| 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in each partition's sign-off run |
+| Beam request to first element word | 11 cycles | 9 | same |
+| Setup, lane (sign-off, every mode and corner) | 0 ps | see Open | `signoff run`, lane |
+| Setup, analog partition | 0 ps | -14.0 ps, 1 endpoint (SS, func) | `signoff run`, analog |
+| Hold, analog partition | 0 ps | +8.0 ps | same |
+| Setup / hold, top A0 | 0 ps | -121.8 / -137.2 ps at global route (flow's estimate) | flow, A0 |
+| Setup / hold, top B0 | 0 ps | -119.8 / -67.3 ps at global route (flow's estimate) | flow, B0 |
+| Utilization, lane / analog | 53% / 48% | 54.2% / 48.9% routed | `scripts/check_floorplan.py` on `6_final.odb` |
+| SLVT share | at most 32% | lane 6.8%, analog 8.3%, top 5.2% (A0) | same, top at global route |
+| Plain channels at the top | at most 12 um | 11.88 um | same, A0 and B0 at global route |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes | same |
+| B0 refit | only the north edge moves | 0 changes | same, `--reference` A0 |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4 | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop, analog | 1% | passes | `signoff run`, analog |
+| DRC and LVS, analog / lane | clean | pass / see Open | `signoff run` |
+| Power, analog partition | none stated | 25.7 mW | `signoff run`, analog |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | top 99.0 / 98.2, lane 98.5 / 97.6, analog 100 / 98.6 | `signoff --only coverage` |
-| Static IR drop | 1% a partition, 2% top | not run | |
-| DRC and LVS | clean | analog: router's check 0 markers; decks not run | |
+| Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
-Figures from placement and the flow's own reports rest on placement or
-flow-extracted parasitics and on the SRAMs' typical-only Liberty view with a
-10% derate, so they are estimates until `signoff run` times the routed
-databases.
+Figures that involve the SRAMs rest on their typical-only Liberty view with
+a 10% derate and are estimates. The top's figures rest on partition timing
+views written from the lane's global-route database and the analog
+partition's routed one, so they are estimates too.
+
+![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_route.png)
+
+The routed lane (80 x 229.5 um) and analog partition (115.5 x 94.5 um), and
+below the top A0 and B0 at global route.
+
+![A0](doc/images/bfw_top_a0_global_route.png) ![B0](doc/images/bfw_top_b0_global_route.png)
+
+### RTL freeze
+
+The RTL is frozen at 6930385. The first full pass called for no RTL change.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ### Closed
 
 - Specification, interface and review table (`doc/`), bit-accurate reference
   model (`model/`), full RTL of every level at full size, all 12 SRAMs behind
   wrappers.
-- The self-checking top-level bench: 12 runs, all passing, about 9 s
-  together; the partitions are tested where they stand.
-- Constraints by mode and interface; the project's OpenROAD flow under make
-  through routing for the partitions and through placement for the top in
-  A0 and B0; the floorplan check; the four-state reset check and its
-  planted fault.
+- The self-checking top-level bench: 12 runs, all passing; the partitions
+  are tested where they stand.
+- Full scan at every level, stitched by location within one clock, and a
+  shift simulation through every chain of each partition that fails on a
+  broken chain.
+- Clock trees at every level with the SRAMs on the register tree, and the
+  top's tree balanced against the partitions' own trees and across clk and
+  aclk (`flow/scripts/balance.tcl`).
+- The partitions routed with no router violation, filled and streamed to
+  GDS; an ECO stage on every routed database (`flow/scripts/eco.tcl`).
+- The analog partition's whole sign-off run: every check passes but setup
+  by 14.0 ps on one endpoint (`signoff/pending`).
+- The project's own checks: floorplan and targets, scan shift, flat timing,
+  B0 partition GDS comparison, the four-state reset check (`make signoff`
+  runs them with every level's layout and sign-off).
 
 ### Open
 
-- Routing, views from routed partitions, IR drop and the sign-off runs of the
-  lane and the top; the first whole `signoff run` of the analog partition.
-- The top's scan swap stage cut the partition chains (the floorplan check
-  failed `partition_chains` on the A0 placement at 588b21a). The stage now
-  detaches only the top's own scan outputs (bcc3ba9); the top was re-run
-  through scan stitching, but the check was not run on the result.
-- The lane is 80 x 229.5 um rather than the planned 80 x 130 um, because of
-  the whole-precoder buffer (`runs/turnaround.rst`); the die grew from the
-  planned 206 x 436 um to 205.848 x 640.170 um.
-- The design holds about 230,000 cells after the tree, against the plan's
-  122,000.
+- The top's detailed routing stops on DRT-0073 (no access point) for
+  cfg_lambda[0] of u_lane0 and u_lane2 and beam_data[0] of u_analog, in both
+  revisions. Every failing partition lies in the west column, whose offset
+  to the 0.036 um grids differs from the east column's, which is reached.
+  The floorplan now gives every partition the east column's offset; that
+  run was not finished in this pass (`runs/first_full_pass.rst`). The top therefore has no GDS, no flat timing, no scan flush, no B0
+  GDS comparison and no whole sign-off run; `signoff run --early` passes on
+  the A0 and B0 global-route databases.
+- The top's register tree spreads by about 250 ps at FF after global route,
+  so hold and the port registers' skew miss there; the flow's figures at
+  global route are -121.8 ps setup and -137.2 ps hold in A0.
+- Lane: see `signoff/pending` for the misses of its sign-off run. The lane's
+  detailed route takes about three hours at eight threads, so its ECO stage
+  passes the routed database through untouched.
+- Analog partition: setup at SS misses by 14.0 ps on elem_ready into the
+  enable of one output clock gate, whose clock pin is 160 ps ahead of the
+  mean arrival that the port budget counts from.
+- Hand-off views of the top (LEF, Liberty, netlist, SPEF) are not built yet.
+- Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
+  because of the whole-precoder buffer (`runs/turnaround.rst`), and the die
+  is 205.848 x 640.170 um against the planned 206 x 436 um. The design
+  holds 239,502 cells after repair (four lanes of 51,935, the analog
+  partition's 14,043 and the top's 17,719, taps left out), against the
+  plan's 122,000.
 
 ## Use
 
@@ -80,7 +122,10 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command): `signoff run --only lock,design,bench,mutants,coverage` on every level, the four-state reset check, `signoff run --early` on every level, the lane through global placement with its floorplan check |
-| `make lane-place`, `make analog-route` | one level through a stage (`flow/flow.mk`) |
+| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks; hours |
+| `make lane-place`, `make analog-finish` | one level through a stage (`flow/flow.mk`) |
+| `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
+| `bash scripts/flat_timing.sh` | flat timing of the top with each level's netlist and parasitics |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=B0 place` | the top in a revision |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
