@@ -31,7 +31,8 @@ figures are those of `signoff run` in `build/signoff/NAME`, recorded in
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in each partition's sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup, lane (sign-off, every mode and corner) | 0 ps | see Open | `signoff run`, lane |
+| Setup, lane | 0 ps | +33.1 ps | `signoff run`, lane |
+| Hold, lane | 0 ps | -14.0 ps, 9 SRAM write-data pins (FF) | same |
 | Setup, analog partition | 0 ps | -14.0 ps, 1 endpoint (SS, func) | `signoff run`, analog |
 | Hold, analog partition | 0 ps | +8.0 ps | same |
 | Setup / hold, top A0 | 0 ps | -121.8 / -137.2 ps at global route (flow's estimate) | flow, A0 |
@@ -42,9 +43,9 @@ figures are those of `signoff run` in `build/signoff/NAME`, recorded in
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes | same |
 | B0 refit | only the north edge moves | 0 changes | same, `--reference` A0 |
 | Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4 | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop, analog | 1% | passes | `signoff run`, analog |
-| DRC and LVS, analog / lane | clean | pass / see Open | `signoff run` |
-| Power, analog partition | none stated | 25.7 mW | `signoff run`, analog |
+| Static IR drop, lane / analog | 1% | passes / passes | `signoff run` |
+| DRC and LVS, lane / analog | clean | pass / pass | `signoff run` |
+| Power, lane / analog | none stated | 24.8 / 25.7 mW on the workload | `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
@@ -99,9 +100,11 @@ Later RTL changes need a reason from a report, a review or a failing test.
 - The top's register tree spreads by about 250 ps at FF after global route,
   so hold and the port registers' skew miss there; the flow's figures at
   global route are -121.8 ps setup and -137.2 ps hold in A0.
-- Lane: see `signoff/pending` for the misses of its sign-off run. The lane's
-  detailed route takes about three hours at eight threads, so its ECO stage
-  passes the routed database through untouched.
+- Lane: hold at FF misses by 14.0 ps on 9 SRAM write-data pins, and 72
+  scan-enable pins of the output buffer see 401 ps of slew (limit 320); the
+  other 25 checks of its sign-off run pass. The lane's detailed route takes
+  about three hours at eight threads and an ECO edit routes it again, so its
+  ECO stage passes the routed database through untouched.
 - Analog partition: setup at SS misses by 14.0 ps on elem_ready into the
   enable of one output clock gate, whose clock pin is 160 ps ahead of the
   mean arrival that the port budget counts from.
