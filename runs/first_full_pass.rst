@@ -121,7 +121,28 @@ multiple of 0.576 um, the east column's offset, which narrows the channel
 between the lane columns from 12.0 to 11.664 um. A0 and B0 were started again
 from synthesis with it; their result is not part of this record.
 
-5. Top at Global Route
+5. Partition Sign-off Runs
+--------------------------
+
+The table gives the whole ``signoff run`` of each partition on its final
+database, with the figures recorded in ``runs/signoff.csv``.
+
+================== ======================== ===============================================
+Level              Passed                   Failed, with figure
+================== ======================== ===============================================
+analog_weights     25 checks, DRC and LVS   slack: setup -14.0 ps at SS on 1 endpoint
+                   among them, 25.7 mW
+inversion_lane     25 checks, DRC and LVS   slack: hold -14.0 ps at FF on 9 SRAM write-data
+                   among them, 24.8 mW      pins; electrical: 401 ps slew on 72 scan-enable
+                                            pins (limit 320)
+================== ======================== ===============================================
+
+The lane's setup passes with +33.1 ps, where the flow's own extraction read
++14.3 ps. Its flow report also showed -21.7 ps of hold from scan_en to the
+scan-enable pins, a path that exists only while the flow leaves scan_en
+free; sign-off holds scan_en in both modes and does not time it.
+
+6. Top at Global Route
 ----------------------
 
 Both revisions route globally with no overflow. At global route the
@@ -139,7 +160,7 @@ parasitics of the long branches add to it. ``signoff run --early`` passes on
 both global-route databases (constraints, exceptions, taps), and the
 floorplan check passes on both, B0 against A0 included.
 
-6. Own Checks
+7. Own Checks
 -------------
 
 =========================================== ================================ =========
