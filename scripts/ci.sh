@@ -8,22 +8,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-check() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - started)) s)"
-    tail -15 "$out/$name.log"
-  fi
-}
+source scripts/checks.sh
 
 # lane flow in the background
 make ci-flow THREADS=8 > "$out/lane_flow.log" 2>&1 &

@@ -7,35 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=build/own_checks
 mkdir -p "$out"
-passed=0
-failed=0
-
-check() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - started)) s)"
-    tail -5 "$out/$name.log"
-  fi
-}
-
-# A run that must fail, to show that the check can
-refuse() {
-  local name=$1
-  shift
-  if "$@" > "$out/$name.log" 2>&1; then
-    failed=$((failed + 1))
-    echo "FAIL  $name (passed a broken input)"
-  else
-    passed=$((passed + 1))
-    echo "PASS  $name (refused a broken input)"
-  fi
-}
+source scripts/checks.sh
 
 top() {
   make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk "$@"

@@ -167,13 +167,7 @@ global_route -end_incremental
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
-set fillers {}
-foreach vt $::env(VT_LIST) {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+source $::env(SCRIPTS_DIR)/fill.tcl
 
 write_db $::env(RESULTS)/6_eco.odb
 report_figures 6_eco
