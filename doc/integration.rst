@@ -14,8 +14,9 @@ described in the Specification and the Interface documents.
 2 Hand-off Views
 ================
 
-The following views are handed over for each revision. The Makefile builds
-them from the signed-off databases.
+The following views are handed over for each revision, from the signed-off
+databases. The Makefile does not build them yet, because the top has no
+routed database.
 
 ============== ================ ================================================
 View           Format           Content
