@@ -116,10 +116,12 @@ pin of each instance class that it cannot reach, and every class that fails
 lies in the west column, at x = 16.896 um, while the lanes at 108.672 um are
 reached. Both columns put the pins on M5 tracks (0.048 um), but they differ
 by 0.048 um modulo 0.144 um, the common multiple of the M5 pitch and the
-0.036 um grids. The floorplan now places every partition at 0.384 um past a
-multiple of 0.576 um, the east column's offset, which narrows the channel
-between the lane columns from 12.0 to 11.664 um. A0 and B0 were started again
-from synthesis with it; their result is not part of this record.
+0.036 um grids. A run of A0 from synthesis with every partition at the east
+column's offset (0.384 um past a multiple of 0.576 um) stopped on the same
+three pins, so the offset is not the cause and the floorplan went back to
+the 0.192 um grid. The cause is open. What the west column has and the east
+column lacks is the dense top logic of the spine's west half beside the
+lanes' pin edges, and the analog partition below.
 
 5. Partition Sign-off Runs
 --------------------------

@@ -47,8 +47,7 @@ core_margin     = float(os.environ["CORE_MARGIN"])
 
 site_width      = 0.054
 row_height      = 0.27
-macro_grid_x    = 0.576
-macro_offset_x  = 0.384
+macro_grid_x    = 0.192
 macro_grid_y    = 0.54
 
 # -----------------------------------------------------------------------------
@@ -95,15 +94,10 @@ block.setCoreArea(odb.Rect(dbu(core_left), dbu(core_bottom), dbu(core_right), db
 # -----------------------------------------------------------------------------
 # Lanes 2 and 3 are mirrored about the x axis, so all four pin edges face the
 # spine. Positions are taken from the south, so B0 keeps every one of them.
-# Every partition sits at 0.384 um past a multiple of 0.576 um, which keeps
-# the pins on the M5 tracks (0.048 um) and gives each the same offset to the
-# 0.036 um grids. The west column at 16.896 um left the router no access
-# point on the lanes' and the analog partition's pins (DRT-0073), while the
-# east column at 108.672 um, at this offset, was reached.
-analog_x = snap(west_strip, macro_grid_x, macro_offset_x)
+analog_x = snap(west_strip, macro_grid_x)
 analog_y = math.ceil(max(south_strip, keep_out) / macro_grid_y) * macro_grid_y
-left_x = snap(west_strip, macro_grid_x, macro_offset_x)
-right_x = snap(left_x + lane_width + channel, macro_grid_x, macro_offset_x)
+left_x = snap(west_strip, macro_grid_x)
+right_x = snap(left_x + lane_width + channel, macro_grid_x)
 lower_y = snap(analog_y + analog_height + channel, macro_grid_y)
 upper_y = snap(lower_y + lane_height + spine, macro_grid_y)
 

@@ -91,10 +91,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 - The top's detailed routing stops on DRT-0073 (no access point) for
   cfg_lambda[0] of u_lane0 and u_lane2 and beam_data[0] of u_analog, in both
-  revisions. Every failing partition lies in the west column, whose offset
-  to the 0.036 um grids differs from the east column's, which is reached.
-  The floorplan now gives every partition the east column's offset; that
-  run was not finished in this pass (`runs/first_full_pass.rst`). The top therefore has no GDS, no flat timing, no scan flush, no B0
+  revisions. Every failing partition lies in the west column, while the
+  east column is reached. Wider openings in the abstracts and another grid
+  offset for the partitions did not change it; the cause is not yet found
+  (`runs/first_full_pass.rst`). The top therefore has no GDS, no flat timing, no scan flush, no B0
   GDS comparison and no whole sign-off run; `signoff run --early` passes on
   the A0 and B0 global-route databases.
 - The top's register tree spreads by about 250 ps at FF after global route,
