@@ -22,10 +22,12 @@ The design is **not signed off**. Every level has its clock tree and is
 globally routed; the lane and the analog partition are routed to GDS and
 have a whole `signoff run`. The top, in A0 and B0, stops before detailed
 routing: the router finds no access point on three partition pins
-(DRT-0073, see Open). The figures below come from the runs at commit
-6930385 of the RTL, recorded in `runs/first_full_pass.rst`; sign-off
-figures are those of `signoff run` in `build/signoff/NAME`, recorded in
-`runs/signoff.csv`.
+(DRT-0073, see Open). The figures below come from the runs of the RTL at
+6930385 with the flow as it stood between 19e8c3e and 52d266b, recorded in
+`runs/first_full_pass.rst`; sign-off figures are those of `signoff run`,
+recorded in `runs/signoff.csv`. Later commits split the routing stage and
+share the filler step without a change of function; no rebuild has
+confirmed that yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
