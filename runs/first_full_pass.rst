@@ -10,14 +10,19 @@ pinned thread counts. The table gives each stage that decided something. The
 flow's own figures are at SS with placement or global-route parasitics, and
 at SS and FF with the flow's extraction from routing on.
 
-=============================== ============== ============== ============== ==================
-Stage                           analog         lane           top A0         top B0
-=============================== ============== ============== ============== ==================
-placed, setup / hold (ps)       +111.6 / +10.3 +0.3 / +12.2   -14.3 / +20.2  see section 4
+=============================== ============== ============== ==============
+Stage                           analog         lane           top A0
+=============================== ============== ============== ==============
+placed, setup / hold (ps)       +111.6 / +10.3 +0.3 / +12.2   -14.3 / +20.2
 tree and repair, setup / hold   -14.0 / -45.7  +0.5 / +1.6    +0.9 / +3.6
-global route, setup / hold      -5.4 / -57.1   +0.2 / +5.0    -165.8 / -124.0
-utilization after repair        47.9%          54.2%          5.6% (top)
-=============================== ============== ============== ============== ==================
+global route, setup / hold      -5.4 / -57.1   +0.2 / +5.0    -121.8 / -137.2
+utilization after repair        47.9%          54.2%          6.5% (top)
+=============================== ============== ============== ==============
+
+The top's placed and tree figures come from the A0 run before the change of
+abstracts in section 4, and its global-route figures from the run after it,
+whose placed and tree reports were overwritten by a later trial. B0 at
+global route read -119.8 ps setup and -67.3 ps hold.
 
 2. Analog Partition: Port Hold and the ECO Stage
 ------------------------------------------------
@@ -80,9 +85,9 @@ the source against about 668 ps for the lanes' flops. aclk, which has a port
 of its own, got no delay at all, so every crossing with clk was 700 ps out.
 ``flow/scripts/balance.tcl`` now takes root delay buffers out until the
 registers meet the partitions' flops, and puts buffers at the aclk root
-until its registers meet those of clk. In the run recorded here no buffer
-had to go (registers 858.9 ps, partition flops 869.8 ps) and aclk took 30
-buffers (823.4 ps).
+until its registers meet those of clk. In the A0 run before the change of
+abstracts below no buffer had to go (registers 858.9 ps, partition flops
+869.8 ps) and aclk took 30 buffers (823.4 ps).
 
 Detailed routing of the first A0 stopped with DRT-0073 (no access point
 for u_analog/clk): the raw abstract blocked every metal layer over the
