@@ -12,7 +12,11 @@ raw, out = sys.argv[1:3]
 text = open(raw).read()
 layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
 dbu = 1000
-clearance = 0.05
+# The router counts a blockage as wide metal, and wide metal on M4 and M5
+# wants 0.072 um to any wire (the technology's spacing table). At 0.05 um
+# no access point of any pin was legal (DRT-0073, reported once for each
+# unique instance); 0.10 um leaves room for the access wire.
+clearance = 0.10
 
 # -----------------------------------------------------------------------------
 # Outline and signal pins

@@ -90,16 +90,75 @@ core_top = snap(die_height - core_margin, row_height)
 block.setCoreArea(odb.Rect(dbu(core_left), dbu(core_bottom), dbu(core_right), dbu(core_top)))
 
 # -----------------------------------------------------------------------------
+# Tracks and routing layers
+# -----------------------------------------------------------------------------
+for grid in list(block.getTrackGrids()):
+    odb.dbTrackGrid_destroy(grid)
+design.evalTclString(f"source {os.environ['FLOW_HOME']}/platforms/asap7/openRoad/make_tracks.tcl")
+
+# M8 and M9 carry only the power mesh.
+bottom_layer = technology.findLayer(os.environ.get("MIN_ROUTING_LAYER", "M2"))
+top_layer = technology.findLayer(os.environ.get("MAX_ROUTING_LAYER", "M7"))
+block.setMinRoutingLayer(bottom_layer.getRoutingLevel())
+block.setMaxRoutingLayer(top_layer.getRoutingLevel())
+
+# A partition's pins lie on its own tracks; the top reaches them only if they
+# also lie on the top's. Each partition is moved up or right by less than a
+# track pitch until every signal pin's centre is on a track of its layer:
+# M4 pins fix the partition's y, M5 pins its x.
+def track_grid(layer_name, axis):
+    grid = block.findTrackGrid(technology.findLayer(layer_name))
+    if grid is None:
+        raise SystemExit(f"floorplan: no track grid on {layer_name}")
+    patterns = grid.getNumGridPatternsY() if axis == "y" else grid.getNumGridPatternsX()
+    if patterns != 1:
+        raise SystemExit(f"floorplan: {layer_name} has {patterns} track patterns in {axis}")
+    origin, _, step = grid.getGridPatternY(0) if axis == "y" else grid.getGridPatternX(0)
+    return origin, step
+
+
+def on_track(instance, x, y, orientation):
+    master = instance.getMaster()
+    size = {"x": master.getWidth(), "y": master.getHeight()}
+    flipped = {"x": orientation in ("MY", "R180"), "y": orientation in ("MX", "R180")}
+    placed = {"x": dbu(x), "y": dbu(y)}
+    for layer_name, axis in (("M4", "y"), ("M5", "x")):
+        origin, step = track_grid(layer_name, axis)
+        residues = set()
+        for term in master.getMTerms():
+            if term.getSigType() in ("POWER", "GROUND"):
+                continue
+            for pin in term.getMPins():
+                for box in pin.getGeometry():
+                    if box.getTechLayer().getName() != layer_name:
+                        continue
+                    centre = (box.yMin() + box.yMax()) // 2 if axis == "y" else (box.xMin() + box.xMax()) // 2
+                    if flipped[axis]:
+                        centre = size[axis] - centre
+                    residues.add((origin - centre) % step)
+        if len(residues) > 1:
+            raise SystemExit(f"floorplan: {master.getName()} has {layer_name} pins on more than one track phase")
+        if residues:
+            residue = residues.pop()
+            placed[axis] += (residue - placed[axis]) % step
+    return placed["x"] / micron, placed["y"] / micron
+
+
+# -----------------------------------------------------------------------------
 # Partition placement
 # -----------------------------------------------------------------------------
 # Lanes 2 and 3 are mirrored about the x axis, so all four pin edges face the
 # spine. Positions are taken from the south, so B0 keeps every one of them.
 analog_x = snap(west_strip, macro_grid_x)
 analog_y = math.ceil(max(south_strip, keep_out) / macro_grid_y) * macro_grid_y
+analog_x, analog_y = on_track(analog, analog_x, analog_y, "R0")
 left_x = snap(west_strip, macro_grid_x)
 right_x = snap(left_x + lane_width + channel, macro_grid_x)
 lower_y = snap(analog_y + analog_height + channel, macro_grid_y)
 upper_y = snap(lower_y + lane_height + spine, macro_grid_y)
+left_x, upper_y = on_track(lanes[0], left_x, upper_y, "R0")
+right_x, _ = on_track(lanes[1], right_x, upper_y, "R0")
+_, lower_y = on_track(lanes[2], left_x, lower_y, "MX")
 
 placement = [
     (lanes[0], left_x,   upper_y, "R0"),
@@ -176,19 +235,6 @@ for index in range(row_count):
             continue
         odb.dbRow_create(block, f"row_{index}_{part}", site, dbu(start), dbu(y), orientation,
                          "HORIZONTAL", sites, dbu(site_width))
-
-# -----------------------------------------------------------------------------
-# Tracks and routing layers
-# -----------------------------------------------------------------------------
-for grid in list(block.getTrackGrids()):
-    odb.dbTrackGrid_destroy(grid)
-design.evalTclString(f"source {os.environ['FLOW_HOME']}/platforms/asap7/openRoad/make_tracks.tcl")
-
-# M8 and M9 carry only the power mesh.
-bottom_layer = technology.findLayer(os.environ.get("MIN_ROUTING_LAYER", "M2"))
-top_layer = technology.findLayer(os.environ.get("MAX_ROUTING_LAYER", "M7"))
-block.setMinRoutingLayer(bottom_layer.getRoutingLevel())
-block.setMaxRoutingLayer(top_layer.getRoutingLevel())
 
 # -----------------------------------------------------------------------------
 # Pins

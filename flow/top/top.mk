@@ -78,7 +78,7 @@ $(RESULTS)/6_final.gds: $(BLOCK_GDS)
 views: $(BLOCK_LEFS) $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS) $(BLOCK_TT_LIBS)
 
 define views
-$(VIEWS)/$(1).lef: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/top/views.tcl
+$(VIEWS)/$(1).lef: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/top/views.tcl flow/top/abstract.py
 	@mkdir -p $(VIEWS)
 	for corner in ss tt ff; do \
 	  PARTITION=$(1) CORNER=$$$$corner VIEWS=$(VIEWS) PARTITION_ODB=$$< \
