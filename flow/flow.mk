@@ -171,7 +171,9 @@ $(RESULTS)/6_route.odb: $(RESULTS)/6_0_global_route.odb $(SCRIPTS)/detail_route.
 ECO_REPAIR         ?= 1
 ECO_HOLD_MARGIN    ?= 10
 ECO_CLOCK_SLEW     ?= 60
-export ECO_REPAIR ECO_HOLD_MARGIN ECO_CLOCK_SLEW
+ECO_SKEW_PINS      ?=
+ECO_SKEW_CELL      ?= BUFx2_ASAP7_75t_R
+export ECO_REPAIR ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_SKEW_PINS ECO_SKEW_CELL
 
 $(RESULTS)/6_route.spef: $(RESULTS)/6_route.odb $(SCRIPTS)/extract.tcl
 	$(OPENROAD) -log $(LOGS)/6_2_extract.log $(SCRIPTS)/extract.tcl

@@ -37,3 +37,11 @@ TOP_ROUTING_LAYER   = M6
 export SYNTH_PERIOD MACRO_ORIENTATIONS CORE_HEIGHT CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS \
        MACRO_HALO TAP_DISTANCE BEAM_PIN_X PLACE_DENSITY PLACE_PADDING SCAN_CHAINS \
        TOP_ROUTING_LAYER
+
+# ECO: elem_ready reaches the clock gate of output slot 5 through four gates,
+# and the gate's clock pin is clocked about 160 ps ahead of the mean arrival
+# that the port's 610 ps budget counts from; sign-off read -14.0 ps at SS.
+# A buffer on that clock pin alone gave the path 28 ps in a trial on the
+# final database (+2.2 to +30.2 ps by the flow's timing).
+ECO_SKEW_PINS       = u_output.g_slot[5].u_gate.u_icg/CLK
+export ECO_SKEW_PINS

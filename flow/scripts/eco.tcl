@@ -73,6 +73,25 @@ dict for {name master} $drivers {
 }
 
 # -----------------------------------------------------------------------------
+# Useful skew
+# -----------------------------------------------------------------------------
+
+# A clock pin listed in ECO_SKEW_PINS gets a buffer of its own, so that a
+# clock gate whose enable comes late sees its clock later; hold repair below
+# then takes care of the registers behind it.
+set skewed 0
+foreach pin [expr {[info exists ::env(ECO_SKEW_PINS)] ? $::env(ECO_SKEW_PINS) : ""}] {
+  set load [get_pins $pin]
+  if {[llength $load] != 1} {
+    error "ECO_SKEW_PINS: $pin matches [llength $load] pins"
+  }
+  insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $load \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+  puts "useful skew: $::env(ECO_SKEW_CELL) ahead of $pin"
+  incr skewed
+}
+
+# -----------------------------------------------------------------------------
 # Setup and hold
 # -----------------------------------------------------------------------------
 
@@ -87,14 +106,20 @@ set delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_
 for {set round 0} {$round < 3} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 500 -slack_max $margin]
   if {![llength $ends]} break
-  set count 0
+  # Every figure is read before the first edit: an edit leaves the path
+  # objects stale, and reading one then crashed the tool
+  set wanted {}
   foreach path $ends {
-    set pin   [get_property $path endpoint]
-    set need  [expr {$margin - [get_property $path slack]}]
-    set room  [get_property $pin slack_max]
+    set pin  [get_property $path endpoint]
+    lappend wanted [list $pin [expr {$margin - [get_property $path slack]}] [get_property $pin slack_max]]
+  }
+  set count 0
+  foreach entry $wanted {
+    lassign $entry pin need room
     set index [expr {min(3, int($need / 15.0))}]
     if {$room < 30.0 + 15.0 * $index} continue
-    insert_buffer -buffer_cell [lindex $delays $index] -load_pins [list $pin]
+    insert_buffer -buffer_cell [lindex $delays $index] -load_pins [list $pin] \
+      -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
     incr count
   }
   puts "hold round $round: [llength $ends] endpoints, $count delay cells"

@@ -10,7 +10,9 @@ MACROS            =
 
 # A0 first, then B0 with a lower north edge in a folder of its own
 REVISION         ?= A0
-override RESULTS  = build/bfw_top$(if $(filter B0,$(REVISION)),/B0)
+# A trial of a changed setting may run beside the main run, in a folder of its own
+VARIANT          ?=
+override RESULTS  = build/bfw_top$(if $(VARIANT),_$(VARIANT))$(if $(filter B0,$(REVISION)),/B0)
 
 # -----------------------------------------------------------------------------
 # Partition views
