@@ -106,13 +106,16 @@ set delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_
 for {set round 0} {$round < 3} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 500 -slack_max $margin]
   if {![llength $ends]} break
-  # Every figure is read before the first edit: an edit leaves the path
-  # objects stale, and reading one then crashed the tool
+  # The paths are read before anything else: a setup query or an edit
+  # leaves the path objects stale, and reading one then crashed the tool
   set wanted {}
   foreach path $ends {
-    set pin  [get_property $path endpoint]
-    lappend wanted [list $pin [expr {$margin - [get_property $path slack]}] [get_property $pin slack_max]]
+    lappend wanted [list [get_property $path endpoint] [expr {$margin - [get_property $path slack]}]]
   }
+  set wanted [lmap entry $wanted {
+    lassign $entry pin need
+    list $pin $need [get_property $pin slack_max]
+  }]
   set count 0
   foreach entry $wanted {
     lassign $entry pin need room
