@@ -14,3 +14,7 @@ analog-7,analog_weights,6930385,GDS and signoff run after ECO,-14.0,-14.0,+8.0,0
 lane-5,inversion_lane,6930385,GDS and signoff run,+14.3 (flow),0,-21.7 (flow; scan_en to SE),0,0 (router),8057.9,first_full_pass.rst
 top-a0-2,bfw_top A0,6930385,global route; detailed route stopped (DRT-0073),-121.8 (flow),-9730.3,-137.2,0,,2979.0,first_full_pass.rst
 top-b0-2,bfw_top B0,6930385,global route; detailed route stopped (DRT-0073),-119.8 (flow),-12011.1,-67.3,0,,2937.1,first_full_pass.rst
+top-a0-3,bfw_top A0,6930385,routed and ECO; final database (GDS and sign-off not run),-74.4 (flow),-2886.3,-44.0,0,0 (router),3031.5,top_routing.rst
+top-b0-3,bfw_top B0,6930385,routed; ECO stage stopped before it finished,-306.5 (flow; global route),-70946.5,-81.1,0,0 (router),2943.7,top_routing.rst
+top-a0-ck,bfw_top A0 trial,6930385,clock tree (stopped; clock pins on the spine),-114.2 (before repair),-15302.5,-222.7,,,,top_routing.rst
+analog-8,analog_weights,6930385,ECO with useful skew; GDS,+18.0 (flow),0,+10.0,0,0 (router),2303.6,top_routing.rst

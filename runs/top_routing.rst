@@ -110,3 +110,49 @@ The first ECO run of A0 stopped with signal 11 in
 ``sta::Properties::getProperty``: the delay-cell loop read path objects
 that an earlier edit of the same loop had left stale. The loop now reads
 every figure before it edits.
+
+The ECO stage then ran with that fix. In A0 its sizing took setup from
+-224.7 to -52.8 ps and its hold repair left -30.5 ps (flow's timing, SS and
+FF on its own extraction); the new cells routed with no violation. The
+final database (``finish.tcl``, 18,285 cells, 5.3% SLVT) reads -74.4 ps
+setup, -2,886.3 ps TNS and -44.0 ps hold on the final extraction. The B0
+ECO stage was stopped in its detailed route, before it finished.
+
+4. Analog Partition: Useful Skew
+--------------------------------
+
+The analog partition's one sign-off miss (setup -14.0 ps at SS, elem_ready
+into the enable of the clock gate of output slot 5) comes from that gate's
+clock pin, which is 160 ps ahead of the mean arrival that the port budget
+counts from. A trial on the final database put one buffer ahead of that
+clock pin: BUFx2_ASAP7_75t_R gave the path 28 ps by the flow's timing
+(+2.2 to +30.2 ps), with worst hold -4.6 ps before repair. The ECO stage now
+does so for the pins in ECO_SKEW_PINS. Rerun from the routed database, it
+inserted 505 hold cells and the buffer, routed with no violation, and the
+flow read +18.0 ps setup and +10.0 ps hold (run analog-8). The first rerun
+was lost: the ECO script was edited while the run read it, and the tool
+stopped on ``invalid command name "ute"``. On the rebuilt partition,
+``signoff run --only slack`` passes every item: setup +1.1 ps at SS (now on
+g_slot[1]), hold +8.7 ps at FF::
+
+   setup/func/SS pass 0.001091 ns (at least 0), elem_ready to u_output.g_slot[1].u_gate.u_icg/ENA
+   hold/func/FF pass 0.008693 ns (at least 0), u_combine.gain_product_q[29]$_DFF_P_/QN to u_output.backlog[77]$_DFF_P_/D
+
+Its pending row is removed. The whole sign-off run of the rebuilt partition
+has not been made.
+
+5. Not Done
+-----------
+
+- Sign-off runs of the top (A0 and B0), flat timing, the top's scan flush
+  and the B0 GDS comparison: not run. The A0 GDS was streamed with the
+  partitions' GDS merged (``gds.py``, 240 MB); B0 has none.
+- The top's clock tree across the strips (section 2).
+- The lane's hold and scan-enable slew misses (``signoff/pending``); the
+  scan-enable net is one BUFx5 driving 98 loads (104 fF), found on the final
+  database.
+
+``scripts/check_floorplan.py`` on the A0 final database passed all 12 of its
+checks (18,285 cells, 5.3% SLVT, widest plain channel 11.86 um, 4 top
+chains and 20 partition chains connected, keep-out clean, routing on M7 at
+most).

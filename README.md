@@ -18,16 +18,18 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-The design is **not signed off**. Every level has its clock tree and is
-globally routed; the lane and the analog partition are routed to GDS and
-have a whole `signoff run`. The top, in A0 and B0, stops before detailed
-routing: the router finds no access point on three partition pins
-(DRT-0073, see Open). The figures below come from the runs of the RTL at
-6930385 with the flow as it stood between 19e8c3e and 52d266b, recorded in
-`runs/first_full_pass.rst`; sign-off figures are those of `signoff run`,
-recorded in `runs/signoff.csv`. Later commits split the routing stage and
-share the filler step without a change of function; no rebuild has
-confirmed that yet.
+The design is **not signed off**. Every level is routed with no router
+violation. The lane and the analog partition are streamed to GDS and have a
+whole `signoff run` each; the top A0 has its final database after the ECO
+stage, and the top B0 is routed but its ECO stage was stopped before it
+finished. No sign-off run of the top exists yet. The figures below come from
+the runs of the RTL at 6930385 (`runs/first_full_pass.rst`, and
+`runs/top_routing.rst` for the top's routing at 9174775 to 22904dd);
+sign-off figures are those of `signoff run`, recorded in `runs/signoff.csv`.
+The analog partition was rebuilt from its routed database by the ECO stage
+at 22904dd (useful skew on one clock gate); `signoff run --only slack` on the
+new build passes (setup +1.1 ps at SS, hold +8.7 ps at FF), and its other
+figures below are those of the whole run on the build before.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,13 +37,13 @@ confirmed that yet.
 | Beam request to first element word | 11 cycles | 9 | same |
 | Setup, lane | 0 ps | +33.1 ps | `signoff run`, lane |
 | Hold, lane | 0 ps | -14.0 ps, 9 SRAM write-data pins (FF) | same |
-| Setup, analog partition | 0 ps | -14.0 ps, 1 endpoint (SS, func) | `signoff run`, analog |
-| Hold, analog partition | 0 ps | +8.0 ps | same |
-| Setup / hold, top A0 | 0 ps | -121.8 / -137.2 ps at global route (flow's estimate) | flow, A0 |
-| Setup / hold, top B0 | 0 ps | -119.8 / -67.3 ps at global route (flow's estimate) | flow, B0 |
+| Setup, analog partition | 0 ps | +1.1 ps (SS, func; was -14.0 ps before the ECO's useful skew) | `signoff run --only slack`, analog rebuilt at 22904dd |
+| Hold, analog partition | 0 ps | +8.7 ps | same |
+| Setup / hold, top A0 | 0 ps | -74.4 / -44.0 ps routed, after the ECO stage (flow's extraction) | flow, A0, run top-a0-3 |
+| Setup / hold, top B0 | 0 ps | -306.5 / -81.1 ps at global route (flow's estimate) | flow, B0, run top-b0-3 |
 | Utilization, lane / analog | 53% / 48% | 54.2% / 48.9% routed | `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | lane 6.8%, analog 8.3%, top 5.2% (A0) | same, top at global route |
-| Plain channels at the top | at most 12 um | 11.88 um | same, A0 and B0 at global route |
+| SLVT share | at most 32% | lane 6.8%, analog 8.3%, top 5.3% (A0) | same, top A0 on its final database |
+| Plain channels at the top | at most 12 um | 11.86 um | same, A0 final database |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes | same |
 | B0 refit | only the north edge moves | 0 changes | same, `--reference` A0 |
 | Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4 | `scripts/scan_flush.sh` on the final netlists |
@@ -91,25 +93,29 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ### Open
 
-- The top's detailed routing stops on DRT-0073 (no access point) for
-  cfg_lambda[0] of u_lane0 and u_lane2 and beam_data[0] of u_analog, in both
-  revisions. Every failing partition lies in the west column, while the
-  east column is reached. Wider openings in the abstracts and another grid
-  offset for the partitions did not change it; the cause is not yet found
-  (`runs/first_full_pass.rst`). The top therefore has no GDS, no flat timing, no scan flush, no B0
-  GDS comparison and no whole sign-off run; `signoff run --early` passes on
-  the A0 and B0 global-route databases.
-- The top's register tree spreads by about 250 ps at FF after global route,
-  so hold and the port registers' skew miss there; the flow's figures at
-  global route are -121.8 ps setup and -137.2 ps hold in A0.
+- The top: no `signoff run`, no flat timing, no top scan flush
+  and no B0 GDS comparison yet (rows in `signoff/pending`). A0 is streamed
+  to GDS with the partitions merged; B0 has no GDS. The router's
+  DRT-0073 is fixed (blockage clearance and pins on the top's tracks,
+  `runs/top_routing.rst`), and both revisions route with no violation.
+- The top's clock tree: the tree builder draws wires straight across
+  partitions, which the top may cross only on M7, so global routing adds up
+  to 321 ps on single leaf wires (A0: -264.4 ps setup at global route,
+  -74.4 ps routed after the ECO stage's sizing). A trunk along the spine and
+  the strips is needed; a trial with the clock pins on the spine did not
+  help by itself.
 - Lane: hold at FF misses by 14.0 ps on 9 SRAM write-data pins, and 72
   scan-enable pins of the output buffer see 401 ps of slew (limit 320); the
-  other 25 checks of its sign-off run pass. The lane's detailed route takes
+  other 25 checks of its sign-off run pass. The scan-enable net is one
+  BUFx5 driving 98 loads (104 fF). The lane's detailed route takes
   about three hours at eight threads and an ECO edit routes it again, so its
   ECO stage passes the routed database through untouched.
-- Analog partition: setup at SS misses by 14.0 ps on elem_ready into the
+- Analog partition: setup at SS missed by 14.0 ps on elem_ready into the
   enable of one output clock gate, whose clock pin is 160 ps ahead of the
-  mean arrival that the port budget counts from.
+  mean arrival that the port budget counts from. The ECO stage now delays
+  that clock pin by one buffer, and sign-off's slack check passes on the
+  rebuilt partition (+1.1 ps setup, +8.7 ps hold); its whole sign-off run is
+  not made again.
 - Hand-off views of the top (LEF, Liberty, netlist, SPEF) are not built yet.
 - Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
   because of the whole-precoder buffer (`runs/turnaround.rst`), and the die
