@@ -12,12 +12,18 @@ results = os.environ["RESULTS"]
 design = os.environ["DESIGN"]
 platform = os.environ["PLATFORM_DIR"]
 
-# The technology's LEF path counts from the DEF's folder, so every LEF is
-# named here by its full path; otherwise the signal vias go missing.
+# A relative LEF path counts from the DEF's folder, so every LEF is named
+# here by its full path. A LEF that is not found is skipped without a word:
+# the signal vias then go missing, and a flipped block without its size is
+# placed one block height too low.
 technology = pya.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
-options.lefdef_config.lef_files = os.environ["PICTURE_LEFS"].split()
+lefs = [os.path.abspath(lef) for lef in os.environ["PICTURE_LEFS"].split()]
+missing = [lef for lef in lefs if not os.path.isfile(lef)]
+if missing:
+    sys.exit(f"LEF not found: {' '.join(missing)}")
+options.lefdef_config.lef_files = lefs
 
 layout = pya.Layout()
 layout.read(f"{results}/6_final.def", options)
