@@ -157,7 +157,7 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
 	STAGE=$* klayout -zz -r $(SCRIPTS)/image.py
 	rm -f $(RESULTS)/$*.boxes
 
-$(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(SDC) $(SCRIPTS)/cts.tcl
+$(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk.tcl
 	$(OPENROAD) -log $(LOGS)/5_cts.log $(SCRIPTS)/cts.tcl
 
 $(RESULTS)/6_0_global_route.odb: $(RESULTS)/5_cts.odb $(SDC) $(SCRIPTS)/route.tcl $(RESULTS)/.route.settings

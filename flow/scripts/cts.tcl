@@ -37,8 +37,16 @@ foreach inst [$block getInsts] {
   lappend macros [list $inst $peers]
 }
 
-set vt $::env(VT_FIRST)
-clock_tree_synthesis \
+# A level with CLOCK_TRUNK (the clock ports) gets a trunk along its channels
+# first, and one tree from each of its taps (trunk.tcl)
+set vt    $::env(VT_FIRST)
+set trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : ""}]
+set roots {}
+if {$trunk ne ""} {
+  source $::env(SCRIPTS_DIR)/trunk.tcl
+  set roots [list -clk_nets [trunk::build $trunk]]
+}
+clock_tree_synthesis {*}$roots \
   -root_buf              BUFx12_ASAP7_75t_$vt \
   -buf_list              [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
   -sink_clustering_enable
@@ -60,11 +68,11 @@ foreach entry $macros {
   [$macro findITerm clk] connect $leaf
 }
 
-# A level with hardened blocks balances its tree against theirs
-if {$::env(BLOCK_SS_LIBS) ne ""} {
-  source $::env(SCRIPTS_DIR)/balance.tcl
-}
+# The trunk's taps and hard blocks meet at the slow corner
 set_propagated_clock [all_clocks]
+if {$trunk ne ""} {
+  trunk::balance
+}
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -57,6 +57,10 @@ PDN_TCL           = flow/top/pdn.tcl
 PLACE_DENSITY     = 0.55
 PLACE_PADDING     = 1
 
+# Clock: a trunk of each clock port along the channels, with a tap in each
+# channel or strip that holds registers (flow/scripts/trunk.tcl)
+CLOCK_TRUNK       = clk aclk
+
 # Scan: three clk chains and one aclk chain of the top's own flops; the
 # reset synchronizer stages stay plain flops
 SCAN_CHAINS       = clk:20,21,22 aclk:23
@@ -64,7 +68,7 @@ SCAN_EXCLUDE      = _sync\.stage[1-4]
 
 export SYNTH_PERIOD CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS TAP_DISTANCE \
        TOP_ROUTING_LAYER REVISION PLACE_DENSITY PLACE_PADDING SCAN_CHAINS SCAN_EXCLUDE \
-       BLOCK_TT_LIBS BLOCK_GDS
+       BLOCK_TT_LIBS BLOCK_GDS CLOCK_TRUNK
 
 # -----------------------------------------------------------------------------
 # View rules
