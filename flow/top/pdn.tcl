@@ -41,11 +41,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # -----------------------------------------------------------------------------
 # Each partition's supply pins are M6 straps, reached from the top's M7.
-# In B0 the upper lanes end 17 nm below the core's top edge less a 1 um
-# halo, a channel that no strap fits, so the halo there reaches the edge.
-set halo [expr {$::env(REVISION) eq "B0" ? 1.1 : 1.0}]
-define_pdn_grid -name partitions -macro -cells {inversion_lane analog_weights} \
-  -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+# The halo above and below a partition is the placement halo: pdngen trims
+# a strap back to its last rail, so with a wider halo the first rows beside
+# a partition kept only the far ends of their rails (8.6% VDD and 10.3% VSS
+# static drop in A0). In B0 the upper lanes end 17 nm below the core's top
+# edge less a 1 um halo, a channel that no strap fits, so their halo there
+# reaches the edge.
+set north [expr {$::env(REVISION) eq "B0" ? 1.1 : 0.54}]
+define_pdn_grid -name upper -macro -instances {u_lane0 u_lane1} \
+  -voltage_domains CORE -halo [list 1.0 0.54 1.0 $north]
+add_pdn_connect -grid upper -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name partitions -macro -instances {u_lane2 u_lane3 u_analog} \
+  -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
