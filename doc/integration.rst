@@ -15,24 +15,27 @@ described in the Specification and the Interface documents.
 ================
 
 The following views are handed over for each revision, from the signed-off
-databases. The Makefile does not build them yet, because the top has no
-routed database.
+databases. ``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk
+REVISION=A0 handoff`` writes them to ``build/handoff/bfw_top_A0`` (and B0
+likewise).
 
 ============== ================ ================================================
 View           Format           Content
 ============== ================ ================================================
 Layout         GDS              the top with the five partitions merged in
-Abstract       LEF              outline, pins with layers, obstructions on M1
-                                to M9
-Timing model   Liberty          one file for each sign-off corner, SS and FF,
-                                from the routed layout with extracted
-                                parasitics
-Netlist        Verilog          the top and the partitions after scan
-                                stitching, with the macros as instances
-Parasitics     SPEF             one file for each corner, the top and each
-                                partition
-Constraints    SDC              func and shift, for the top and each partition
-Pin order      text             the pins of each edge in order, with
+Abstract       LEF              outline, pins with layers, obstructions on
+                                every layer that the layout uses
+Timing model   Liberty          one file for each corner, SS, TT and FF, from
+                                the routed layout with extracted parasitics,
+                                in functional mode
+Netlist        Verilog          the top, and each partition once, after scan
+                                stitching, with the partitions and SRAMs as
+                                instances
+Parasitics     SPEF             the top and each partition, from one set of
+                                RC rules for every corner
+Constraints    SDC              func and shift for the top, and each
+                                partition's own
+Pin order      text             the signal pins of each edge in order, with
                                 coordinates and layer
 ============== ================ ================================================
 

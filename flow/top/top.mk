@@ -98,3 +98,34 @@ $(VIEWS)/$(1).lef: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/t
 $(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib: $(VIEWS)/$(1).lef
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The top's abstract, pin list, timing view of each corner (each in a
+# session of its own, as for the partitions), stream, and the netlists,
+# parasitics and constraints of the top and its partitions
+HANDOFF = build/handoff/bfw_top_$(REVISION)
+
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in ss tt ff; do \
+	  PARTITION=bfw_top CORNER=$$corner VIEWS=$(HANDOFF) PARTITION_ODB=$(RESULTS)/6_final.odb \
+	    PARTITION_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=constraints/bfw_top_func.sdc \
+	    VIEW_BLOCK_LIBS="$(BLOCK_SS_LIBS)" \
+	    $(OPENROAD) -log $(HANDOFF)/bfw_top_$$corner.log flow/top/views.tcl || exit 1; \
+	done
+	mv $(HANDOFF)/new/bfw_top_ss.lib $(HANDOFF)/new/bfw_top_tt.lib $(HANDOFF)/new/bfw_top_ff.lib $(HANDOFF)/
+	mv $(HANDOFF)/new/bfw_top.lef.raw $(HANDOFF)/bfw_top.lef
+	rmdir $(HANDOFF)/new
+	$(PYTHON_EXE) flow/top/pin_order.py $(HANDOFF)/bfw_top.lef $(HANDOFF)/bfw_top_pins.txt
+	cp $(RESULTS)/6_final.v $(HANDOFF)/bfw_top.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/bfw_top.spef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/bfw_top.gds
+	for partition in $(PARTITIONS); do \
+	  cp build/$$partition/6_final.v $(HANDOFF)/$$partition.v || exit 1; \
+	  cp build/$$partition/6_final.spef $(HANDOFF)/$$partition.spef || exit 1; \
+	  cp constraints/$$partition.sdc $(HANDOFF)/ || exit 1; \
+	done
+	cp constraints/bfw_top_func.sdc constraints/bfw_top_shift.sdc $(HANDOFF)/

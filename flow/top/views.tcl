@@ -23,6 +23,14 @@ foreach lib $::env(SS_LIBS) {
 
 read_db $::env(PARTITION_ODB)
 
+# Hardened blocks inside have a view of each corner
+if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
+  foreach lib $::env(VIEW_BLOCK_LIBS) {
+    read_liberty [string map [list _ss.lib _$corner.lib] $lib]
+    set read([file rootname [file tail [string map {_ss.lib .lib} $lib]]]) 1
+  }
+}
+
 # The SRAMs have one typical view
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -38,7 +46,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The partition's own SDC less its port drivers and derates. A driving cell
 # on the clock port would be counted into every arc of the view, and the
 # top's 5% derate covers the view's arcs once.
-set source [open constraints/$partition.sdc]
+set source [open [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/$partition.sdc"}]]
 set text   [read $source]
 close $source
 set kept {}
