@@ -92,8 +92,12 @@ foreach pin [expr {[info exists ::env(ECO_SKEW_PINS)] ? $::env(ECO_SKEW_PINS) : 
 }
 
 # -----------------------------------------------------------------------------
-# Setup and hold
+# Slew, setup and hold
 # -----------------------------------------------------------------------------
+
+# Routed wires are longer than the placement's estimate; sign-off found
+# 422 ps of slew on one top net and 401 ps on the lane's scan enable.
+repair_design
 
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
