@@ -104,13 +104,19 @@ for {set chain 0} {$chain < 23} {incr chain} {
 set_input_delay  {*}$clk_outside -max 410 $test_in
 set_input_delay  {*}$clk_outside -min 0   $test_in
 
-# Flow only: the scan ports switch only in shift, where the shift mode times
-# them at 10 ns, and sign-off holds scan_en low in this mode. At the
-# functional period the scan_en tree over the whole die and into every
-# partition (about 800 ps inside a lane), and chains that cross the die to a
-# partition, can never meet setup, so the flow times their hold alone.
+# scan_en is low in this mode, so no scan flop takes its scan input and no
+# scan input is ever captured. The partitions' timing views keep the arc
+# from scan_in to their first scan flop, which case analysis at the top
+# cannot reach, so the setup of the scan inputs is not timed here; the shift
+# mode times it at 10 ns.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Flow only: the scan ports switch only in shift, and sign-off holds scan_en
+# low in this mode. At the functional period the scan_en tree over the whole
+# die and into every partition (about 800 ps inside a lane) can never meet
+# setup, so the flow times its hold alone.
 if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
-  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -from [get_ports {scan_en}]
   set_false_path -setup -to   [get_ports {scan_out[*]}]
 }
 set_output_delay {*}$clk_outside -max 410 $test_out

@@ -22,9 +22,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Shift selects the scan inputs of every flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
-# test_mode bypasses the reset synchronizers, so the tester holds the resets
-# inactive as ordinary inputs while it shifts.
+# test_mode bypasses the reset synchronizers, and the tester holds both
+# resets high while it shifts (Specification, section 2), so their clear
+# pins see no edge in this mode.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_n aresetn}]
 
 # -----------------------------------------------------------------------------
 # Variation

@@ -58,6 +58,12 @@ scheme = "reset"
 from   = ["rst_n", "aresetn"]
 reason = "asynchronous reset pins, each released through its own synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_analog.scan_in", "u_lane*.scan_in"]
+reason = "in func scan_en is low, so no scan flop takes its scan input; the setup of scan_in is timed in shift only"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
