@@ -7,16 +7,17 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: scripts/scan_flush.sh [--netlist FILE] [--lane FILE] [--analog FILE] [--break CHAIN] LEVEL
+usage: scripts/scan_flush.sh [--netlist FILE] [--lane FILE] [--analog FILE] [--break CHAIN] [--out DIR] LEVEL
 
   LEVEL       inversion_lane, analog_weights or bfw_top
   --netlist   the level's gate netlist (build/LEVEL/6_final.v)
   --lane      bfw_top only: the lane netlist (build/inversion_lane/6_final.v)
   --analog    bfw_top only: the analog netlist (build/analog_weights/6_final.v)
   --break N   ties scan_in[N] to 0 in the run-time copy; the run must fail
+  --out DIR   work folder (build/scan_flush/LEVEL)
 
 B0 top:
-  scripts/scan_flush.sh --netlist build/bfw_top/B0/6_final.v bfw_top
+  scripts/scan_flush.sh --netlist build/bfw_top/B0/6_final.v --out build/scan_flush/bfw_top_B0 bfw_top
 A broken chain, which must end in SCAN FLUSH FAIL:
   scripts/scan_flush.sh --break 1 analog_weights
 EOF
@@ -30,12 +31,14 @@ netlist=
 lane=build/inversion_lane/6_final.v
 analog=build/analog_weights/6_final.v
 broken=
+out=
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --lane)    lane=$2; shift 2 ;;
     --analog)  analog=$2; shift 2 ;;
     --break)   broken=$2; shift 2 ;;
+    --out)     out=$2; shift 2 ;;
     -h|--help) usage ;;
     -*)        usage ;;
     *)         break ;;
@@ -67,7 +70,7 @@ for tool in yosys verilator python3; do
   command -v $tool > /dev/null || { echo "SCAN FLUSH FAIL  $tool not found"; exit 1; }
 done
 
-out=build/scan_flush/$level
+out=${out:-build/scan_flush/$level}
 [ -z "$broken" ] || out=$out/broken
 mkdir -p "$out"
 (cd "$out" && rm -rf obj_dir netlists cells.v physical_cells.v partitions.vlt design.env ./*.log shift_*.txt result.txt)

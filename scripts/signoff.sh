@@ -63,13 +63,20 @@ check floorplan_bfw_top_B0 openroad -python -no_splash -exit scripts/check_floor
 for level in inversion_lane analog_weights bfw_top; do
   check "scan_flush_$level" bash scripts/scan_flush.sh $level
 done
-check scan_flush_bfw_top_B0 bash scripts/scan_flush.sh --netlist build/bfw_top/B0/6_final.v bfw_top
+check scan_flush_bfw_top_B0 bash scripts/scan_flush.sh --netlist build/bfw_top/B0/6_final.v --out build/scan_flush/bfw_top_B0 bfw_top
 refuse scan_flush_broken bash scripts/scan_flush.sh --break 1 analog_weights
 
 check flat_timing_A0 bash scripts/flat_timing.sh build/flat_timing/A0
 check flat_timing_B0 env TOP_RESULTS=build/bfw_top/B0 bash scripts/flat_timing.sh build/flat_timing/B0
 check b0_gds "$PYTHON_EXE" scripts/check_b0_gds.py
 check four_state bash scripts/check_four_state.sh "$out/four_state"
+
+# -----------------------------------------------------------------------------
+# Hand-off views of both revisions
+# -----------------------------------------------------------------------------
+
+check handoff_A0 top REVISION=A0 THREADS=4 handoff
+check handoff_B0 top REVISION=B0 THREADS=4 handoff
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
