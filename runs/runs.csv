@@ -18,3 +18,6 @@ top-a0-3,bfw_top A0,6930385,routed and ECO; final database (GDS and sign-off not
 top-b0-3,bfw_top B0,6930385,routed; ECO stage stopped before it finished,-306.5 (flow; global route),-70946.5,-81.1,0,0 (router),2943.7,top_routing.rst
 top-a0-ck,bfw_top A0 trial,6930385,clock tree (stopped; clock pins on the spine),-114.2 (before repair),-15302.5,-222.7,,,,top_routing.rst
 analog-8,analog_weights,6930385,ECO with useful skew; GDS,+18.0 (flow),0,+10.0,0,0 (router),2303.6,top_routing.rst
+top-a0-4,bfw_top A0,6930385,clock trunk (first trial; tree and global route),+0.0 (flow; global route),,-66.0,0,,,top_trunk.rst
+top-a0-5,bfw_top A0,6930385,trunk and grid halo; routed; ECO; GDS; whole signoff run,-40.6 (signoff SS),-70.5,+0.2 (signoff FF),0,0 (router); drc passes,2254.1 (signoff),top_trunk.rst
+top-b0-5,bfw_top B0,6930385,trunk and grid halo; routed; ECO; GDS; whole signoff run,-89.5 (signoff SS),-547.7 (flow),+6.7 (signoff FF),0,0 (router); drc passes,2293.2 (signoff),top_trunk.rst

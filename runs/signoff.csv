@@ -5,18 +5,56 @@ analog_weights,bench_turnaround_cycles,31208
 analog_weights,bench_turnaround_grouped_cycles,31208
 analog_weights,bench_turnaround_stride2_cycles,31208
 analog_weights,bench_turnaround_stride4_cycles,31208
-analog_weights,cell_area_um2,2248.21
+analog_weights,cell_area_um2,2258.38
 analog_weights,core_area_um2,10461.4
 analog_weights,die_area_um2,10910.2
 analog_weights,excepted_endpoints,0
 analog_weights,exceptions,2
-analog_weights,hold_slack_ns,0.007989
+analog_weights,hold_slack_ns,0.008693
 analog_weights,period_ns,1.01725
-analog_weights,power_mw,25.671
-analog_weights,setup_slack_ns,-0.014039
+analog_weights,power_mw,25.6726
+analog_weights,setup_slack_ns,0.001091
 analog_weights,synth_cells,10789
 analog_weights,timed_endpoints,14860
-analog_weights,wire_length_um,93390.4
+analog_weights,wire_length_um,93478.1
+bfw_top_A0,bench_beam_latency_cycles,9
+bfw_top_A0,bench_cycles,36985
+bfw_top_A0,bench_turnaround_cycles,31208
+bfw_top_A0,bench_turnaround_grouped_cycles,31208
+bfw_top_A0,bench_turnaround_stride2_cycles,31208
+bfw_top_A0,bench_turnaround_stride4_cycles,31208
+bfw_top_A0,cell_area_um2,2254.13
+bfw_top_A0,core_area_um2,129955
+bfw_top_A0,die_area_um2,131778
+bfw_top_A0,excepted_endpoints,36
+bfw_top_A0,exceptions,8
+bfw_top_A0,hold_slack_ns,0.000238
+bfw_top_A0,max_delays_ns,1.01725
+bfw_top_A0,period_ns,1.01725
+bfw_top_A0,power_mw,132.124
+bfw_top_A0,setup_slack_ns,-0.040568
+bfw_top_A0,synth_cells,13261
+bfw_top_A0,timed_endpoints,13315
+bfw_top_A0,wire_length_um,190840
+bfw_top_B0,bench_beam_latency_cycles,9
+bfw_top_B0,bench_cycles,36985
+bfw_top_B0,bench_turnaround_cycles,31208
+bfw_top_B0,bench_turnaround_grouped_cycles,31208
+bfw_top_B0,bench_turnaround_stride2_cycles,31208
+bfw_top_B0,bench_turnaround_stride4_cycles,31208
+bfw_top_B0,cell_area_um2,2293.23
+bfw_top_B0,core_area_um2,123410
+bfw_top_B0,die_area_um2,125189
+bfw_top_B0,excepted_endpoints,36
+bfw_top_B0,exceptions,8
+bfw_top_B0,hold_slack_ns,0.006658
+bfw_top_B0,max_delays_ns,1.01725
+bfw_top_B0,period_ns,1.01725
+bfw_top_B0,power_mw,132.177
+bfw_top_B0,setup_slack_ns,-0.08951
+bfw_top_B0,synth_cells,13261
+bfw_top_B0,timed_endpoints,13315
+bfw_top_B0,wire_length_um,194557
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
 inversion_lane,bench_turnaround_cycles,31208

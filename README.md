@@ -18,52 +18,55 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-The design is **not signed off**. Every level is routed with no router
-violation. The lane and the analog partition are streamed to GDS and have a
-whole `signoff run` each; the top A0 has its final database after the ECO
-stage, and the top B0 is routed but its ECO stage was stopped before it
-finished. No sign-off run of the top exists yet. The figures below come from
-the runs of the RTL at 6930385 (`runs/first_full_pass.rst`, and
-`runs/top_routing.rst` for the top's routing at 9174775 to 22904dd);
-sign-off figures are those of `signoff run`, recorded in `runs/signoff.csv`.
-The analog partition was rebuilt from its routed database by the ECO stage
-at 22904dd (useful skew on one clock gate); `signoff run --only slack` on the
-new build passes (setup +1.1 ps at SS, hold +8.7 ps at FF), and its other
-figures below are those of the whole run on the build before.
+The design is **not signed off**. The analog partition passes its whole
+`signoff run` (SIGNOFF PASS). The lane misses hold and scan-enable slew.
+The top in A0 and B0 is routed with no router violation, streamed to GDS with
+the partitions merged, and has a whole `signoff run` in each revision; its
+misses are a few setup endpoints of one register read path, slew on a few
+pins, one clock pin's slew in A0 and IR drop on one rail beside the lanes
+(2.8% in A0, 2.3% in B0), and its levels check fails while the lane does.
+The flat timing of all levels linked misses setup on the same path and hold
+on port paths. Every miss is listed with its figure
+in `signoff/pending`.
+
+The figures below come from the RTL at 6930385 (the freeze). The partitions'
+figures come from `runs/first_full_pass.rst` and `runs/top_routing.rst`; the
+top's from the runs of `runs/top_trunk.rst`, with the flow at f657944 and the
+constraints at 149c7b7. Sign-off figures are those of `signoff run`,
+recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in each partition's sign-off run |
+| 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup, lane | 0 ps | +33.1 ps | `signoff run`, lane |
-| Hold, lane | 0 ps | -14.0 ps, 9 SRAM write-data pins (FF) | same |
-| Setup, analog partition | 0 ps | +1.1 ps (SS, func; was -14.0 ps before the ECO's useful skew) | `signoff run --only slack`, analog rebuilt at 22904dd |
-| Hold, analog partition | 0 ps | +8.7 ps | same |
-| Setup / hold, top A0 | 0 ps | -74.4 / -44.0 ps routed, after the ECO stage (flow's extraction) | flow, A0, run top-a0-3 |
-| Setup / hold, top B0 | 0 ps | -306.5 / -81.1 ps at global route (flow's estimate) | flow, B0, run top-b0-3 |
+| Setup / hold, lane | 0 ps | +33.1 / -14.0 ps (9 SRAM write-data pins at FF) | `signoff run`, lane |
+| Setup / hold, analog partition | 0 ps | +1.1 / +8.7 ps | `signoff run`, analog, SIGNOFF PASS |
+| Setup / hold, top A0 | 0 ps | -40.6 ps (5 endpoints, SS) / +0.2 ps | `signoff run`, A0 |
+| Setup / hold, top B0 | 0 ps | -89.5 ps (15 endpoints, SS) / +6.7 ps | `signoff run`, B0 |
+| Clock skew at the top's port registers | 5% of the period | met in A0 and B0 | `signoff run`, clocks |
 | Utilization, lane / analog | 53% / 48% | 54.2% / 48.9% routed | `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | lane 6.8%, analog 8.3%, top 5.3% (A0) | same, top A0 on its final database |
-| Plain channels at the top | at most 12 um | 11.86 um | same, A0 final database |
+| SLVT share | at most 32% | lane 6.8%, analog 8.3%, top 5.0% (A0) and 5.7% (B0) | same |
+| Plain channels at the top | at most 12 um | 11.86 um | same, A0 and B0 |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes | same |
 | B0 refit | only the north edge moves | 0 changes | same, `--reference` A0 |
-| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4 | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop, lane / analog | 1% | passes / passes | `signoff run` |
-| DRC and LVS, lane / analog | clean | pass / pass | `signoff run` |
-| Power, lane / analog | none stated | 24.8 / 25.7 mW on the workload | `signoff run` |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, top 24 of 24 in A0 and B0 | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop | 1% a partition, 2% at the top | lane and analog pass; top VSS 2.80% (A0), 2.27% (B0) | `signoff run` |
+| DRC and LVS | clean | pass at every level, A0 and B0 included | `signoff run` |
+| B0 stream | partitions unchanged, A0 less the north strip | 12 of 12 | `scripts/check_b0_gds.py` |
+| Flat timing (all levels linked) | 0 ps | setup -40.6 / -89.5 ps, hold -28.1 / -21.5 ps (port paths), A0 / B0 | `scripts/flat_timing.sh` |
+| Power | none stated | lane 24.8, analog 25.7, top A0 132.1 mW with its partitions | `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
-a 10% derate and are estimates. The top's figures rest on partition timing
-views written from the lane's global-route database and the analog
-partition's routed one, so they are estimates too.
+a 10% derate and are estimates.
 
 ![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_route.png)
 
 The routed lane (80 x 229.5 um) and analog partition (115.5 x 94.5 um), and
-below the top A0 and B0 at global route.
+below the routed top in A0 and B0 (top registers blue, partitions outlined).
 
-![A0](doc/images/bfw_top_a0_global_route.png) ![B0](doc/images/bfw_top_b0_global_route.png)
+![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
 ### RTL freeze
 
@@ -78,51 +81,45 @@ Later RTL changes need a reason from a report, a review or a failing test.
 - The self-checking top-level bench: 12 runs, all passing; the partitions
   are tested where they stand.
 - Full scan at every level, stitched by location within one clock, and a
-  shift simulation through every chain of each partition that fails on a
+  shift simulation through every chain of every level that fails on a
   broken chain.
-- Clock trees at every level with the SRAMs on the register tree, and the
-  top's tree balanced against the partitions' own trees and across clk and
-  aclk (`flow/scripts/balance.tcl`).
-- The partitions routed with no router violation, filled and streamed to
-  GDS; an ECO stage on every routed database (`flow/scripts/eco.tcl`).
-- The analog partition's whole sign-off run: every check passes but setup
-  by 14.0 ps on one endpoint (`signoff/pending`).
+- Clock trees at every level with the SRAMs on the register tree. The top's
+  clock runs on a trunk along its channels with one tree from each
+  channel's tap, balanced against the partitions' own trees and across clk
+  and aclk (`flow/scripts/trunk.tcl`, `runs/top_trunk.rst`).
+- Every level routed with no router violation, filled and streamed to GDS,
+  the top with the partitions merged; an ECO stage on every routed database
+  (`flow/scripts/eco.tcl`).
+- Whole sign-off runs of every level; the analog partition passes.
+- Hand-off views of the top (`make ... handoff`, `doc/integration.rst`).
 - The project's own checks: floorplan and targets, scan shift, flat timing,
   B0 partition GDS comparison, the four-state reset check (`make signoff`
   runs them with every level's layout and sign-off).
 
 ### Open
 
-- The top: no `signoff run`, no flat timing, no top scan flush
-  and no B0 GDS comparison yet (rows in `signoff/pending`). A0 is streamed
-  to GDS with the partitions merged; B0 has no GDS. The router's
-  DRT-0073 is fixed (blockage clearance and pins on the top's tracks,
-  `runs/top_routing.rst`), and both revisions route with no violation.
-- The top's clock tree: the tree builder draws wires straight across
-  partitions, which the top may cross only on M7, so global routing adds up
-  to 321 ps on single leaf wires (A0: -264.4 ps setup at global route,
-  -74.4 ps routed after the ECO stage's sizing). A trunk along the spine and
-  the strips is needed; a trial with the clock pins on the spine did not
-  help by itself.
 - Lane: hold at FF misses by 14.0 ps on 9 SRAM write-data pins, and 72
-  scan-enable pins of the output buffer see 401 ps of slew (limit 320); the
-  other 25 checks of its sign-off run pass. The scan-enable net is one
-  BUFx5 driving 98 loads (104 fF). The lane's detailed route takes
-  about three hours at eight threads and an ECO edit routes it again, so its
-  ECO stage passes the routed database through untouched.
-- Analog partition: setup at SS missed by 14.0 ps on elem_ready into the
-  enable of one output clock gate, whose clock pin is 160 ps ahead of the
-  mean arrival that the port budget counts from. The ECO stage now delays
-  that clock pin by one buffer, and sign-off's slack check passes on the
-  rebuilt partition (+1.1 ps setup, +8.7 ps hold); its whole sign-off run is
-  not made again.
-- Hand-off views of the top (LEF, Liberty, netlist, SPEF) are not built yet.
+  scan-enable pins of the output buffer see 401 ps of slew (limit 320). The
+  ECO stage now repairs slew and hold, but the lane's ECO stage is off
+  (`ECO_REPAIR = 0`): an ECO edit routes the lane again, about three hours.
+  The top's levels check fails until the lane passes.
+- Top setup: the register read path from u_regs.memory_addr to reply_rdata
+  misses by 40.6 ps in A0 and 89.5 ps in B0 at SS; the ECO's sizing met it
+  before its own reroute, and weak repeaters on the long wires remain. A
+  second ECO pass on the routed database is the next step.
+- Top slew: 10 data pins in A0 (worst 369 ps) and 3 in B0 (535 ps, limit
+  320), one clock pin in A0 (80 ps at TT, limit 60), all after the ECO's
+  reroute.
+- Top static IR drop: the VSS rail of the first row beside the lanes lies on
+  the grid halo's edge and meets no strap, 2.80% in A0 and 2.27% in B0
+  (limit 2%); a grid halo of 0.50 um, under the placement halo, is the fix
+  and is not run.
+- Flat timing: hold on port paths misses by up to 28.1 ps, because flat the
+  port budgets count from the mean of every register, partitions included,
+  while the trunk balances the top against each partition's latest flop.
 - Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
   because of the whole-precoder buffer (`runs/turnaround.rst`), and the die
-  is 205.848 x 640.170 um against the planned 206 x 436 um. The design
-  holds 239,502 cells after repair (four lanes of 51,935, the analog
-  partition's 14,043 and the top's 17,719, taps left out), against the
-  plan's 122,000.
+  is 205.848 x 640.170 um against the planned 206 x 436 um.
 
 ## Use
 
