@@ -135,6 +135,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
 | `bash scripts/flat_timing.sh` | flat timing of the top with each level's netlist and parasitics |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=B0 place` | the top in a revision |
+| `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision, in `build/handoff/` |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
 
