@@ -95,3 +95,10 @@ max = 39321
 [[goal]]
 figure = "bench_beam_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: the A0 die, 205.848 x 640.170 um, from the lanes at
+# 53% and the analog partition at 48% utilization with channels of at most
+# 12 um; B0 gives up a north strip of 5% of that height
+[[goal]]
+figure = "die_area_um2"
+max = 131778
