@@ -183,7 +183,11 @@ sent. SUBBANDS counts every subband opened, including those later aborted.
 PRECODERS counts at the transfer of the 32nd beat. SUBBANDS, PRECODERS and
 BEAMS wrap at 32 bits. All counters and status bits live in the ``clk``
 domain, and each register access is carried into the ``clk`` domain and
-answered from there.
+answered from there. The ``clk`` side answers a register access four ``clk``
+cycles after it takes the request: decode, execute, and one cycle in which
+the read multiplexer's output is registered, since its sources lie across
+the die. A memory window read is answered once the analog partition returns
+the word. The AXI port leaves read and write latency free.
 
 Accesses follow these rules:
 

@@ -34,10 +34,11 @@ module top_regs (
   localparam logic [31:0] IDENTIFIER   = 32'h4246_5701;
   localparam logic [31:0] LAMBDA_RESET = 32'h0001_0000;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
     EXECUTE,
+    RESPOND,
     READ_WAIT
   } state_t;
 
@@ -60,6 +61,8 @@ module top_regs (
   logic [31:0]      beams;
   logic [31:0]      register_value;
   logic             register_mapped;
+  logic [31:0]      register_value_q;
+  logic             register_mapped_q;
 
   // The request fields are read straight from the aclk command registers,
   // which hold still until the reply has been taken, so no copy is kept.
@@ -91,9 +94,12 @@ module top_regs (
             state   <= READ_WAIT;
           end else begin
             mem_req <= target_memory;
-            reply   <= 1'b1;
-            state   <= IDLE;
+            state   <= RESPOND;
           end
+        end
+        RESPOND: begin
+          reply <= 1'b1;
+          state <= IDLE;
         end
         READ_WAIT: begin
           if (mem_rvalid) begin
@@ -208,11 +214,19 @@ module top_regs (
     endcase
   end
 
+  // The read multiplexer gathers status from across the die, so its output
+  // is registered before the reply: register accesses are answered in
+  // RESPOND, one cycle after EXECUTE, from the value taken in EXECUTE.
+  always_ff @(posedge clk) begin
+    register_value_q  <= register_value;
+    register_mapped_q <= register_mapped;
+  end
+
   // reply
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      reply_error <= target_error || (target_register && !register_mapped);
-      reply_rdata <= (target_register && !request_write) ? register_value : 32'd0;
+    if (state == RESPOND) begin
+      reply_error <= target_error || (target_register && !register_mapped_q);
+      reply_rdata <= (target_register && !request_write) ? register_value_q : 32'd0;
     end else if (state == READ_WAIT && mem_rvalid) begin
       reply_error <= 1'b0;
       reply_rdata <= mem_rdata;
