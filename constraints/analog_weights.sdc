@@ -106,3 +106,29 @@ set_input_delay  {*}$outside -max $scan_budget $scan_in
 set_input_delay  {*}$outside -min 0            $scan_in
 set_output_delay {*}$outside -max $budget      $scan_out
 set_output_delay {*}$outside -min 0            $scan_out
+
+# -----------------------------------------------------------------------------
+# Flow only
+# -----------------------------------------------------------------------------
+
+# The timing views of the partition are written in the flow's mode, with
+# PARTITION_VIEWS set, and keep neither of these.
+if {$mode eq "flow" && ![info exists ::PARTITION_VIEWS]} {
+  # Sign-off holds scan_en constant in both modes, so its paths are timed
+  # nowhere there. Timed in the flow, setup repair removed buffers of its
+  # tree (the lane's routed scan enable ended on one BUFx5 with 98 loads)
+  # and hold repair padded it; untimed, it keeps the tree that repair_design
+  # builds for slew.
+  set_false_path -from [get_ports scan_en]
+
+  # Detailed routing took up to 21.5 ps of hold from the lane's SRAM write
+  # data against global routing, through the SRAM clock and data wires. The
+  # stages before detailed routing repair the SRAM inputs with 25 ps more
+  # hold uncertainty than the clock's 8 ps; the routed stages (databases
+  # 6_*), which time extracted wires, and sign-off keep the 8 ps.
+  if {![string match 6_* [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : ""}]]} {
+    foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+      set_clock_uncertainty -hold 33 [get_pins [get_full_name $sram]/clk]
+    }
+  }
+}

@@ -166,20 +166,25 @@ $(RESULTS)/6_0_global_route.odb: $(RESULTS)/5_cts.odb $(SDC) $(SCRIPTS)/route.tc
 $(RESULTS)/6_route.odb: $(RESULTS)/6_0_global_route.odb $(SCRIPTS)/detail_route.tcl
 	$(OPENROAD) -log $(LOGS)/6_1_detail_route.log $(SCRIPTS)/detail_route.tcl
 
-# The ECO times the routed database on its own extraction, then fixes hold
-# with delay cells, setup by sizing and clock slew by the drivers' size.
+# The ECO times the routed database on its own extraction, then fixes slew,
+# setup by sizing and buffering, hold with delay cells and clock slew by the
+# drivers' size, routes the changed nets, and judges the result on a new
+# extraction; up to ECO_ROUNDS rounds edit, and misses left after them fail
+# the stage (eco.sh).
 ECO_REPAIR         ?= 1
+ECO_ROUNDS         ?= 2
 ECO_HOLD_MARGIN    ?= 10
 ECO_CLOCK_SLEW     ?= 60
 ECO_SKEW_PINS      ?=
 ECO_SKEW_CELL      ?= BUFx2_ASAP7_75t_R
-export ECO_REPAIR ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_SKEW_PINS ECO_SKEW_CELL
+export ECO_REPAIR ECO_ROUNDS ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_SKEW_PINS ECO_SKEW_CELL
 
 $(RESULTS)/6_route.spef: $(RESULTS)/6_route.odb $(SCRIPTS)/extract.tcl
 	$(OPENROAD) -log $(LOGS)/6_2_extract.log $(SCRIPTS)/extract.tcl
 
-$(RESULTS)/6_eco.odb: $(RESULTS)/6_route.odb $(RESULTS)/6_route.spef $(SDC) $(SCRIPTS)/eco.tcl
-	$(OPENROAD) -log $(LOGS)/6_3_eco.log $(SCRIPTS)/eco.tcl
+$(RESULTS)/6_eco.odb: $(RESULTS)/6_route.odb $(RESULTS)/6_route.spef $(SDC) $(SCRIPTS)/eco.tcl \
+                      $(SCRIPTS)/eco.sh $(SCRIPTS)/extract.tcl
+	OPENROAD="$(OPENROAD)" LOGS=$(LOGS) $(SCRIPTS)/eco.sh
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_eco.odb $(SCRIPTS)/finish.tcl
 	$(OPENROAD) -log $(LOGS)/7_finish.log $(SCRIPTS)/finish.tcl

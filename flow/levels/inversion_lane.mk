@@ -38,8 +38,3 @@ TOP_ROUTING_LAYER   = M6
 export SYNTH_PERIOD MACRO_ORIENTATIONS CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS \
        MACRO_HALO BANK_CHANNEL PORT_STRIP TAP_DISTANCE PLACE_DENSITY PLACE_PADDING SCAN_CHAINS \
        TOP_ROUTING_LAYER
-
-# ECO: the lane's detailed route takes about two hours on eight threads, and
-# a route after any ECO edit takes as long again, so its routed database
-# passes through the ECO stage untouched.
-ECO_REPAIR          = 0

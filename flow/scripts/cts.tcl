@@ -94,6 +94,10 @@ estimate_parasitics -placement
 
 repair_timing -setup
 
+# Setup repair removes buffers and hangs their loads on the driver ahead;
+# slew and capacitance are repaired again after it
+repair_design
+
 # The SRAM inputs need about 50 ps of hold at every corner and the chains
 # shift flop to flop, so hold takes many cells: the delay cells that the
 # platform bars are let in for it.

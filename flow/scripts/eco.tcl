@@ -1,8 +1,14 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : hold, setup and clock slew fixes on the routed database
+# eco.tcl : one ECO round on the routed database
 # -----------------------------------------------------------------------------
+# eco.sh runs the rounds: each one times its input on its own extraction,
+# writes REPORTS/6_eco_ROUND.status (clean, edited or failed) and, when it
+# edits, the routed 6_eco_ROUND.odb. A round that finds nothing to fix writes
+# no database; the last round allowed may not edit, so a level whose misses
+# survive every round fails the stage rather than passing them on.
 
-set ::env(STAGE_IN)     6_route.odb
+set round $::env(ECO_ROUND)
+set ::env(STAGE_IN)     $::env(ECO_IN)
 set ::env(LOAD_CORNERS) "ss ff"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/report.tcl
@@ -11,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RESULTS)/6_route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 set reports $::env(REPORTS)
@@ -19,10 +25,68 @@ set block   [ord::get_db_block]
 set margin  $::env(ECO_HOLD_MARGIN)
 set slew    $::env(ECO_CLOCK_SLEW)
 
+proc eco_status {status} {
+  set file [open $::env(REPORTS)/6_eco_$::env(ECO_ROUND).status w]
+  puts $file $status
+  close $file
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/6_eco_before_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_eco_before_hold.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/6_eco_${round}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_eco_${round}_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_${round}_electrical.txt
+
+# -----------------------------------------------------------------------------
+# Judgement of the input
+# -----------------------------------------------------------------------------
+
+# What this stage is written to fix: setup and hold at SS and FF, data slew
+# and capacitance against the Liberty limits, and clock slew over
+# ECO_CLOCK_SLEW at SS (sign-off judges it at TT, where it is lower)
+set misses {}
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_wns < 0} {
+  lappend misses [format "setup WNS %.1f ps" $setup_wns]
+}
+if {$hold_wns < 0} {
+  lappend misses [format "hold WNS %.1f ps" $hold_wns]
+}
+set electrical [sta::max_slew_violation_count]
+if {$electrical} {
+  lappend misses "$electrical slew violations"
+}
+set electrical [sta::max_capacitance_violation_count]
+if {$electrical} {
+  lappend misses "$electrical capacitance violations"
+}
+set clock_pins 0
+set clock_worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set value [get_property $pin slew_max]
+  if {$value > $slew} {
+    incr clock_pins
+    set clock_worst [expr {max($clock_worst, $value)}]
+  }
+}
+if {$clock_pins} {
+  lappend misses [format "%d clock pins over %s ps, worst %.1f ps" $clock_pins $slew $clock_worst]
+}
+puts "ECO round $round on $::env(ECO_IN): [expr {[llength $misses] ? [join $misses {; }] : {clean}}]"
+
+if {![llength $misses] || !$::env(ECO_REPAIR)} {
+  # A level with ECO_REPAIR = 0 is only timed here and passes through
+  eco_status clean
+  report_figures 6_eco_$round
+  exit
+}
+if {$round > $::env(ECO_ROUNDS)} {
+  eco_status failed
+  report_figures 6_eco_$round
+  puts "ECO: misses remain after $::env(ECO_ROUNDS) rounds: [join $misses {; }]"
+  exit
+}
 
 # The global router follows every edit from here on, so that the changed
 # nets get new guides
@@ -38,9 +102,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set drivers {}
-
-# A level with ECO_REPAIR = 0 is only timed here and passes through
-if {$::env(ECO_REPAIR)} {
 
 # -----------------------------------------------------------------------------
 # Clock slew
@@ -80,7 +141,8 @@ dict for {name master} $drivers {
 # clock gate whose enable comes late sees its clock later; hold repair below
 # then takes care of the registers behind it.
 set skewed 0
-foreach pin [expr {[info exists ::env(ECO_SKEW_PINS)] ? $::env(ECO_SKEW_PINS) : ""}] {
+# Only the first round inserts them.
+foreach pin [expr {$round == 1 && [info exists ::env(ECO_SKEW_PINS)] ? $::env(ECO_SKEW_PINS) : ""}] {
   set load [get_pins $pin]
   if {[llength $load] != 1} {
     error "ECO_SKEW_PINS: $pin matches [llength $load] pins"
@@ -97,9 +159,12 @@ foreach pin [expr {[info exists ::env(ECO_SKEW_PINS)] ? $::env(ECO_SKEW_PINS) : 
 
 # Routed wires are longer than the placement's estimate; sign-off found
 # 422 ps of slew on one top net and 401 ps on the lane's scan enable.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Setup repair may size and buffer, but never removes a buffer: removing one
+# hangs its loads on the driver ahead, which is how the lane's scan enable
+# came to one BUFx5 with 98 loads
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal
 
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing -hold -hold_margin $margin
@@ -107,7 +172,7 @@ repair_timing -hold -hold_margin $margin
 # Hold repair buffers at the driver and so leaves an endpoint that shares its
 # driver with a setup-critical load; those get a delay cell on their own pin.
 set delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-for {set round 0} {$round < 3} {incr round} {
+for {set pass 0} {$pass < 3} {incr pass} {
   set ends [find_timing_paths -path_delay min -group_path_count 500 -slack_max $margin]
   if {![llength $ends]} break
   # The paths are read before anything else: a setup query or an edit
@@ -126,15 +191,13 @@ for {set round 0} {$round < 3} {incr round} {
     set index [expr {min(3, int($need / 15.0))}]
     if {$room < 30.0 + 15.0 * $index} continue
     insert_buffer -buffer_cell [lindex $delays $index] -load_pins [list $pin] \
-      -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
+      -buffer_name eco${round}_hold_${pass}_$count -net_name eco${round}_hold_net_${pass}_$count
     incr count
   }
-  puts "hold round $round: [llength $ends] endpoints, $count delay cells"
+  puts "hold pass $pass: [llength $ends] endpoints, $count delay cells"
   if {!$count} break
 }
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-
-}
 
 # -----------------------------------------------------------------------------
 # Legal placement of the new and resized cells
@@ -157,13 +220,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $drivers] clock drivers resized, [llength $changed] cells new or resized"
 
-# A clean database passes through unchanged, without another detailed route
+# A round that changes nothing fails: what it found stays
 if {![llength $changed]} {
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-  write_db $::env(RESULTS)/6_eco.odb
-  report_figures 6_eco
+  eco_status failed
+  puts "ECO: no edit found for: [join $misses {; }]"
   exit
 }
 remove_fillers
@@ -201,5 +261,6 @@ detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
 source $::env(SCRIPTS_DIR)/fill.tcl
 
-write_db $::env(RESULTS)/6_eco.odb
-report_figures 6_eco
+write_db $::env(RESULTS)/6_eco_$round.odb
+eco_status edited
+report_figures 6_eco_$round

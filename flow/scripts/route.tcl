@@ -27,6 +27,9 @@ global_route \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+# Setup repair removes buffers and hangs their loads on the driver ahead;
+# slew and capacitance are repaired again after it
+repair_design
 
 # Hold repair needs the delay cells here too: with buffers alone, the port
 # paths that share a driver with a setup-critical load stayed 57 ps short.

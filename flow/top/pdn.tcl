@@ -41,19 +41,63 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # -----------------------------------------------------------------------------
 # Each partition's supply pins are M6 straps, reached from the top's M7.
-# The halo above and below a partition is the placement halo: pdngen trims
-# a strap back to its last rail, so with a wider halo the first rows beside
-# a partition kept only the far ends of their rails (8.6% VDD and 10.3% VSS
-# static drop in A0). In B0 the upper lanes end 17 nm below the core's top
-# edge less a 1 um halo, a channel that no strap fits, so their halo there
-# reaches the edge.
-set north [expr {$::env(REVISION) eq "B0" ? 1.1 : 0.54}]
-define_pdn_grid -name upper -macro -instances {u_lane0 u_lane1} \
-  -voltage_domains CORE -halo [list 1.0 0.54 1.0 $north]
-add_pdn_connect -grid upper -layers {M6 M7} -cut_pitch 0.078
-define_pdn_grid -name partitions -macro -instances {u_lane2 u_lane3 u_analog} \
-  -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+# pdngen cuts the top's straps at a partition's halo and trims them back to
+# their last rail; a rail that lies on the halo's edge meets no strap (2.80%
+# VSS static drop in A0 on the first row above lanes 2 and 3, where the grid
+# halo equalled the placement halo). So the halo below and above each
+# partition is taken from the row grid: it ends half a row beyond the last
+# row boundary beside the partition, wherever the rows fall. Where the rows
+# on a side span less than a strap channel (STRAP_CHANNEL; in B0 two rows,
+# 0.54 um, lie above the upper lanes), pdngen cannot repair the channel: the
+# halo then reaches past the core's edge, and those rows are fed along their
+# rails from the straps beside the partition.
+set block     [ord::get_db_block]
+set micron    [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set halo_x    1.0
+set half_row  0.135
+set strap_channel 2.0
+proc rail_halo {partition} {
+  upvar block block micron micron core core half_row half_row strap_channel strap_channel
+  set box [$partition getBBox]
+  set below {}
+  set above {}
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] <= [$box xMin] || [$area xMin] >= [$box xMax]} continue
+    if {[$area yMax] <= [$box yMin]} {
+      if {$below eq "" || [$area yMax] > $below} { set below [$area yMax] }
+    } elseif {[$area yMin] >= [$box yMax]} {
+      if {$above eq "" || [$area yMin] < $above} { set above [$area yMin] }
+    }
+  }
+  if {$below eq "" || ($below - [$core yMin]) / double($micron) < $strap_channel} {
+    set bottom [expr {([$box yMin] - [$core yMin]) / double($micron) + 0.1}]
+  } else {
+    set bottom [expr {([$box yMin] - $below) / double($micron) - $half_row}]
+  }
+  if {$above eq "" || ([$core yMax] - $above) / double($micron) < $strap_channel} {
+    set top [expr {([$core yMax] - [$box yMax]) / double($micron) + 0.1}]
+  } else {
+    set top [expr {($above - [$box yMax]) / double($micron) - $half_row}]
+  }
+  return [list $bottom $top]
+}
+
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_analog} {
+  set partition [$block findInst $name]
+  if {$partition eq "NULL"} {
+    error "no partition $name"
+  }
+  lassign [rail_halo $partition] bottom top
+  if {$bottom <= 0 || $top <= 0} {
+    error "partition $name: no room for a halo (bottom $bottom, top $top um)"
+  }
+  puts [format "grid halo of %s: %.3f um below, %.3f um above" $name $bottom $top]
+  define_pdn_grid -name grid_$name -macro -instances $name \
+    -voltage_domains CORE -halo [list $halo_x $bottom $halo_x $top]
+  add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch 0.078
+}
 
 pdngen
 

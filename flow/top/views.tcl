@@ -60,6 +60,9 @@ set target [open $sdc w]
 puts $target [join $kept "\n"]
 close $target
 set ::clock_tree_built 1
+# The SDC's flow-only exceptions (scan_en untimed, SRAM hold allowance) stay
+# out of the views
+set ::PARTITION_VIEWS 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
