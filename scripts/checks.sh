@@ -31,3 +31,23 @@ refuse() {
     echo "PASS  $name (refused a broken input)"
   fi
 }
+
+# Checks side by side: 'chain NAME FUNCTION' runs a function of checks in the
+# background with its lines in $out/chain_NAME.txt; 'collect' waits for every
+# chain, prints their lines and counts them into passed and failed.
+chain() {
+  local name=$1
+  shift
+  ( passed=0; failed=0; "$@" ) > "$out/chain_$name.txt" 2>&1 &
+}
+
+collect() {
+  wait
+  local file
+  for file in "$out"/chain_*.txt; do
+    [ -f "$file" ] || continue
+    cat "$file"
+    passed=$((passed + $(grep -c '^PASS ' "$file")))
+    failed=$((failed + $(grep -c '^FAIL ' "$file")))
+  done
+}

@@ -127,6 +127,14 @@ failed=0
       [ "$code" = 124 ] && echo "    FLAT FAIL: time-out after $limit s"
     fi
   done
+  # Clock insertion and skew by level, from each session
+  for session in $sessions; do
+    reports=$out/${session%:*}_${session#*:}
+    if [ -s "$reports/insertion.rpt" ]; then
+      echo
+      cat "$reports/insertion.rpt"
+    fi
+  done
 } > "$out/summary.txt"
 
 cat "$out/summary.txt"

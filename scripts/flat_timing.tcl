@@ -212,8 +212,71 @@ if {$unannotated > $unloaded || $partial} {
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $sdc
+
+# The port budgets count from the mean arrival of the top's own registers,
+# as at the top's sign-off (flat_reference.tcl): a copy of the SDC sources
+# that file right after the SDC's helper.
+set ::flat_partitions {}
+foreach {instance file} $block_spefs {
+  lappend ::flat_partitions $instance
+}
+set source [open $sdc]
+set text [read $source]
+close $source
+set helper {^(\s*source\s+\S*/sdc\.tcl\s*)$}
+if {[regexp -all -line $helper $text] != 1} {
+  give_up "$sdc sources the clock arrival helper [regexp -all -line $helper $text] times, not once"
+}
+set reference [file normalize scripts/flat_reference.tcl]
+if {![file readable $reference]} {
+  give_up "missing $reference"
+}
+regsub -line $helper $text "\\1\nsource $reference" text
+set flat_sdc $reports/[file tail $sdc]
+set target [open $flat_sdc w]
+puts -nonewline $target $text
+close $target
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Clock insertion by level
+# -----------------------------------------------------------------------------
+
+# The latency of every register's active edge (midway between early and
+# late, as the port budgets take it), by clock and by level: the top's own
+# registers and those of each partition instance. SRAMs are no registers
+# here and are left out.
+set insertion_file $reports/insertion.rpt
+set latency {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} continue
+  set first [lindex [split [sta::get_full_name $pin] /] 0]
+  set level [expr {$first in $::flat_partitions ? $first : "top"}]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+    dict for {name time} $corners {
+      dict lappend latency [list $clock $level] [sta::time_sta_ui $time]
+    }
+  }
+}
+if {![dict size $latency]} {
+  give_up "no register clock latency measured"
+}
+set target [open $insertion_file w]
+puts $target "Clock insertion at $corner in $mode, ps: latency of each register's active edge"
+puts $target [format "%-6s %-10s %8s %9s %9s %9s %9s" clock level registers min mean max skew]
+foreach key [lsort [dict keys $latency]] {
+  set values [dict get $latency $key]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $target [format "%-6s %-10s %8d %9.1f %9.1f %9.1f %9.1f" {*}$key [llength $values] $low $mean $high \
+    [expr {$high - $low}]]
+}
+close $target
 
 # OpenSTA takes the kit's clock gate through its rising edge only when its
 # enable condition (ENA or SE) can be evaluated as true, and a case value on
