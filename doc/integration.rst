@@ -14,83 +14,600 @@ described in the Specification and the Interface documents.
 2 Hand-off Views
 ================
 
-The following views are handed over for each revision, from the signed-off
-databases. ``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk
-REVISION=A0 handoff`` writes them to ``build/handoff/bfw_top_A0`` (and B0
-likewise).
+``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0
+handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
+likewise). **Source, to be entered for each release:** the views are written
+from the databases of the run recorded in ``runs/``.
 
-============== ================ ================================================
-View           Format           Content
-============== ================ ================================================
-Layout         GDS              the top with the five partitions merged in
-Abstract       LEF              outline, pins with layers, obstructions on
-                                every layer that the layout uses
-Timing model   Liberty          one file for each corner, SS, TT and FF, from
-                                the routed layout with extracted parasitics,
-                                in functional mode
-Netlist        Verilog          the top, and each partition once, after scan
-                                stitching, with the partitions and SRAMs as
-                                instances
-Parasitics     SPEF             the top and each partition, from one set of
-                                RC rules for every corner
-Constraints    SDC              func and shift for the top, and each
-                                partition's own
-Pin order      text             the signal pins of each edge in order, with
-                                coordinates and layer
-============== ================ ================================================
+The views of each revision are listed below.
 
-The SRAM macros have a typical Liberty view only, so timing figures that
-involve them are estimates. The timing model is written from an SDC without
-a driving cell on the clock ports, so that the chip's clock buffers are not
-counted twice.
+========================= ============================ ============================================= ==========================
+View                      File                         Made by                                       Used for
+========================= ============================ ============================================= ==========================
+Layout                    ``bfw_top.gds``              KLayout stream of the final DEF with the      mask data, chip DRC and
+                                                       cells' layout, the partitions' streams        LVS
+                                                       merged in
+Abstract                  ``bfw_top.lef``              OpenROAD ``write_abstract_lef`` of the final  chip placement and
+                                                       database, opened at the signal pins on M1 to  routing
+                                                       M6 and below M6 at the keep-out
+Timing views              ``bfw_top_ss.lib``,          OpenROAD ``write_timing_model``, one session  chip timing in func
+                          ``bfw_top_tt.lib``,          for each corner, from the final database
+                          ``bfw_top_ff.lib``           with its extracted parasitics and the
+                                                       partitions' views of that corner
+Netlist                   ``bfw_top.v``                OpenROAD ``write_verilog`` without taps and   timing, equivalence and
+                                                       fillers (``-remove_cells``)                   simulation
+Physical netlist          ``bfw_top_physical.v``       OpenROAD ``write_verilog`` with every         LVS
+                                                       instance, taps and fillers included
+Parasitics                ``bfw_top_ss.spef``,         OpenROAD ``extract_parasitics`` of the final  chip timing with the
+                          ``bfw_top_tt.spef``,         database, one file under each corner's name   netlist
+                          ``bfw_top_ff.spef``
+Constraints               ``bfw_top_func.sdc``,        the block's constraints of each mode,         port budgets and block
+                          ``bfw_top_shift.sdc``        section 6                                     timing
+Pin order                 ``bfw_top_pins.txt``         ``flow/top/pin_order.py`` from the abstract   pin planning with the
+                                                                                                     chip and its neighbours
+Partition views           ``inversion_lane.v``,        the partitions' final databases, netlists     flat timing of the whole
+                          ``.spef`` and ``.sdc``,      with taps and fillers                         block
+                          ``analog_weights.*``
+Logs                      ``logs/``                    the sessions that wrote and read the views    record
+========================= ============================ ============================================= ==========================
 
-3 Pins and Outline
-==================
+The kit has one set of RC rules for every corner, so the three SPEF files
+hold the same extraction. The timing views are written from the func SDC
+less its driving cells and derates, so that the chip's clock buffers and the
+chip's own derate are not counted twice.
+
+The rule ends by reading the views back (``flow/top/handoff_check.sh``). It
+fails on any error, and on any warning other than the missing timing view
+of taps and fillers. OpenROAD links the physical netlist against the kit's
+LEF files, the partitions' abstracts and the block's abstract, whose pins
+must match the netlist's ports in name and direction. No obstruction may
+cover a signal pin on its layer or lie in the keep-out below M6. OpenSTA
+reads each timing view with the cell and partition views of its corner.
+Its pins must match the netlist's ports, and the func SDC is read both
+against an instance of the block and against the netlist. Every port has a
+timing arc except the seven listed below.
+
+============================================= ==============================================
+Port                                          Reason
+============================================= ==============================================
+``test_mode``                                 held at 0 in func
+``s_axi_bresp[0]``, ``s_axi_rresp[0]``        tied to 0, since a response is OKAY or SLVERR
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  unused, since address bits [1:0] are ignored
+============================================= ==============================================
+
+3 Pins, Outline and Layers
+==========================
 
 The edge of each port is given in Interface, section 1, and the coordinates
-and layers of each pin are in the LEF of each revision. The first outline
-and its derivation are in Specification, section 10. The outline is set again from the first synthesis and the first
-routed area, so the LEF of the signed-off database is the reference.
+and layers of each pin are in the abstract and the pin order of each
+revision. The outlines are derived in Specification, section 10.4. The
+signal pins are placed as follows.
 
-4 Clocks and Resets
-===================
+======= ====== ===== ================================================
+Edge    Pins   Layer Interfaces
+======= ====== ===== ================================================
+West    306    M4    clocks, resets, test, estimates, AXI4-Lite
+North   34     M5    beam requests
+East    138    M4    precoders
+South   162    M5    element words
+======= ====== ===== ================================================
 
-``clk`` and ``aclk`` must come from one source. ``aclk`` is ``clk`` divided
-by two, with its rising edges on every second rising edge of ``clk`` at the
-block's pins. The block times the two clocks together as synchronous, so the
-chip's clock tree must deliver them to the block with their rising edges
-aligned. The Liberty model states the insertion delay behind each clock
-port. Both clocks must run while either reset
-is asserted and released, because the synchronizers and the synchronous
-resets act on clock edges.
+The block uses the layers below. The abstract obstructs M1 to M9 over the
+whole outline, except at the signal pins on M1 to M6 and below M6 in the
+keep-out, so the chip routes nothing over the block.
+
+========= ================================================================
+Layer     Use in the block
+========= ================================================================
+M1, M2    standard-cell rails and signals
+M3 to M6  signals, with straps of the top's grid on M5 and M6 and the
+          partitions' supply straps on M6
+M7        top signals, the only signal layer over the partitions, and straps
+M8, M9    power mesh only, with the supply pins on M9
+========= ================================================================
+
+4 Clocks
+========
+
+``clk`` and ``aclk`` come from one source and are timed together as
+synchronous clocks. Their settings are given below.
+
+================ ======================== ==================================
+Item             ``clk``                  ``aclk``
+================ ======================== ==================================
+Frequency        983.04 MHz               491.52 MHz
+Period           1,017.25 ps              2,034.5 ps
+Source           the chip                 ``clk`` divided by two outside
+                                          the block, synchronously
+Phase at the pin reference for ``aclk``   rises with every second rising
+                                          edge of ``clk``
+Uncertainty      30 ps setup, 8 ps hold   30 ps setup, 8 ps hold
+Derate           5% early and late        5% early and late
+================ ======================== ==================================
+
+The SDC declares ``aclk`` as a divide-by-two generated clock of the ``clk``
+pin, with no offset between the two pins. Any offset that the chip's clock
+tree adds between them is not budgeted and is taken directly from the
+paths between the domains, which are timed over one ``clk`` period. The
+timing views give the insertion delay behind each clock pin, so the chip's
+tree can be balanced to it.
+
+5 Resets
+========
 
 ``rst_n`` and ``aresetn`` are asynchronous and active low. Either may be
-asserted and released at any time, and either may be asserted alone. Each
-must meet the minimum length of Specification, section 3.2. During scan,
-``test_mode`` high makes both resets follow their pins.
+asserted and released at any time and alone, and each is synchronized inside
+the block. Both clocks must run while either reset is asserted and released,
+because the synchronizers and the synchronous resets act on clock edges. The
+resets are described below, and in full in Specification, section 3.
 
-5 Scan
+=========== ======== ===================== ===================================================
+Reset       Domain   Minimum length (low)  Effect when asserted alone
+=========== ======== ===================== ===================================================
+``rst_n``   ``clk``  16 ``clk`` cycles     Clears the ``clk`` domain, the partitions' control
+                                           state and every transfer in flight. SRAM contents
+                                           are kept. The AXI4-Lite port is held not ready.
+``aresetn`` ``aclk`` 8 ``aclk`` cycles     Clears the AXI4-Lite slave and the ``aclk`` side
+                                           of the hand-off. Accesses in progress get no
+                                           response. The ``clk`` domain runs on.
+=========== ======== ===================== ===================================================
+
+In func each reset pin is timed to its synchronizer with a maximum delay of
+one ``clk`` period and has no hold requirement. The outcome of an AXI4-Lite
+access caught by either reset is given in Interface, section 7.
+
+6 Ports and Constraints
+=======================
+
+6.1 Modes
+---------
+
+The block has two modes, each with its own SDC. Their settings are given
+below.
+
+======= ======================= ============= ============= ======================================
+Mode    File                    ``scan_en``   ``test_mode`` Clocks
+======= ======================= ============= ============= ======================================
+func    ``bfw_top_func.sdc``    0             0             as in section 4
+shift   ``bfw_top_shift.sdc``   1             1             both pins at 100 MHz from one source,
+                                                            ``aclk`` undivided
+======= ======================= ============= ============= ======================================
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in both
+modes. Every minimum external delay is 0. Each SDC sources the sign-off
+command's helper ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival``
+counts the budgets from the mean clock arrival at the port's registers.
+Against the timing views, which hold no register, it counts them from the
+clock pin. Read as it stands, the func SDC leaves ``scan_en`` untimed and
+times only the hold of ``scan_in`` and ``scan_out``. Sign-off reads it with
+``SIGNOFF_MODE`` set, which holds ``scan_en`` at 0 and times the setup of
+``scan_out``.
+
+6.2 Port Budgets
+----------------
+
+Every port is listed below by interface, with its external delay in each
+mode. A figure is the maximum input or output delay, "hold only" marks a
+port whose setup is not timed in that mode, "untimed" one with no timing at
+all, and "max delay" the path limit of a reset pin. The table is generated
+from the SDC and the pin order of a hand-off folder, with
+``HANDOFF=build/handoff/A0 sta -no_init -no_splash -exit
+scripts/port_table.tcl``, and is generated again whenever either changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Port
+     - Dir
+     - Edge
+     - Layer
+     - Clock
+     - Func (ps)
+     - Shift (ps)
+   * - Clocks
+     - ``clk``
+     - in
+     - west
+     - M4
+     -
+     -
+     -
+   * -
+     - ``aclk``
+     - in
+     - west
+     - M4
+     -
+     -
+     -
+   * - Resets
+     - ``rst_n``
+     - in
+     - west
+     - M4
+     -
+     - max delay 1,017.25
+     - constant 1
+   * -
+     - ``aresetn``
+     - in
+     - west
+     - M4
+     -
+     - max delay 1,017.25
+     - constant 1
+   * - Estimates
+     - ``est_data[127:0]``
+     - in
+     - west
+     - M4
+     - ``clk``
+     - 410
+     - 2,000
+   * -
+     - ``est_ready``
+     - out
+     - west
+     - M4
+     - ``clk``
+     - 410
+     - 2,000
+   * -
+     - ``est_tag[7:0]``
+     - in
+     - west
+     - M4
+     - ``clk``
+     - 410
+     - 2,000
+   * -
+     - ``est_valid``
+     - in
+     - west
+     - M4
+     - ``clk``
+     - 410
+     - 2,000
+   * - Beam requests
+     - ``beam_data[31:0]``
+     - in
+     - north
+     - M5
+     - ``clk``
+     - 460
+     - 2,000
+   * -
+     - ``beam_ready``
+     - out
+     - north
+     - M5
+     - ``clk``
+     - 460
+     - 2,000
+   * -
+     - ``beam_valid``
+     - in
+     - north
+     - M5
+     - ``clk``
+     - 460
+     - 2,000
+   * - Element words
+     - ``elem_data[159:0]``
+     - out
+     - south
+     - M5
+     - ``clk``
+     - 510
+     - 2,000
+   * -
+     - ``elem_ready``
+     - in
+     - south
+     - M5
+     - ``clk``
+     - 510
+     - 2,000
+   * -
+     - ``elem_valid``
+     - out
+     - south
+     - M5
+     - ``clk``
+     - 510
+     - 2,000
+   * - Precoders
+     - ``pc_data[135:0]``
+     - out
+     - east
+     - M4
+     - ``clk``
+     - 460
+     - 2,000
+   * -
+     - ``pc_ready``
+     - in
+     - east
+     - M4
+     - ``clk``
+     - 460
+     - 2,000
+   * -
+     - ``pc_valid``
+     - out
+     - east
+     - M4
+     - ``clk``
+     - 460
+     - 2,000
+   * - AXI4-Lite
+     - ``s_axi_araddr[15:0]``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_arready``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_arvalid``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_awaddr[15:0]``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_awready``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_awvalid``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_bready``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_bresp[1:0]``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_bvalid``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_rdata[31:0]``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_rready``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_rresp[1:0]``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_rvalid``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_wdata[31:0]``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_wready``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_wstrb[3:0]``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * -
+     - ``s_axi_wvalid``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - 1,120
+     - 2,000
+   * - Test
+     - ``scan_en``
+     - in
+     - west
+     - M4
+     - ``clk``
+     - untimed
+     - constant 1
+   * -
+     - ``test_mode``
+     - in
+     - west
+     - M4
+     - ``clk``
+     - constant 0
+     - constant 1
+   * -
+     - ``scan_in[22:0]``
+     - in
+     - west
+     - M4
+     - ``clk``
+     - hold only
+     - 2,000
+   * -
+     - ``scan_in[23]``
+     - in
+     - west
+     - M4
+     - ``aclk``
+     - hold only
+     - 2,000
+   * -
+     - ``scan_out[22:0]``
+     - out
+     - west
+     - M4
+     - ``clk``
+     - hold only
+     - 2,000
+   * -
+     - ``scan_out[23]``
+     - out
+     - west
+     - M4
+     - ``aclk``
+     - hold only
+     - 2,000
+
+7 Scan
 ======
 
-The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``,
-allocated as in Specification, section 5. Shift is set up as the mode table
-of Specification, section 2 states. The chain lengths are listed with the
-netlist of each revision. The eight reset synchronizer flops are outside the chains.
+The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. A chain
+holds flops of one clock. Shift runs at 100 MHz with ``scan_en`` and
+``test_mode`` at 1, ``rst_n`` and ``aresetn`` held high by the tester, and
+every clock gate open. ``test_mode`` also makes both resets follow their
+pins, so the tester controls them during scan. The eight reset
+synchronizer flops are outside the chains. The chains are listed below by
+their bits of ``scan_in`` and ``scan_out``.
 
-6 Keep-out and Power
+========== ============ ========== ===================================
+Bits       Flops of     Clock      Length (flops)
+========== ============ ========== ===================================
+[3:0]      ``u_lane0``  ``clk``    2,313 on [3], 2,316 on the others
+[7:4]      ``u_lane1``  ``clk``    2,313 on [7], 2,316 on the others
+[11:8]     ``u_lane2``  ``clk``    2,313 on [11], 2,316 on the others
+[15:12]    ``u_lane3``  ``clk``    2,313 on [15], 2,316 on the others
+[19:16]    ``u_analog`` ``clk``    815 each
+[22:20]    top          ``clk``    873 on [22], 875 on the others
+[23]       top          ``aclk``   170
+========== ============ ========== ===================================
+
+The lengths are taken from the scan reports written when each database was
+stitched: the lane and the analog partition at RTL 6930385, and the top in
+A0 and B0 at RTL 4bf3e8e, whose chains are equal. The longest chain sets the
+shift length of a pattern, 2,316 cycles.
+
+8 Keep-out, Supplies and Power
+==============================
+
+8.1 Keep-out
+------------
+
+The chip's PVT monitor needs the 20 x 20 µm square at the south-west corner
+of the block, from (0, 0) to (20, 20) µm in both revisions. The block places
+no cells there and routes nothing below M6, its power grid included. The
+abstract leaves M1 to M5 and the threshold-voltage layers open there, and
+M6 to M9 may cross it and are shown as obstructions.
+
+8.2 Supply Pins
+---------------
+
+``VDD`` and ``VSS`` are the only supply pins, both on M9. Each pin is the
+part of the block's M9 straps under a 16 x 16 µm bump pad. The pads stand in
+columns 25 µm apart from x = 28 µm and rows 50 µm apart from y = 40 µm
+(pad centres), and the net alternates along each row and column. The rows
+stop below the B0 north edge, so both revisions have the same 84 pads, 42 for
+each net.
+
+8.3 Power and IR Drop
+---------------------
+
+The static IR-drop limit of 3% a rail is shared between the levels, because
+their drops add. Each partition may drop 1% and the top 2%, with 3 mW taken
+for each SRAM. The chip's own drop up to the bumps is outside these limits.
+The figures of each level are listed below.
+
+=================== ========= ====================== ============= ============= ========
+Level               Instances Power each (mW)        IR drop VDD   IR drop VSS   Limit
+=================== ========= ====================== ============= ============= ========
+``inversion_lane``  4         to be filled           to be filled  to be filled  1%
+``analog_weights``  1         to be filled           to be filled  to be filled  1%
+Top logic           1         to be filled           to be filled  to be filled  2%
+Block               1         to be filled
+=================== ========= ====================== ============= ============= ========
+
+**To be filled from the sign-off run.** Power and IR drop are estimates,
+as stated in section 9.
+
+9 Estimates
+===========
+
+The SRAM macros have a typical Liberty view only, which sign-off derates by
+10%. Every figure that rests on that view is an estimate: the timing of
+paths that start or end at an SRAM inside the partitions, the power of the
+lanes, of the analog partition and of the block, and the IR drop of every
+level. The block's timing views hold no SRAM arc, because every partition
+port is registered.
+
+10 Differences in B0
 ====================
-
-The keep-out for the chip's PVT monitor is described in Specification,
-section 10.2. The block places no cells and routes nothing below M6 inside
-it, and the LEF leaves M1 to M5 free there. M6 and above may cross it and
-are shown as obstructions.
-
-The block's power mesh runs on M8 and M9 and is fed at bump points on M9.
-The IR-drop budget of each level is given in Specification, section 11, and
-the chip's own drop up to the bumps is outside it.
-
-7 Differences in B0
-===================
 
 B0 differs from A0 as follows.
 
@@ -101,15 +618,16 @@ Outline              lower by a north strip of 5% of the A0 height, same width
 North pins           same x positions, order and layers, on the new north edge
 Other pins           same coordinates and layers
 Keep-out             same coordinates
+Bump pads            same positions
 Partitions           same databases at the same positions, not rotated
 Top                  implemented again from the same RTL
 ID register          same value, since the RTL is the same
-Views                new GDS, LEF, Liberty, netlist, SPEF and pin order for the
+Views                new GDS, LEF, Liberty, netlists, SPEF and pin order for the
                      top, the same SDC
 ==================== =============================================================
 
-8 Partitions Reused in B0
-=========================
+11 Partitions Reused in B0
+==========================
 
 The partitions below are taken unchanged from A0 into B0, with their GDS,
 LEF, Liberty, netlist and SPEF, at their A0 positions and orientations.

@@ -29,6 +29,7 @@ if [ $lane -ne 0 ] || [ $analog -ne 0 ]; then
   exit 1
 fi
 
+top THREADS=4 views > build/top_views.log 2>&1 || { echo "FAIL  partition views"; exit 1; }
 top REVISION=A0 THREADS=4 finish > build/top_a0_flow.log 2>&1 &
 a0=$!
 top REVISION=B0 THREADS=4 finish > build/top_b0_flow.log 2>&1

@@ -75,7 +75,9 @@ export SYNTH_PERIOD CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_B
 # -----------------------------------------------------------------------------
 # The layout stages wait for the abstracts alone. A view file is replaced
 # only when its content changes, so timing views written again from a later
-# database of the same partition leave the top's layout as it is.
+# database of the same partition leave the top's layout as it is; a stamp
+# records the run. Both revisions read the same views, so they are built
+# once before the revisions run side by side.
 .DEFAULT_GOAL := synth
 $(RESULTS)/1_synth.v: $(BLOCK_LEFS)
 $(RESULTS)/6_final.gds: $(BLOCK_GDS)
@@ -84,7 +86,7 @@ $(RESULTS)/6_final.gds: $(BLOCK_GDS)
 views: $(BLOCK_LEFS) $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS) $(BLOCK_TT_LIBS)
 
 define views
-$(VIEWS)/$(1).lef: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/top/views.tcl flow/top/abstract.py
+$(VIEWS)/$(1).stamp: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/top/views.tcl flow/top/abstract.py
 	@mkdir -p $(VIEWS)
 	for corner in ss tt ff; do \
 	  PARTITION=$(1) CORNER=$$$$corner VIEWS=$(VIEWS) PARTITION_ODB=$$< \
@@ -95,37 +97,49 @@ $(VIEWS)/$(1).lef: build/$(1)/$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/t
 	for file in $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib; do \
 	  cmp -s $(VIEWS)/new/$$$$file $(VIEWS)/$$$$file || cp $(VIEWS)/new/$$$$file $(VIEWS)/$$$$file; \
 	done
-$(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib: $(VIEWS)/$(1).lef
+	touch $$@
+$(VIEWS)/$(1).lef $(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib: $(VIEWS)/$(1).stamp
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# The top's abstract, pin list, timing view of each corner (each in a
-# session of its own, as for the partitions), stream, and the netlists,
-# parasitics and constraints of the top and its partitions
-HANDOFF = build/handoff/bfw_top_$(REVISION)
+# The top's stream, abstract, timing view of each corner (each in a session
+# of its own, as for the partitions), netlists with and without taps and
+# fillers, parasitics, constraints by mode and pin order, and the netlists,
+# parasitics and constraints of its partitions. The abstract is opened at
+# the signal pins as a partition's is, and below M6 at the keep-out. The kit
+# has one set of RC rules for every corner, so the one extraction of the
+# final database is copied under the name of each corner. The folder is read
+# back last.
+HANDOFF          ?= build/handoff/$(REVISION)
 
 .PHONY: handoff
 handoff: $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
 	for corner in ss tt ff; do \
-	  PARTITION=bfw_top CORNER=$$corner VIEWS=$(HANDOFF) PARTITION_ODB=$(RESULTS)/6_final.odb \
+	  PARTITION=$(DESIGN) CORNER=$$corner VIEWS=$(HANDOFF)/logs PARTITION_ODB=$(RESULTS)/6_final.odb \
 	    PARTITION_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=constraints/bfw_top_func.sdc \
 	    VIEW_BLOCK_LIBS="$(BLOCK_SS_LIBS)" \
-	    $(OPENROAD) -log $(HANDOFF)/bfw_top_$$corner.log flow/top/views.tcl || exit 1; \
+	    $(OPENROAD) -log $(HANDOFF)/logs/views_$$corner.log flow/top/views.tcl || exit 1; \
+	  mv $(HANDOFF)/logs/new/$(DESIGN)_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
-	mv $(HANDOFF)/new/bfw_top_ss.lib $(HANDOFF)/new/bfw_top_tt.lib $(HANDOFF)/new/bfw_top_ff.lib $(HANDOFF)/
-	mv $(HANDOFF)/new/bfw_top.lef.raw $(HANDOFF)/bfw_top.lef
-	rmdir $(HANDOFF)/new
-	$(PYTHON_EXE) flow/top/pin_order.py $(HANDOFF)/bfw_top.lef $(HANDOFF)/bfw_top_pins.txt
-	cp $(RESULTS)/6_final.v $(HANDOFF)/bfw_top.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/bfw_top.spef
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/bfw_top.gds
+	HANDOFF=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb \
+	  $(OPENROAD) -log $(HANDOFF)/logs/database.log flow/top/handoff_database.tcl
+	$(PYTHON_EXE) flow/top/abstract.py $(HANDOFF)/logs/new/$(DESIGN).lef.raw $(HANDOFF)/logs/$(DESIGN)_pins_open.lef
+	$(PYTHON_EXE) flow/top/handoff_keepout.py $(HANDOFF)/logs/$(DESIGN)_pins_open.lef $(HANDOFF)/logs/keepout.txt \
+	  $(HANDOFF)/$(DESIGN).lef
+	$(PYTHON_EXE) flow/top/pin_order.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pins.txt
+	for corner in ss tt ff; do \
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_$$corner.spef || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp constraints/bfw_top_func.sdc constraints/bfw_top_shift.sdc $(HANDOFF)/
 	for partition in $(PARTITIONS); do \
 	  cp build/$$partition/6_final.v $(HANDOFF)/$$partition.v || exit 1; \
 	  cp build/$$partition/6_final.spef $(HANDOFF)/$$partition.spef || exit 1; \
 	  cp constraints/$$partition.sdc $(HANDOFF)/ || exit 1; \
 	done
-	cp constraints/bfw_top_func.sdc constraints/bfw_top_shift.sdc $(HANDOFF)/
+	HANDOFF=$(HANDOFF) OPENROAD="$(OPENROAD)" bash flow/top/handoff_check.sh
