@@ -638,3 +638,136 @@ Instances                                              Module
 ``u_lane0``, ``u_lane1``, ``u_lane2``, ``u_lane3``     ``inversion_lane``
 ``u_analog``                                           ``analog_weights``
 ====================================================== ====================
+
+12 North Edge in B0
+===================
+
+12.1 Edge and Strip
+-------------------
+
+In B0 the north edge of the block lies at y = 608.161 µm above the south
+edge, against 640.170 µm in A0. The beam-management DSP takes the strip
+between the two, which spans the full width of 205.848 µm and is 32.009 µm
+high. This is 5% of the A0 height (32.0085 µm) to within 1 nm. The west,
+east and south edges and every pin on them stay as in A0, as listed in
+section 10.
+
+12.2 North Pins
+---------------
+
+The north edge carries only the beam request interface of Interface,
+section 1, in the ``clk`` domain. Each pin is an M5 rectangle 0.024 µm wide
+that reaches 0.300 µm into the block, from y = 607.861 to 608.161 µm. The
+pins stand at a pitch of 0.336 µm over the central channel between the lane
+columns, from x = 96.816 to 108.672 µm. Their x positions, order and layer
+are those of A0, where they end at y = 640.170 µm.
+
+A budget is the maximum external delay that the func SDC sets, counted from
+the mean arrival of ``clk`` at the block's port registers, in a period of
+1,017.25 ps. The neighbour must therefore deliver ``beam_valid`` and
+``beam_data`` at the pins within 460 ps of that edge, and its path from the
+``beam_ready`` pin to its own register may take at most 460 ps with setup
+included. Every minimum external delay is 0. The inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driver and ``beam_ready`` with a 10 fF load.
+
+The north pins are listed below from west to east, as they stand in the B0
+abstract. The x position is the centre of the pin. The table is generated
+by ``scripts/north_pins.py`` from the B0 abstract and the func SDC.
+
+================= === ======= ===== ========== ===========
+Pin               Dir x (µm)  Layer Width (µm) Budget (ps)
+================= === ======= ===== ========== ===========
+``beam_valid``    in  97.020  M5    0.024      460
+``beam_ready``    out 97.356  M5    0.024      460
+``beam_data[0]``  in  97.692  M5    0.024      460
+``beam_data[1]``  in  98.028  M5    0.024      460
+``beam_data[2]``  in  98.364  M5    0.024      460
+``beam_data[3]``  in  98.700  M5    0.024      460
+``beam_data[4]``  in  99.036  M5    0.024      460
+``beam_data[5]``  in  99.372  M5    0.024      460
+``beam_data[6]``  in  99.708  M5    0.024      460
+``beam_data[7]``  in  100.044 M5    0.024      460
+``beam_data[8]``  in  100.380 M5    0.024      460
+``beam_data[9]``  in  100.716 M5    0.024      460
+``beam_data[10]`` in  101.052 M5    0.024      460
+``beam_data[11]`` in  101.388 M5    0.024      460
+``beam_data[12]`` in  101.724 M5    0.024      460
+``beam_data[13]`` in  102.060 M5    0.024      460
+``beam_data[14]`` in  102.396 M5    0.024      460
+``beam_data[15]`` in  102.732 M5    0.024      460
+``beam_data[16]`` in  103.068 M5    0.024      460
+``beam_data[17]`` in  103.404 M5    0.024      460
+``beam_data[18]`` in  103.740 M5    0.024      460
+``beam_data[19]`` in  104.076 M5    0.024      460
+``beam_data[20]`` in  104.412 M5    0.024      460
+``beam_data[21]`` in  104.748 M5    0.024      460
+``beam_data[22]`` in  105.084 M5    0.024      460
+``beam_data[23]`` in  105.420 M5    0.024      460
+``beam_data[24]`` in  105.756 M5    0.024      460
+``beam_data[25]`` in  106.092 M5    0.024      460
+``beam_data[26]`` in  106.428 M5    0.024      460
+``beam_data[27]`` in  106.764 M5    0.024      460
+``beam_data[28]`` in  107.100 M5    0.024      460
+``beam_data[29]`` in  107.436 M5    0.024      460
+``beam_data[30]`` in  107.772 M5    0.024      460
+``beam_data[31]`` in  108.108 M5    0.024      460
+================= === ======= ===== ========== ===========
+
+12.3 Routing Over the Block
+---------------------------
+
+The neighbour may route nothing over the block. Each layer is used inside
+the B0 outline as listed below, and the B0 abstract obstructs M1 to M9 over
+the whole outline except at the signal pins and in the keep-out.
+
+========= ================================================================
+Layer     Use inside the outline
+========= ================================================================
+M1        standard-cell rails and cell pins
+M2        rails and signals of every level
+M3, M4    signals of every level
+M5, M6    signals and grid straps of every level, with the north and south
+          pins on M5
+M7        the top's signals and straps, its only signal layer over the
+          partitions
+M8, M9    the power mesh over the whole outline, with the supply pins on M9
+========= ================================================================
+
+The neighbour reaches each north pin on M5 from the north. The block has
+no shape on any layer north of y = 608.161 µm, and its highest row of bump
+pads ends at y = 598 µm, so the neighbour may use every layer in the
+strip.
+
+12.4 Keep-out
+-------------
+
+B0 does not move the keep-out of the chip's PVT monitor. It stays the
+20 x 20 µm square from (0, 0) to (20, 20) µm at the south-west corner, 588 µm
+south of the B0 north edge, and is described in section 8.1.
+
+12.5 Check of the B0 Views
+--------------------------
+
+``scripts/check_b0_gds.py`` compares the B0 hand-off views with those of A0.
+It fails on any difference other than the lower north edge, on a keep-out
+that is not free, and on a view that it cannot read. Its checks are listed
+below.
+
+========================= ==================================================
+Item                      Rule
+========================= ==================================================
+North edge                B0 is lower by 5% of the A0 height, within
+                          0.01 µm, and as wide as A0
+West, east and south pins same rectangles, layers and directions in the two
+                          abstracts
+North pins                same x, layer and direction, lowered by the strip
+                          onto the B0 edge, in the same order
+Supply pins               same rectangles in the two abstracts
+Keep-out                  M1 to M5 free in each abstract, no shape below M6
+                          in each stream, the same placement blockage in
+                          both streams
+Partitions                each partition's structure in each stream holds
+                          exactly the shapes and references of its own
+                          stream, and each instance keeps its A0 position
+                          and orientation
+========================= ==================================================

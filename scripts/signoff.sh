@@ -69,7 +69,6 @@ refuse scan_flush_broken bash scripts/scan_flush.sh --break 1 analog_weights
 
 check flat_timing_A0 bash scripts/flat_timing.sh build/flat_timing/A0
 check flat_timing_B0 env TOP_RESULTS=build/bfw_top/B0 bash scripts/flat_timing.sh build/flat_timing/B0
-check b0_gds "$PYTHON_EXE" scripts/check_b0_gds.py
 check four_state bash scripts/check_four_state.sh "$out/four_state"
 
 # -----------------------------------------------------------------------------
@@ -78,6 +77,9 @@ check four_state bash scripts/check_four_state.sh "$out/four_state"
 
 check handoff_A0 top REVISION=A0 THREADS=4 handoff
 check handoff_B0 top REVISION=B0 THREADS=4 handoff
+
+# B0 against A0, pin by pin and partition by partition, on the hand-off views
+check b0_views "$PYTHON_EXE" scripts/check_b0_gds.py
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
