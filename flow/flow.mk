@@ -183,7 +183,7 @@ $(RESULTS)/6_route.spef: $(RESULTS)/6_route.odb $(SCRIPTS)/extract.tcl
 	$(OPENROAD) -log $(LOGS)/6_2_extract.log $(SCRIPTS)/extract.tcl
 
 $(RESULTS)/6_eco.odb: $(RESULTS)/6_route.odb $(RESULTS)/6_route.spef $(SDC) $(SCRIPTS)/eco.tcl \
-                      $(SCRIPTS)/eco.sh $(SCRIPTS)/extract.tcl
+                      $(SCRIPTS)/eco.sh $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_slew.tcl
 	OPENROAD="$(OPENROAD)" LOGS=$(LOGS) $(SCRIPTS)/eco.sh
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_eco.odb $(SCRIPTS)/finish.tcl

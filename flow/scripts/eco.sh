@@ -6,17 +6,38 @@
 # 6_eco_N.odb, which is extracted and judged by the next round. The first
 # round that finds nothing to fix ends the stage: its input becomes
 # 6_eco.odb. Round ECO_ROUNDS + 1 may only judge; misses left there, or a
-# round that finds no edit, fail the stage (exit 1).
+# round that finds no edit, fail the stage (exit 1). ECO_FIRST_ROUND goes on
+# from the edited database of the round before it. A session of its own
+# measures clock slew at TT (clock_slew.tcl) before each round.
 # Called by flow.mk with OPENROAD, RESULTS, REPORTS, LOGS and SCRIPTS_DIR set.
 set -euo pipefail
 
 rounds=${ECO_ROUNDS:?}
-input=6_route.odb
-spef=$RESULTS/6_route.spef
-rm -f "$RESULTS"/6_eco.odb "$REPORTS"/6_eco_*.status
+first=${ECO_FIRST_ROUND:-1}
+rm -f "$RESULTS"/6_eco.odb
 
-for (( round = 1; round <= rounds + 1; round++ )); do
+# A run may go on from a round whose edited database is on disk
+if (( first == 1 )); then
+  input=6_route.odb
+  spef=$RESULTS/6_route.spef
+  rm -f "$REPORTS"/6_eco_*.status
+else
+  previous=$(( first - 1 ))
+  input=6_eco_$previous.odb
+  spef=$RESULTS/6_eco_$previous.spef
+  if [[ $(cat "$REPORTS/6_eco_$previous.status" 2>/dev/null) != edited || ! -f $RESULTS/$input ]]; then
+    echo "ECO: round $previous left no edited database to go on from"
+    exit 1
+  fi
+  if [[ ! -f $spef ]]; then
+    EXTRACT_IN=$input $OPENROAD -log "$LOGS/6_2_extract_eco_$previous.log" "$SCRIPTS_DIR/extract.tcl"
+  fi
+fi
+
+for (( round = first; round <= rounds + 1; round++ )); do
   started=$SECONDS
+  ECO_ROUND=$round ECO_IN=$input ECO_SPEF=$spef \
+    $OPENROAD -log "$LOGS/6_3_eco_${round}_clock_slew.log" "$SCRIPTS_DIR/clock_slew.tcl"
   ECO_ROUND=$round ECO_IN=$input ECO_SPEF=$spef \
     $OPENROAD -log "$LOGS/6_3_eco_$round.log" "$SCRIPTS_DIR/eco.tcl"
   status_file=$REPORTS/6_eco_$round.status

@@ -43,7 +43,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_${roun
 
 # What this stage is written to fix: setup and hold at SS and FF, data slew
 # and capacitance against the Liberty limits, and clock slew over
-# ECO_CLOCK_SLEW at SS (sign-off judges it at TT, where it is lower)
+# ECO_CLOCK_SLEW at TT, where sign-off judges it
 set misses {}
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -61,17 +61,19 @@ set electrical [sta::max_capacitance_violation_count]
 if {$electrical} {
   lappend misses "$electrical capacitance violations"
 }
-set clock_pins 0
-set clock_worst 0.0
-foreach pin [get_pins -hierarchical */CLK] {
-  set value [get_property $pin slew_max]
-  if {$value > $slew} {
-    incr clock_pins
-    set clock_worst [expr {max($clock_worst, $value)}]
-  }
+# Clock slew at TT comes from clock_slew.tcl, a session of its own
+set clock_file $reports/6_eco_${round}_clock_slew.txt
+if {![file readable $clock_file]} {
+  error "ECO: $clock_file missing"
+}
+set source [open $clock_file]
+set clock_line [gets $source]
+close $source
+if {![regexp {^clock pins over \S+ ps at TT: (\d+), worst (\S+) ps$} $clock_line -> clock_pins clock_worst]} {
+  error "ECO: $clock_file not parsed: $clock_line"
 }
 if {$clock_pins} {
-  lappend misses [format "%d clock pins over %s ps, worst %.1f ps" $clock_pins $slew $clock_worst]
+  lappend misses "$clock_pins clock pins over $slew ps at TT, worst $clock_worst ps"
 }
 puts "ECO round $round on $::env(ECO_IN): [expr {[llength $misses] ? [join $misses {; }] : {clean}}]"
 
