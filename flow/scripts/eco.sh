@@ -38,8 +38,19 @@ for (( round = first; round <= rounds + 1; round++ )); do
   started=$SECONDS
   ECO_ROUND=$round ECO_IN=$input ECO_SPEF=$spef \
     $OPENROAD -log "$LOGS/6_3_eco_${round}_clock_slew.log" "$SCRIPTS_DIR/clock_slew.tcl"
-  ECO_ROUND=$round ECO_IN=$input ECO_SPEF=$spef \
-    $OPENROAD -log "$LOGS/6_3_eco_$round.log" "$SCRIPTS_DIR/eco.tcl"
+  # The router can stop on a pin without an access point on a net that the
+  # edits did not touch (DRT-1231); the round is run again with that net
+  # routed anew as well.
+  stranded=${ECO_STRANDED_PINS:-}
+  for attempt in 1 2 3; do
+    ECO_ROUND=$round ECO_IN=$input ECO_SPEF=$spef ECO_STRANDED_PINS=$stranded \
+      $OPENROAD -log "$LOGS/6_3_eco_$round.log" "$SCRIPTS_DIR/eco.tcl" && break
+    found=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$LOGS/6_3_eco_$round.log" |
+            sort -u | tr '\n' ' ')
+    [[ -n $found ]] || { echo "ECO round $round stopped"; exit 1; }
+    stranded="$stranded $found"
+    echo "ECO round $round: no access point at $found; routing again"
+  done
   status_file=$REPORTS/6_eco_$round.status
   [[ -f $status_file ]] || { echo "ECO round $round: no status written"; exit 1; }
   status=$(cat "$status_file")

@@ -255,6 +255,21 @@ foreach inst $changed {
     }
   }
 }
+# Nets of pins that the router found without an access point in an earlier
+# attempt of this round (ECO_STRANDED_PINS, from eco.sh) are routed again too
+foreach pin_name [split [expr {[info exists ::env(ECO_STRANDED_PINS)] ? $::env(ECO_STRANDED_PINS) : ""}]] {
+  if {$pin_name eq ""} continue
+  set slash [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
 puts "ECO: $touched nets rerouted"
 global_route -end_incremental
 
