@@ -115,11 +115,13 @@ set_output_delay {*}$outside -min 0            $scan_out
 # PARTITION_VIEWS set, and keep neither of these.
 if {$mode eq "flow" && ![info exists ::PARTITION_VIEWS]} {
   # Sign-off holds scan_en constant in both modes, so its paths are timed
-  # nowhere there. Timed in the flow, setup repair removed buffers of its
-  # tree (the lane's routed scan enable ended on one BUFx5 with 98 loads)
-  # and hold repair padded it; untimed, it keeps the tree that repair_design
-  # builds for slew.
-  set_false_path -from [get_ports scan_en]
+  # nowhere there. Timed at the functional period in the flow, setup repair
+  # removed buffers of its tree (the lane's routed scan enable ended on one
+  # BUFx5 with 98 loads) and hold repair padded it. The flow gives it the
+  # shift period and no hold check, so that it keeps the tree that
+  # repair_design builds for slew and its endpoints stay constrained.
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 
   # Detailed routing took up to 21.5 ps of hold from the lane's SRAM write
   # data against global routing, through the SRAM clock and data wires. The

@@ -30,11 +30,13 @@ if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {![info exists ::PARTITION_VIEWS]} {
   # Sign-off holds scan_en constant in both modes, so its paths are timed
-  # nowhere there. The flow leaves them untimed too, so that setup repair
-  # never removes a buffer of its tree, as it did in the lane (one BUFx5 with
-  # 98 loads after routing); repair_design still buffers it for slew. The
-  # hand-off views, written with PARTITION_VIEWS set, keep its arcs.
-  set_false_path -from [get_ports scan_en]
+  # nowhere there. The flow gives them the shift period and no hold check,
+  # so that setup repair never removes a buffer of its tree, as it did in
+  # the lane (one BUFx5 with 98 loads after routing); repair_design still
+  # buffers it for slew. The hand-off views, written with PARTITION_VIEWS
+  # set, keep its arcs.
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # -----------------------------------------------------------------------------
