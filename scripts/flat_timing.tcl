@@ -285,6 +285,10 @@ close $target
 # are timed at the shift period, a superset of the shift mode.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  # scan_en itself stays high through the shift, as sign-off's case value
+  # holds it, so its own paths get no hold check; the flow no longer pads
+  # them. Their setup at the shift period keeps the endpoints constrained.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # The top's SDCs derate every cell by 5%. The SRAMs get the 10% that their
