@@ -1,0 +1,240 @@
+Closure Runs: Lane ECO, Register Read Path, ECO Rounds, Grid Halo
+=================================================================
+
+The runs of this record start from the landed databases of
+``runs/top_trunk.rst``. The lane goes on from its routed database through
+the ECO stage; the top is built again from synthesis in both revisions,
+with the RTL change of section 4. Thread counts are pinned: 8 for the lane,
+4 for each revision of the top.
+
+1. Lane Hold at FF
+------------------
+
+Sign-off had 9 SRAM write-data pins of bank 1 at -14.0 ps (FF, func and
+shift), fed from the bank 0 staging flops through one buffer::
+
+   0.2823   data arrival time  (wd_in[126], BUFx2 place4349)
+   0.2383   u_banks.g_bank[1].u_sram.u_macro/clk
+   0.0500   library hold time
+  -0.0140   slack (VIOLATED)
+
+The flow's own figures show where the margin went. The typical-only SRAM
+view with its 10% derate and the 50 ps hold need are in the SDC that the
+flow reads at every stage, and global routing repaired these pins to its
+5 ps margin (``6_global_hold.txt``). Routed and extracted, the same pins
+read -16.5 ps (``6_final_hold.txt``): detailed routing took 21.5 ps of hold
+through the SRAM clock leaf and the write-data wires. The ECO stage, which
+times extracted wires, was off for the lane.
+
+Fix: the flow's SDC gives the SRAM clock pins 25 ps more hold uncertainty
+(33 ps against the clock's 8 ps) in every stage before detailed routing,
+and none in the routed stages or at sign-off; the lane's ECO stage is on.
+
+2. Lane Scan-enable Slew
+------------------------
+
+Sign-off had 401 ps of slew on 72 scan-enable pins (limit 320), one BUFx5
+(``place5729``) driving 98 loads, 104 fF. At placement the same buffer drove
+41 loads (about 150 ps). Setup repair at global routing removed 12 buffers
+(``RSZ-0059 Removed 12 buffers``) and hung their loads on the driver ahead,
+and no slew repair followed it. The scan enable was timed in the flow, with
+20% of the period as its input budget, so its paths were setup-critical,
+although sign-off holds it constant in both modes.
+
+Fix: scan_en is untimed in the flow's mode of every level's SDC (it keeps
+the tree that ``repair_design`` builds for slew); ``repair_design`` runs
+again after setup repair in the tree and global-route stages; the ECO's
+setup repair never removes a buffer, and its ``repair_design`` keeps 10%
+slew and capacitance margin.
+
+3. Lane ECO and the Router's Incremental Mode
+---------------------------------------------
+
+The installed ``detailed_route`` has no option to route only some nets
+(its options: ``-output_maze -output_drc ... -droute_end_iter ...
+-single_step_dr``). On a routed database it keeps the wires that are left
+and routes the nets whose wires the ECO removed, but its first iteration
+still visits every tile of the die. Round 1 of the lane's ECO, from the
+log::
+
+   ECO round 1 on 6_route.odb: hold WNS -39.0 ps; 72 slew violations; 17 clock pins over 60 ps, worst 64.6 ps
+   [INFO RSZ-0038] Inserted 5 buffers in 4 nets.
+   [INFO RSZ-0032] Inserted 852 hold buffers.
+   ECO: 2 clock drivers resized, 859 cells new or resized
+   ECO: 855 nets rerouted
+   [INFO DRT-0199]   Number of violations = 2271.
+   [INFO DRT-0267] cpu time = 04:51:57, elapsed time = 00:39:13, ...
+   [INFO DRT-0267] cpu time = 15:55:15, elapsed time = 02:24:59, ...
+
+The round judged hold with the SRAM allowance of section 1 (the SDC then
+applied it to routed databases too, since corrected), and took its 10 ps
+hold margin on about 800 scan shift paths that global routing had left at
+5 ps, so it inserted 852 hold buffers. Against the lane's first detailed
+route, routing the changed nets took 2 h 25 min for 3 h 02 min; the first
+iteration took 39 min for 42. Round 2 judged the routed and extracted
+result clean in 164 s; the lane then went to its final database and GDS.
+
+=================== ============== ============== ==============
+Stage               setup WNS (ps) hold WNS (ps)  slew misses
+=================== ============== ============== ==============
+routed, before ECO  +14.3          -39.0 (flow)   72
+after round 1       +16.3          +8.7           0
+final database      +16.3          +7.7           0
+=================== ============== ============== ==============
+
+A lane run is thus about four hours to its final database on 8 threads,
+most of it in detailed routing, and the ECO's route costs most of a full
+one: the lane is best started first in a session.
+
+4. Top Register Read Path
+-------------------------
+
+The setup miss of the landed top (-40.6 ps in A0, -89.5 ps in B0 at SS) ran
+from ``u_regs.memory_addr[3]`` (merged by synthesis with the register
+index) through the read multiplexer to ``reply_rdata``, over two wires of
+36 fF and 40 fF. The register port's latency is free by the interface, so
+the multiplexer's output is now registered (state RESPOND, 4bf3e8e): a
+register access is answered four clk cycles after it is taken, one more
+than before. The top's bench, mutants and coverage pass on it.
+
+The placement shows why the path is long. The register file's flops lie in
+two groups a lane's height apart, in the spine (y 356 to 376 um) and in the
+south channel (y 116 to 126 um); each 32-bit counter has its low half in one
+and its high half in the other. In B0 the new path from the index to the
+registered output crossed between them three times before repair
+(-265.7 ps at the tree stage).
+
+A region for the register file's flops was tried in the floorplan: with
+``dbRegion::addInst`` neither global nor detailed placement honoured it
+(the flops stayed in both groups); as a ``dbGroup`` of the region, global
+placement stopped (``GPL-0306 GPL component has no placed instances``,
+``GPL-0304 RePlAce diverged``). It was taken out of the flow.
+
+5. ECO Rounds
+-------------
+
+The ECO stage now judges its own result: each round times its input on its
+own extraction at SS and FF (setup, hold, Liberty slew and capacitance) and
+clock slew at TT in a session of its own, edits, routes the changed nets,
+and hands its database to the next round; two rounds may edit, and misses
+after them, or a round that finds no edit, fail the stage.
+
+6. Grid Halo
+------------
+
+The top's grid halo beside each partition is now taken from the row grid:
+it ends half a row beyond the last row boundary on each side (0.405 um at
+the lanes, 0.429 and 0.651 um at the analog partition). In B0 the two rows
+above the upper lanes (0.54 um) cannot take a strap channel, so the halo
+there reaches past the core's edge (1.180 um). pdngen stopped with
+``PDN-0179 Unable to repair all channels`` before that rule.
+
+The static drop of A0's sign-off run, and the worst drop of each rail from
+its map (``scripts/rail_drop.py``, M1 terminals grouped by row), are given
+below with the partitions' own runs.
+
+=================== ========= ========= ==========================================
+Level (run)         VDD       VSS       worst rail
+=================== ========= ========= ==========================================
+top A0 (this)       0.88%     1.29%     VSS y 68.037 um, 9.06 mV, top rows east of
+                                        the analog partition
+top A0, rail 356.94 \-        0.19%     was 2.80% (first row above lanes 2 and 3)
+top A0, rail 375.84 \-        0.31%     row below lanes 0 and 1
+lane (this)         0.42%     0.42%
+analog (landed)     0.39%     0.36%
+=================== ========= ========= ==========================================
+
+7. B0 ECO
+---------
+
+B0's first ECO round stopped 35 minutes into detailed routing on a net that
+its edits had not touched::
+
+   [ERROR DRT-1231] Pin reply_rdata\[20\]$_DFFE_PP_/SI does not have access point
+   Error: eco.tcl, 262 DRT-1231
+
+``eco.sh`` now reads such pins from the round's log and runs the round
+again with their nets routed anew (``ECO_STRANDED_PINS``). Run again with
+that pin given, round 1 routed clean in 45 min (2709 s). Round 2 judged
+``setup WNS -65.1 ps; 4 slew violations`` on the register read path of
+section 4 (its sizing had reached +1.4 ps before the reroute) and was still
+routing at the end of the session, so B0 has no final database at this RTL
+and no sign-off run here.
+
+8. A0 Results
+-------------
+
+A0 went through the ECO in two rounds: round 1 found ``setup WNS -29.2 ps;
+hold WNS -7.2 ps; 47 slew violations``, inserted 21 slew buffers and 103
+hold buffers and resized 2 cells (265 cells, 262 nets routed again); round 2
+judged the routed and extracted result clean (119 s). The final database
+reads +6.1 ps setup and +3.8 ps hold in the flow, 2,734.3 um2 of cells,
+5.2% SLVT.
+
+The whole ``signoff run`` of A0 fails. The register read path, the data
+slew and the clock slew at TT that stood in the pending list now pass, so
+their rows fail as stale (``nothing fails under the pending row ... remove
+the row``) and are removed from the list. What is left::
+
+   fail output_setup/func/SS: -0.007952 ns (at least 0), u_lane3/scan_out[0] to scan_out[12]; 1 of 363 endpoints miss
+   fail reasons: 1 of 11 exceptions have no reason (...): set_max_delay at constraints/bfw_top_func.sdc:163
+   fail paths: 3 of 11 exceptions match no path in any mode: set_false_path at constraints/bfw_top_func.sdc:119, set_max_delay at constraints/bfw_top_func.sdc:163, set_false_path at constraints/bfw_top_func.sdc:166
+
+The scan output path is timed at the functional period at sign-off, while
+the flow's own SDC has left the setup of ``scan_out`` untimed since the
+first pass, so no stage repaired it. The exceptions check read the top's
+SDC as it stood when the run began; the same lines passed in the landed
+run, and the difference between the two SDCs is the flow-only branch for
+``scan_en`` of this record (edited once more while the run went on, which
+moved the line numbers by two). Moving the flow's own exceptions into a
+file that only the flow reads is the next step; it was not run.
+
+9. Flat Timing
+--------------
+
+``scripts/flat_timing.sh`` now measures the port budgets from the top's own
+registers (``flat_reference.tcl``), as the top's sign-off does. On the
+landed A0 databases at SS func, hold went from -28.1 ps to -0.3 ps. Shift
+sessions give scan_en no hold check, as sign-off's case value holds it
+high; with a plain false path its pins became unconstrained endpoints
+(43,446), so only hold is left out. A0 of this record:
+
+====== ====== ========= ======== ===========================================
+corner mode   setup ps  hold ps  worst path
+====== ====== ========= ======== ===========================================
+SS     func   -5.8      -6.5     setup u_lane3/lambda_q[22] to scan_out[12];
+                                 hold u_lane1/sts_drops[3] to
+                                 u_regs.lane_drops_q[19]
+SS     shift  +4758.1   -6.5     hold, the same status path
+FF     func   +165.8    +2.8
+FF     shift  +5899.2   +2.8
+====== ====== ========= ======== ===========================================
+
+Clock insertion of the flat run at SS func (mean, skew in ps): clk at the
+top's registers 825.1 (65.6), at the lanes' 779.5 to 786.4 (57.8), at the
+analog partition's 769.0 (71.3); aclk at the top 846.9 (30.5). At FF: top
+490.7, lanes 476.7 to 479.5, analog 460.7. The top's insertion stays at 81%
+of the period: the trunk balances the top's registers to the partitions'
+latest flops, so shortening it means shortening every partition tree as
+well, which was not tried.
+
+10. CI
+------
+
+``.ci/run`` runs its checks as three chains side by side: the lane's flow
+(8 threads) with its early run and floorplan check, the top's sign-off
+checks, and the partitions' checks with the synthesis and early runs. On a
+clean clone of a3844c1 the chains gave 10 passed and 1 failed while the
+layout and sign-off runs of this record shared the machine at a lower
+priority (2163 s for the lane chain): the lane's check failed on 43,446
+unconstrained scan-enable pins from the flow-only false path, fixed in
+3bfe99b. The time on an idle machine was not measured.
+
+11. Not Run
+-----------
+
+The lane and top were not rebuilt from a clean checkout, so the flow's
+changes of this record before detailed routing (scan_en untimed, the SRAM
+hold allowance, ``repair_design`` after setup repair) have run on the top
+only; the lane went on from its routed database. B0's sign-off, the B0 view comparison on new views,
+and the IR drop per rail were not run.
