@@ -36,6 +36,7 @@ if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   # buffers it for slew. The hand-off views, written with PARTITION_VIEWS
   # set, keep its arcs.
   set_max_delay 10000 -from [get_ports scan_en]
+  # no hold check for the static scan enable
   set_false_path -hold -from [get_ports scan_en]
 }
 

@@ -16,8 +16,9 @@ described in the Specification and the Interface documents.
 
 ``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0
 handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
-likewise). **Source, to be entered for each release:** the views are written
-from the databases of the run recorded in ``runs/``.
+likewise). The views are written from the final databases of the run
+recorded in ``runs/``; those of A0 at the RTL of 4bf3e8e come from the run
+of ``runs/closure.rst``, and B0 has no database at that RTL yet.
 
 The views of each revision are listed below.
 
@@ -587,14 +588,16 @@ The figures of each level are listed below.
 =================== ========= ====================== ============= ============= ========
 Level               Instances Power each (mW)        IR drop VDD   IR drop VSS   Limit
 =================== ========= ====================== ============= ============= ========
-``inversion_lane``  4         to be filled           to be filled  to be filled  1%
-``analog_weights``  1         to be filled           to be filled  to be filled  1%
-Top logic           1         to be filled           to be filled  to be filled  2%
-Block               1         to be filled
+``inversion_lane``  4         24.8                   0.42%         0.42%         1%
+``analog_weights``  1         25.7                   0.39%         0.36%         1%
+Top logic           1         7.3                    0.88%         1.29%         2%
+Block               1         132.4
 =================== ========= ====================== ============= ============= ========
 
-**To be filled from the sign-off run.** Power and IR drop are estimates,
-as stated in section 9.
+The figures come from the sign-off runs of ``runs/closure.rst`` (lane and
+top A0, the top with its partitions counted by their own runs) and of
+``runs/top_routing.rst`` (analog partition). Power and IR drop are
+estimates, as stated in section 9.
 
 9 Estimates
 ===========

@@ -157,9 +157,10 @@ its edits had not touched::
 again with their nets routed anew (``ECO_STRANDED_PINS``). Run again with
 that pin given, round 1 routed clean in 45 min (2709 s). Round 2 judged
 ``setup WNS -65.1 ps; 4 slew violations`` on the register read path of
-section 4 (its sizing had reached +1.4 ps before the reroute) and was still
-routing at the end of the session, so B0 has no final database at this RTL
-and no sign-off run here.
+section 4 (its sizing had reached +1.4 ps before the reroute); its routing
+was stopped to leave the machine to CI and A0's sign-off, since a B0
+sign-off run could not have finished in the session. B0 has no final
+database at this RTL and no sign-off run here.
 
 8. A0 Results
 -------------

@@ -19,42 +19,47 @@ keep-out (red) at the south-west corner, and the pins by interface.
 ## Status
 
 The design is **not signed off**. The analog partition passes its whole
-`signoff run` (SIGNOFF PASS). The lane misses hold and scan-enable slew.
-The top in A0 and B0 is routed with no router violation, streamed to GDS with
-the partitions merged, and has a whole `signoff run` in each revision; its
-misses are a few setup endpoints of one register read path, slew on a few
-pins, one clock pin's slew in A0 and IR drop on one rail beside the lanes
-(2.8% in A0, 2.3% in B0), and its levels check fails while the lane does.
-The flat timing of all levels linked misses setup on the same path and hold
-on port paths. Every miss is listed with its figure
-in `signoff/pending`.
+`signoff run` (SIGNOFF PASS). The lane's whole run is SIGNOFF OPEN: every
+check passes but hold at FF on one input-port endpoint (-3.9 ps), which is
+in `signoff/pending`. The top in A0 is rebuilt at the RTL of 4bf3e8e (the
+register read multiplexer now registered), routed, passed through the ECO
+stage in two rounds and streamed; its whole run fails on one scan output
+path (-8.0 ps), on the exceptions check (read while its SDC changed, not
+run again), on stale pending rows of the misses it closed (register read
+path, slew, clock slew, IR drop), and on the levels check while the lane is
+OPEN. B0 has no database at this RTL: its ECO was stopped in its second
+round's routing; its figures below are those of the landed B0 database at
+the RTL of 6930385. The flat timing of all levels linked misses by 6.5 ps
+of hold and 5.8 ps of setup at SS in A0. Every miss is listed with its
+figure in `signoff/pending`.
 
-The figures below come from the RTL at 6930385 (the freeze). The partitions'
-figures come from `runs/first_full_pass.rst` and `runs/top_routing.rst`; the
-top's from the runs of `runs/top_trunk.rst`, with the flow at f657944 and the
-constraints at 149c7b7. Sign-off figures are those of `signoff run`,
+The partitions' figures come from their runs in `runs/closure.rst` (lane)
+and `runs/top_routing.rst` (analog partition, RTL 6930385); the top's from
+`runs/closure.rst`, with the flow and constraints at 3bfe99b except where
+that record says otherwise. Sign-off figures are those of `signoff run`,
 recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +33.1 / -14.0 ps (9 SRAM write-data pins at FF) | `signoff run`, lane |
+| Setup / hold, lane | 0 ps | +30.1 ps (SS) / -3.9 ps (1 port endpoint, FF) | `signoff run`, lane, SIGNOFF OPEN |
 | Setup / hold, analog partition | 0 ps | +1.1 / +8.7 ps | `signoff run`, analog, SIGNOFF PASS |
-| Setup / hold, top A0 | 0 ps | -40.6 ps (5 endpoints, SS) / +0.2 ps | `signoff run`, A0 |
-| Setup / hold, top B0 | 0 ps | -89.5 ps (15 endpoints, SS) / +6.7 ps | `signoff run`, B0 |
-| Clock skew at the top's port registers | 5% of the period | met in A0 and B0 | `signoff run`, clocks |
-| Utilization, lane / analog | 53% / 48% | 54.2% / 48.9% routed | `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | lane 6.8%, analog 8.3%, top 5.0% (A0) and 5.7% (B0) | same |
-| Plain channels at the top | at most 12 um | 11.86 um | same, A0 and B0 |
+| Setup / hold, top A0 | 0 ps | -8.0 ps (scan_out[12] at SS, 1 endpoint; every register path met) / +5.1 ps (FF) | `signoff run`, A0 |
+| Setup / hold, top B0 | 0 ps | -89.5 ps / +6.7 ps, landed database at 6930385 | `signoff run`, B0 (earlier RTL) |
+| Clock skew at the top's port registers | 5% of the period | met in A0 | `signoff run`, clocks |
+| Die area | at most 131,778 um2 | 131,777 um2 (A0, 205.848 x 640.170 um) | floorplan |
+| Utilization, lane / analog | 53% / 48% | 54.8% / 48.9% routed | `scripts/check_floorplan.py` on `6_final.odb` |
+| SLVT share | at most 32% | lane 6.7%, analog 8.3%, top A0 5.2% | same |
+| Plain channels at the top | at most 12 um | 11.86 um | same |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes | same |
-| B0 refit | only the north edge moves | 0 changes | same, `--reference` A0 |
-| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, top 24 of 24 in A0 and B0 | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | lane and analog pass; top VSS 2.80% (A0), 2.27% (B0) | `signoff run` |
-| DRC and LVS | clean | pass at every level, A0 and B0 included | `signoff run` |
-| B0 stream | partitions unchanged, A0 less the north strip | 12 of 12 | `scripts/check_b0_gds.py` |
-| Flat timing (all levels linked) | 0 ps | setup -40.6 / -89.5 ps, hold -28.1 / -21.5 ps (port paths), A0 / B0 | `scripts/flat_timing.sh` |
-| Power | none stated | lane 24.8, analog 25.7, top A0 132.1 mW with its partitions | `signoff run` |
+| Scan chains | every chain shifts | lane 4 of 4, top A0 24 of 24 (43,097 flops) | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.42%, analog 0.39%, top A0 VDD 0.88% / VSS 1.29% | `signoff run` |
+| DRC and LVS | clean | pass on the lane and on A0 (partitions merged) | `signoff run` |
+| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | not run at this RTL (no B0 database) | `scripts/check_b0_gds.py` |
+| Hand-off views, A0 | read back without a missing pin or arc | pass | `make ... handoff` |
+| Flat timing (all levels linked) | 0 ps | A0: setup -5.8 ps, hold -6.5 ps at SS; FF passes | `scripts/flat_timing.sh` |
+| Power | none stated | lane 24.8, analog 25.7, top A0 132.4 mW with its partitions | `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
@@ -64,59 +69,64 @@ a 10% derate and are estimates.
 ![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_route.png)
 
 The routed lane (80 x 229.5 um) and analog partition (115.5 x 94.5 um), and
-below the routed top in A0 and B0 (top registers blue, partitions outlined).
+below the routed top in A0 (this RTL) and B0 (the landed database at 6930385), top cells blue, partitions outlined.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
 ### RTL freeze
 
-The RTL is frozen at 6930385. The first full pass called for no RTL change.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at 6930385. One change followed, with its report as the
+reason (`runs/closure.rst`, section 4): the register read multiplexer's
+output is registered (4bf3e8e), since the read path crossed the die in one
+cycle; a register access is answered four clk cycles after it is taken
+(Interface, section 4), and the bench, mutants and coverage pass on it.
 
 ### Closed
 
 - Specification, interface and review table (`doc/`), bit-accurate reference
   model (`model/`), full RTL of every level at full size, all 12 SRAMs behind
-  wrappers.
-- The self-checking top-level bench: 12 runs, all passing; the partitions
-  are tested where they stand.
-- Full scan at every level, stitched by location within one clock, and a
-  shift simulation through every chain of every level that fails on a
-  broken chain.
-- Clock trees at every level with the SRAMs on the register tree. The top's
-  clock runs on a trunk along its channels with one tree from each
-  channel's tap, balanced against the partitions' own trees and across clk
-  and aclk (`flow/scripts/trunk.tcl`, `runs/top_trunk.rst`).
-- Every level routed with no router violation, filled and streamed to GDS,
-  the top with the partitions merged; an ECO stage on every routed database
-  (`flow/scripts/eco.tcl`).
-- Whole sign-off runs of every level; the analog partition passes.
-- Hand-off views of the top (`make ... handoff`, `doc/integration.rst`).
-- The project's own checks: floorplan and targets, scan shift, flat timing,
-  B0 partition GDS comparison, the four-state reset check (`make signoff`
-  runs them with every level's layout and sign-off).
+  wrappers; the self-checking top-level bench with 12 runs, all passing.
+- Full scan at every level and a shift simulation through every chain.
+- Clock trees at every level; the top's clock on a trunk along its channels
+  (`flow/scripts/trunk.tcl`).
+- Every level routed with no router violation and streamed to GDS.
+- The ECO stage judges its own result: each round times its input on its
+  own extraction at SS and FF and clock slew at TT, edits, routes the
+  changed nets, and the next round judges the result; misses left after two
+  rounds fail the stage (`flow/scripts/eco.sh`). The lane's ECO is on and
+  closed its 9 SRAM hold misses and its scan-enable slew.
+- Causes fixed in the flow: setup repair no longer strands the scan-enable
+  tree (scan_en has the shift period in the flow, `repair_design` follows
+  setup repair), the SRAM inputs get 25 ps more hold before routing, the
+  top's grid halo follows the row grid (A0 IR drop 2.80% to 1.29%).
+- Top A0: the register read path, the data and clock slew and the IR drop
+  misses of the landed run are closed.
+- Flat timing measures the port budgets from the top's own registers, as
+  the top's sign-off does, and reports the clock insertion of every level.
+- Hand-off views of each revision in `build/handoff/A0` and `B0`, read back
+  by `make ... handoff`; the B0 check compares pins, keep-out and partition
+  structures on them (`scripts/check_b0_gds.py`); integration notes with
+  the north edge section (`doc/integration.rst`).
+- CI runs its checks in three chains side by side.
 
 ### Open
 
-- Lane: hold at FF misses by 14.0 ps on 9 SRAM write-data pins, and 72
-  scan-enable pins of the output buffer see 401 ps of slew (limit 320). The
-  ECO stage now repairs slew and hold, but the lane's ECO stage is off
-  (`ECO_REPAIR = 0`): an ECO edit routes the lane again, about three hours.
-  The top's levels check fails until the lane passes.
-- Top setup: the register read path from u_regs.memory_addr to reply_rdata
-  misses by 40.6 ps in A0 and 89.5 ps in B0 at SS; the ECO's sizing met it
-  before its own reroute, and weak repeaters on the long wires remain. A
-  second ECO pass on the routed database is the next step.
-- Top slew: 10 data pins in A0 (worst 369 ps) and 3 in B0 (535 ps, limit
-  320), one clock pin in A0 (80 ps at TT, limit 60), all after the ECO's
-  reroute.
-- Top static IR drop: the VSS rail of the first row beside the lanes lies on
-  the grid halo's edge and meets no strap, 2.80% in A0 and 2.27% in B0
-  (limit 2%); a grid halo of 0.50 um, under the placement halo, is the fix
-  and is not run.
-- Flat timing: hold on port paths misses by up to 28.1 ps, because flat the
-  port budgets count from the mean of every register, partitions included,
-  while the trunk balances the top against each partition's latest flop.
+- Lane: hold at FF on one input-port endpoint, est_data[29] to
+  u_banks.write_data[29], -3.9 ps. Sign-off takes another port reference
+  register at FF alone than the flow, which has SS and FF in one session,
+  so the ECO saw +8.7 ps there. A lane ECO route takes about 2.5 hours.
+- Top A0: setup at SS on u_lane3/scan_out[0] to the port scan_out[12],
+  -8.0 ps, which the flow never times; the exceptions check failed on an
+  SDC that changed during the run; the levels check waits for the lane.
+- Top B0: no database at the current RTL. Its ECO's first route stopped on
+  a pin without an access point (now handled by `eco.sh`), and its second
+  round met -65.1 ps on the register read path, whose flops lie in two
+  groups a lane's height apart; a placement region for them was not
+  honoured by the placers.
+- Flat timing: hold -6.5 ps on a lane status output into the top's copy
+  register and setup -5.8 ps on the scan output path, A0 at SS.
+- No clean `make signoff` from an empty build has been run; the lane went
+  on from its routed database.
 - Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
   because of the whole-precoder buffer (`runs/turnaround.rst`), and the die
   is 205.848 x 640.170 um against the planned 206 x 436 um.
@@ -135,7 +145,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
 | `bash scripts/flat_timing.sh` | flat timing of the top with each level's netlist and parasitics |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=B0 place` | the top in a revision |
-| `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision, in `build/handoff/` |
+| `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision, in `build/handoff/A0`, read back |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
 
