@@ -229,7 +229,10 @@ clean clone of a3844c1 the chains gave 10 passed and 1 failed while the
 layout and sign-off runs of this record shared the machine at a lower
 priority (2163 s for the lane chain): the lane's check failed on 43,446
 unconstrained scan-enable pins from the flow-only false path, fixed in
-3bfe99b. The time on an idle machine was not measured.
+3bfe99b. On a clean clone of 3bfe99b all 11 checks passed (``11 passed, 0
+failed``, exit 0) in 3624 s, again at a lower priority beside the A0
+sign-off run and the B0 ECO; the time on an idle machine, against the aim
+of 20 minutes, was not measured.
 
 11. Not Run
 -----------
