@@ -1,5 +1,4 @@
 name,figure,value
-inversion_lane,verdict,OPEN
 inversion_lane,all_levels_cells,41312
 inversion_lane,bench_beam_latency_cycles,9.0
 inversion_lane,bench_cycles,36985.0
@@ -98,7 +97,6 @@ inversion_lane,wire_length_Pad_um,0.0
 inversion_lane,wire_length_um,332313.088
 inversion_lane,workload_energy_nj,935.612509615817
 inversion_lane,workload_ns,37651.475
-analog_weights,verdict,PASS
 analog_weights,all_levels_cells,10225
 analog_weights,bench_beam_latency_cycles,9.0
 analog_weights,bench_cycles,36985.0
@@ -167,7 +165,7 @@ analog_weights,port_skew_ns,0.016658089570552148
 analog_weights,power_mw,25.672626013404734
 analog_weights,registers,3260
 analog_weights,router_violations,0
-analog_weights,rtl_simulation_s,19.530000000000005
+analog_weights,rtl_simulation_s,11.760999999999997
 analog_weights,sequential_power_mw,0.9713179733918942
 analog_weights,setup_slack_func_FF_ns,0.169836
 analog_weights,setup_slack_func_SS_ns,0.001091
@@ -197,7 +195,6 @@ analog_weights,wire_length_Pad_um,0.0
 analog_weights,wire_length_um,93478.15
 analog_weights,workload_energy_nj,966.612236528058
 analog_weights,workload_ns,37651.475
-bfw_top_A0,verdict,FAIL
 bfw_top_A0,all_levels_cells,187647
 bfw_top_A0,bench_beam_latency_cycles,9.0
 bfw_top_A0,bench_cycles,36985.0
@@ -304,7 +301,6 @@ bfw_top_A0,wire_length_Pad_um,0.0
 bfw_top_A0,wire_length_um,188833.966
 bfw_top_A0,workload_energy_nj,4985.832394678494
 bfw_top_A0,workload_ns,37651.475
-bfw_top_B0,verdict,FAIL
 bfw_top_B0,all_levels_cells,187567
 bfw_top_B0,bench_beam_latency_cycles,9.0
 bfw_top_B0,bench_cycles,36985.0

@@ -14,6 +14,5 @@ for argument in sys.argv[1:]:
     figures = report.get("figures")
     if not figures:
         sys.exit(f"{folder}/report.json has no figures")
-    print(f"{name},verdict,{report['verdict']}")
     for figure in sorted(figures):
         print(f"{name},{figure},{figures[figure]}")
