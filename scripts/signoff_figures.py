@@ -6,6 +6,14 @@
 import json
 import sys
 
+# The figures that sign-off prints at the end of a run, which its record
+# check compares with this file
+RECORDED = ("bench_beam_latency_cycles", "bench_turnaround_cycles", "bench_cycles",
+            "bench_turnaround_stride4_cycles", "bench_turnaround_stride2_cycles",
+            "bench_turnaround_grouped_cycles", "synth_cells", "die_area_um2", "core_area_um2",
+            "cell_area_um2", "wire_length_um", "power_mw", "period_ns", "setup_slack_ns",
+            "hold_slack_ns", "timed_endpoints", "exceptions", "excepted_endpoints")
+
 print("name,figure,value")
 for argument in sys.argv[1:]:
     name, folder = argument.split("=", 1)
@@ -15,4 +23,5 @@ for argument in sys.argv[1:]:
     if not figures:
         sys.exit(f"{folder}/report.json has no figures")
     for figure in sorted(figures):
-        print(f"{name},{figure},{figures[figure]}")
+        if figure in RECORDED:
+            print(f"{name},{figure},{figures[figure]}")
