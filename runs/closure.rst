@@ -234,7 +234,20 @@ failed``, exit 0) in 3624 s, again at a lower priority beside the A0
 sign-off run and the B0 ECO; the time on an idle machine, against the aim
 of 20 minutes, was not measured.
 
-11. Not Run
+11. Analog Partition
+--------------------
+
+The A0 run's levels check found the analog partition's landed PASS stale:
+``build/signoff/analog_weights/report.json says PASS, but changed since:
+rtl/top/top_regs.sv``, since its bench reads the top's RTL. Its layout is
+unchanged. Run again, it failed only its record check twice: first on the
+verdict rows that ``runs/signoff.csv`` then held (``must have the columns
+name, figure and value``), then on figures that a run does not record (``80
+recorded figures were not measured``). ``scripts/signoff_figures.py`` now
+writes the recorded set alone, and the third run gave SIGNOFF PASS: setup
++1.1 ps, hold +8.7 ps, 25.7 mW, IR drop 0.39%.
+
+12. Not Run
 -----------
 
 The lane and top were not rebuilt from a clean checkout, so the flow's

@@ -24,3 +24,4 @@ top-b0-5,bfw_top B0,6930385,trunk and grid halo; routed; ECO; GDS; whole signoff
 lane-6,inversion_lane,4bf3e8e,ECO in two rounds on the routed database; GDS; whole signoff run,+16.3 (flow),0,-3.9 (signoff FF; 1 port endpoint),0,0 (router); drc passes,8023.5 (signoff),closure.rst
 top-a0-6,bfw_top A0,4bf3e8e,from synthesis: trunk; grid halo from rows; routed; ECO in two rounds; GDS; whole signoff run,-8.0 (signoff SS; scan_out[12]),-8.0,+3.8 (flow),0,0 (router),2734.3 (flow),closure.rst
 top-b0-6,bfw_top B0,4bf3e8e,from synthesis; routed; ECO round 1 (DRT-1231; run again); round 2 stopped while routing,-65.1 (flow; ECO round 2 input),,,0,,,closure.rst
+analog-9,analog_weights,4bf3e8e,signoff run again at the new top RTL (layout of analog-8),+1.1 (signoff SS),0,+8.7 (signoff FF),0,0 (router); drc passes,2303.6,closure.rst

@@ -19,7 +19,8 @@ keep-out (red) at the south-west corner, and the pins by interface.
 ## Status
 
 The design is **not signed off**. The analog partition passes its whole
-`signoff run` (SIGNOFF PASS). The lane's whole run is SIGNOFF OPEN: every
+`signoff run` (SIGNOFF PASS), run again at the current RTL, since its bench
+reads the top's RTL. The lane's whole run is SIGNOFF OPEN: every
 check passes but hold at FF on one input-port endpoint (-3.9 ps), which is
 in `signoff/pending`. The top in A0 is rebuilt at the RTL of 4bf3e8e (the
 register read multiplexer now registered), routed, passed through the ECO
@@ -27,14 +28,16 @@ stage in two rounds and streamed; its whole run fails on one scan output
 path (-8.0 ps), on the exceptions check (read while its SDC changed, not
 run again), on stale pending rows of the misses it closed (register read
 path, slew, clock slew, IR drop), and on the levels check while the lane is
-OPEN. B0 has no database at this RTL: its ECO was stopped in its second
+OPEN (the analog run, older than the register change, failed it as well
+and has since passed again). B0 has no database at this RTL: its ECO was stopped in its second
 round's routing; its figures below are those of the landed B0 database at
 the RTL of 6930385. The flat timing of all levels linked misses by 6.5 ps
 of hold and 5.8 ps of setup at SS in A0. Every miss is listed with its
 figure in `signoff/pending`.
 
-The partitions' figures come from their runs in `runs/closure.rst` (lane)
-and `runs/top_routing.rst` (analog partition, RTL 6930385); the top's from
+The partitions' figures come from their runs in `runs/closure.rst` (the
+lane, and the analog partition's layout of `runs/top_routing.rst` signed off
+again at 4bf3e8e); the top's from
 `runs/closure.rst`, with the flow and constraints at 3bfe99b except where
 that record says otherwise. Sign-off figures are those of `signoff run`,
 recorded in `runs/signoff.csv`.
@@ -44,7 +47,7 @@ recorded in `runs/signoff.csv`.
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
 | Setup / hold, lane | 0 ps | +30.1 ps (SS) / -3.9 ps (1 port endpoint, FF) | `signoff run`, lane, SIGNOFF OPEN |
-| Setup / hold, analog partition | 0 ps | +1.1 / +8.7 ps | `signoff run`, analog, SIGNOFF PASS |
+| Setup / hold, analog partition | 0 ps | +1.1 / +8.7 ps | `signoff run`, analog, SIGNOFF PASS at 4bf3e8e |
 | Setup / hold, top A0 | 0 ps | -8.0 ps (scan_out[12] at SS, 1 endpoint; every register path met) / +5.1 ps (FF) | `signoff run`, A0 |
 | Setup / hold, top B0 | 0 ps | -89.5 ps / +6.7 ps, landed database at 6930385 | `signoff run`, B0 (earlier RTL) |
 | Clock skew at the top's port registers | 5% of the period | met in A0 | `signoff run`, clocks |
