@@ -121,14 +121,6 @@ set_input_delay  {*}$clk_outside -min 0   $test_in
 # mode times it at 10 ns.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
-# Flow only: the scan ports switch only in shift, and sign-off holds scan_en
-# low in this mode. At the functional period the scan_en tree over the whole
-# die and into every partition (about 800 ps inside a lane) can never meet
-# setup, so the flow times its hold alone.
-if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
-  set_false_path -setup -from [get_ports {scan_en}]
-  set_false_path -setup -to   [get_ports {scan_out[*]}]
-}
 set_output_delay {*}$clk_outside -max 410 $test_out
 set_output_delay {*}$clk_outside -min 0   $test_out
 

@@ -156,8 +156,12 @@ its edits had not touched::
 ``eco.sh`` now reads such pins from the round's log and runs the round
 again with their nets routed anew (``ECO_STRANDED_PINS``). Run again with
 that pin given, round 1 routed clean in 45 min (2709 s). Round 2 judged
-``setup WNS -65.1 ps; 4 slew violations`` on the register read path of
-section 4 (its sizing had reached +1.4 ps before the reroute); its routing
+``setup WNS -65.1 ps; 4 slew violations`` (round 1 had sized the register
+read path from -47.8 ps to +1.4 ps before its reroute). The worst path
+after the reroute is not the register read path but ``elem_ready`` to
+``elem_data[111]``, through two hold buffers of the routing stage on the
+enable's fanout (an HB4xp67 of 161.7 ps and a BUFx2 of 102.9 ps at SS);
+round 2's sizing reached +0.8 ps before its reroute. Its routing
 was stopped to leave the machine to CI and A0's sign-off, since a B0
 sign-off run could not have finished in the session. B0 has no final
 database at this RTL and no sign-off run here.
@@ -255,3 +259,54 @@ changes of this record before detailed routing (scan_en untimed, the SRAM
 hold allowance, ``repair_design`` after setup repair) have run on the top
 only; the lane went on from its routed database. B0's sign-off, the B0 view comparison on new views,
 and the IR drop per rail were not run.
+
+13. Port Reference Register
+---------------------------
+
+The lane's last hold miss (-3.9 ps at FF, ``est_data[29]`` to
+``u_banks.write_data[29]``) was read as +7.7 ps by the flow's final report
+and as +8.7 ps by an OpenROAD session at FF alone on the same database and
+extraction. The data path and the capture clock were equal to the
+picosecond in all three; the input's reference register was not. The SDC
+counts port budgets from the register whose clock arrival lies nearest the
+mean (``at_mean_arrival``), and picks it from the arrivals as they stand
+when the SDC is read. The flow read its SDC before the extraction, so the
+reference was picked on unloaded clock wires: at FF it was clocked at
+214.7 ps, against 202.2 ps for sign-off's ``u_output.beat_store[1175]``,
+since sign-off extracts first. Probe sessions on the lane's final database,
+extraction read before the SDC::
+
+   FF alone:      clock network delay (propagated) 202.1550   slack -3.8743 (VIOLATED)
+   SS and FF, ff: clock network delay (propagated) 202.1585   slack -3.8708 (VIOLATED)
+
+So one session with both corners picks the same register as sign-off, and
+the earlier reading of a multi-corner cause (in the pending list) was
+wrong. Fix: the ECO round, the final report and the partition views read
+the parasitics before the constraints (``eco.tcl``, ``finish.tcl``,
+``views.tcl``). The lane's ECO then judged its input as sign-off did
+(``hold WNS -3.9 ps``) and repaired it with the stage's 10 ps margin.
+
+14. Hold of Partition Outputs at the Top
+----------------------------------------
+
+Flat timing of the A0 databases (section 9) read the lane's status outputs
+into the top's register copies 20.4 ps earlier at SS than the top's own
+sign-off: ``u_lane1/sts_drops[3]`` to ``u_regs.lane_drops_q[19]`` was
+-6.5 ps flat and +13.9 ps at the top. The top times the lane through its
+timing view, which has one arc from clk to each output pin: 449.7 ps at SS
+from the lane's clk pin, where the flat run traced 433.3 ps through the
+lane's tree, flop and output buffer. The ECO now holds every path from a
+partition's output pin to 30 ps (``ECO_BOUNDARY_HOLD_MARGIN`` and
+``ECO_PARTITIONS`` in the top's settings): its judgement counts those under
+the margin as misses, and its delay-cell passes give each such endpoint the
+delay it lacks, as for the stage's own 10 ps margin.
+
+15. Scan Output Setup in the Flow
+---------------------------------
+
+The flow-only branch of the top's functional SDC that false-pathed the setup
+of ``scan_out`` and ``scan_en`` is removed: ``scan_en`` keeps the shift
+period and no hold check of the first flow-only branch, and ``scan_out`` is
+timed at the functional period in the flow as at sign-off, so the ECO now
+repairs the A0 miss of section 8 (-7.5 ps in the flow's reading of the same
+path).

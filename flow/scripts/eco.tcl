@@ -13,17 +13,50 @@ set ::env(LOAD_CORNERS) "ss ff"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/report.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# The extraction comes before the constraints: the port budgets count from
+# the register nearest the mean clock arrival, which the SDC picks from the
+# arrivals as they stand when it is read. Read after it, the lane's FF
+# reference came 12.5 ps later than sign-off's, which extracts first.
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS)
 set block   [ord::get_db_block]
 set margin  $::env(ECO_HOLD_MARGIN)
 set slew    $::env(ECO_CLOCK_SLEW)
+
+# Paths from a partition's output pins, whose hold this session reads
+# better than flat timing does, must meet ECO_BOUNDARY_HOLD_MARGIN at the top:
+# the partition's timing view has one arc a pin, and flat timing of the A0
+# databases read the lane's status outputs into the register copies 20.4 ps
+# earlier at SS than the top's own sign-off did.
+set boundary_margin $::env(ECO_BOUNDARY_HOLD_MARGIN)
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [expr {[info exists ::env(ECO_PARTITIONS)] ? $::env(ECO_PARTITIONS) : ""}]} {
+    lappend partitions [get_cells [$inst getName]]
+  }
+}
+if {$boundary_margin > 0 && ![llength $partitions]} {
+  error "ECO: ECO_BOUNDARY_HOLD_MARGIN set, but no instance of ECO_PARTITIONS"
+}
+if {$boundary_margin > 0} {
+  set boundary [list -through [get_pins -of_objects $partitions -filter "direction == output"]]
+}
+
+# Endpoints of the paths under the margin, each with the delay it lacks
+proc hold_short {margin args} {
+  set ends [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $margin {*}$args]
+  # The paths are read before anything else: a setup query or an edit
+  # leaves the path objects stale, and reading one then crashed the tool
+  lmap path $ends {
+    list [get_property $path endpoint] [expr {$margin - [get_property $path slack]}]
+  }
+}
 
 proc eco_status {status} {
   set file [open $::env(REPORTS)/6_eco_$::env(ECO_ROUND).status w]
@@ -52,6 +85,12 @@ if {$setup_wns < 0} {
 }
 if {$hold_wns < 0} {
   lappend misses [format "hold WNS %.1f ps" $hold_wns]
+}
+if {$boundary_margin > 0} {
+  set short [hold_short $boundary_margin {*}$boundary]
+  if {[llength $short]} {
+    lappend misses "[llength $short] boundary hold endpoints under $boundary_margin ps"
+  }
 }
 set electrical [sta::max_slew_violation_count]
 if {$electrical} {
@@ -168,22 +207,35 @@ repair_design -slew_margin 10 -cap_margin 10
 # came to one BUFx5 with 98 loads
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal
 
+# Hold repair buffers a driver only where setup keeps ECO_HOLD_SETUP_MARGIN.
+# Its estimate gives the new nets no wire (EST-0027): in A0's second round a
+# hold buffer on the elem_ready fanout, for an endpoint at +4.6 ps of hold,
+# took 156.7 ps at SS once routed and cost its paths 47 ps of setup.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-repair_timing -hold -hold_margin $margin
+set setup_room [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 60}]
+repair_timing -hold -hold_margin $margin -setup_margin $setup_room
 
 # Hold repair buffers at the driver and so leaves an endpoint that shares its
 # driver with a setup-critical load; those get a delay cell on their own pin.
 set delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Boundary endpoints under their own margin get them the same way.
 for {set pass 0} {$pass < 3} {incr pass} {
-  set ends [find_timing_paths -path_delay min -group_path_count 500 -slack_max $margin]
-  if {![llength $ends]} break
-  # The paths are read before anything else: a setup query or an edit
-  # leaves the path objects stale, and reading one then crashed the tool
-  set wanted {}
-  foreach path $ends {
-    lappend wanted [list [get_property $path endpoint] [expr {$margin - [get_property $path slack]}]]
+  set short [hold_short $margin]
+  if {$boundary_margin > 0} {
+    lappend short {*}[hold_short $boundary_margin {*}$boundary]
   }
-  set wanted [lmap entry $wanted {
+  if {![llength $short]} break
+  # The largest need of each endpoint
+  set needs [dict create]
+  foreach entry $short {
+    lassign $entry pin need
+    set name [get_full_name $pin]
+    if {![dict exists $needs $name] || [lindex [dict get $needs $name] 1] < $need} {
+      dict set needs $name [list $pin $need]
+    }
+  }
+  set ends [dict keys $needs]
+  set wanted [lmap {name entry} $needs {
     lassign $entry pin need
     list $pin $need [get_property $pin slack_max]
   }]
@@ -270,7 +322,8 @@ foreach pin_name [split [expr {[info exists ::env(ECO_STRANDED_PINS)] ? $::env(E
     incr touched
   }
 }
-puts "ECO: $touched nets rerouted"
+# The resizer has already removed the wires of the nets that it changed
+puts "ECO: wires of $touched more nets removed"
 global_route -end_incremental
 
 set_thread_count $::env(THREADS)

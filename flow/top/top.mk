@@ -66,6 +66,16 @@ CLOCK_TRUNK       = clk aclk
 SCAN_CHAINS       = clk:20,21,22 aclk:23
 SCAN_EXCLUDE      = _sync\.stage[1-4]
 
+# ECO: paths from a partition's output pins meet 30 ps of hold here. The
+# partition's timing view has one arc a pin, and flat timing of the A0
+# databases read the lane's status outputs into the register copies 20.4 ps
+# earlier at SS than the top's own sign-off (-6.5 ps flat for +13.9 ps).
+ECO_PARTITIONS           = $(PARTITIONS)
+ECO_BOUNDARY_HOLD_MARGIN = 30
+# Three rounds may edit: B0's second round sized its elem_ready paths from
+# -65.1 ps to +0.8 ps before routing, which a reroute can take back
+ECO_ROUNDS               = 3
+
 export SYNTH_PERIOD CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS TAP_DISTANCE \
        TOP_ROUTING_LAYER REVISION PLACE_DENSITY PLACE_PADDING SCAN_CHAINS SCAN_EXCLUDE \
        BLOCK_TT_LIBS BLOCK_GDS CLOCK_TRUNK

@@ -59,19 +59,21 @@ set sdc $views/${partition}_${corner}_views.sdc
 set target [open $sdc w]
 puts $target [join $kept "\n"]
 close $target
-set ::clock_tree_built 1
-# The SDC's flow-only exceptions (scan_en untimed, SRAM hold allowance) stay
-# out of the views
-set ::PARTITION_VIEWS 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
+# Parasitics before the constraints, whose port budgets count from the
+# register nearest the mean clock arrival as it stands when they are read
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(PARTITION_SPEF)]} {
   read_spef $::env(PARTITION_SPEF)
 } else {
   estimate_parasitics -placement
 }
+
+set ::clock_tree_built 1
+# The SDC's flow-only exceptions (scan_en untimed, SRAM hold allowance) stay
+# out of the views
+set ::PARTITION_VIEWS 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Write
