@@ -177,14 +177,16 @@ ECO_HOLD_MARGIN    ?= 10
 # Hold margin of paths from the output pins of a top's partitions, whose
 # masters ECO_PARTITIONS names (eco.tcl); 0 for none
 ECO_BOUNDARY_HOLD_MARGIN ?= 0
-# Setup slack that the ECO's hold repair leaves at the paths it buffers
+# Setup slack that the ECO's hold repair leaves at the paths it buffers, and
+# that its setup repair aims at
 ECO_HOLD_SETUP_MARGIN ?= 60
+ECO_SETUP_MARGIN   ?= 0
 ECO_PARTITIONS     ?=
 ECO_CLOCK_SLEW     ?= 60
 ECO_SKEW_PINS      ?=
 ECO_SKEW_CELL      ?= BUFx2_ASAP7_75t_R
 export ECO_REPAIR ECO_ROUNDS ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_SKEW_PINS ECO_SKEW_CELL \
-       ECO_BOUNDARY_HOLD_MARGIN ECO_PARTITIONS ECO_HOLD_SETUP_MARGIN
+       ECO_BOUNDARY_HOLD_MARGIN ECO_PARTITIONS ECO_HOLD_SETUP_MARGIN ECO_SETUP_MARGIN
 
 $(RESULTS)/6_route.spef: $(RESULTS)/6_route.odb $(SCRIPTS)/extract.tcl
 	$(OPENROAD) -log $(LOGS)/6_2_extract.log $(SCRIPTS)/extract.tcl

@@ -310,3 +310,92 @@ period and no hold check of the first flow-only branch, and ``scan_out`` is
 timed at the functional period in the flow as at sign-off, so the ECO now
 repairs the A0 miss of section 8 (-7.5 ps in the flow's reading of the same
 path).
+
+16. A0 ECO, Rounds 2 to 4
+-------------------------
+
+A0 went on from its round-1 database (``ECO_FIRST_ROUND=2``) with the
+changes of sections 13 to 15, 7 threads:
+
+=====  ===================================================  ================================  ==========
+Round  Judged on its input                                  Edits                             Time
+=====  ===================================================  ================================  ==========
+2      setup WNS -7.5 ps (scan_out[12]); 157 boundary       1 cell resized (+2.3 ps at the    2200 s
+       hold endpoints under 30 ps                           estimate), 1 slew buffer, 9 hold
+                                                            buffers, 161 delay cells
+3      setup WNS -27.6 ps (elem_ready to elem_data[34])     2 cells resized (+6.7 ps at the   2070 s
+                                                            estimate), 1 hold buffer
+4      clean                                                none; final database              148 s
+=====  ===================================================  ================================  ==========
+
+Round 2's hold repair had put a hold buffer on the ``elem_ready`` fanout
+(``hold4969``, HB4xp67, eight loads) for ``elem_data[37]``, whose hold stood
+at +4.6 ps against the 10 ps margin. Its estimate gives new nets no wire
+(``EST-0027``); routed, the buffer took 156.7 ps at SS, and eight
+``elem_data`` paths lost about 47 ps of setup. Hold repair now keeps 60 ps
+of setup at the paths that it buffers (``ECO_HOLD_SETUP_MARGIN``), which
+round 3 used. The final database reads setup +6.8 ps and hold +10.1 ps in
+the flow, 2,744.9 um2 of cells, 5.2% SLVT.
+
+The first run of round 3, with the top's old two editing rounds, judged the
+-27.6 ps and failed the stage as written (``misses remain after 2
+rounds``); it went on as round 3 of three once the top's ``ECO_ROUNDS``
+was raised.
+
+17. B0 ECO, Rounds 2 to 5
+-------------------------
+
+B0 went on from its round-1 database with the changes of sections 13 to 15
+(7 threads, then 6):
+
+=====  ===================================================  ================================  ==========
+Round  Judged on its input                                  Edits                             Time
+=====  ===================================================  ================================  ==========
+2      setup WNS -80.8 ps (elem_ready to elem_data);        sized to +0.2 ps at the estimate;  about 34 min
+       179 boundary hold endpoints under 30 ps; 4 slew      2 slew buffers, 12 hold buffers,
+                                                            178 delay cells
+3      setup WNS -46.3 ps; 14 boundary endpoints; 2 slew    11 cells resized (+0.2 ps at the   1797 s
+                                                            estimate), 2 hold buffers, 13
+                                                            delay cells
+4      setup WNS -25.5 ps (elem_ready to elem_data[155]);   see below
+       3 slew violations (worst 337.9 ps, limit 320)
+=====  ===================================================  ================================  ==========
+
+Round 2's hold repair ran before the setup room of section 16 was in the
+script. Round 2 stopped after it had written its database and status: its
+script had been edited while it ran, and OpenROAD reads a script as it goes,
+so after detailed routing it read on from the old offset into the new text
+(``can't read "pin_name"``); the lane's round 2 stopped the same way. Both
+databases were complete (routing, fill, database and status come before the
+error), and both stages went on from the next round. No script of a
+running stage is edited since.
+
+Round 4, the last of three editing rounds as then set, failed the stage.
+The path: ``elem_ready`` (510 ps of input budget) through an OR2 and two
+buffers to 160 ``elem_data`` enables; a BUFx12f of 78.6 ps drives a long
+net, and the OA211x2 behind it takes 168.8 ps at SS. The ``elem_data``
+flops are clocked 97.6 ps before the port reference register at SS (754.3
+against 851.9 ps), which takes that much from the path's budget. Each
+reroute took back 25 to 46 ps of what sizing had reached, since the
+estimate gives new nets no wire. Fix: the top's setup repair aims 30 ps
+above zero (``ECO_SETUP_MARGIN``), repair_design keeps its slew margin, and
+four rounds may edit; B0 went on from round 4.
+
+18. Lane: ECO Round 2 and Sign-off
+----------------------------------
+
+The lane went on from its round-1 database (``ECO_FIRST_ROUND=2``, 8
+threads). Round 2 judged ``hold WNS -3.9 ps``, as sign-off had, and
+inserted 22 hold buffers and 3 delay cells; its detailed route took 1 h
+47 min (the router visits every tile, section 3). After the stop of
+section 17, round 3 judged the extracted result clean (205 s), and the
+final database reads setup +30.8 ps and hold +9.6 ps in the flow.
+
+The lane's whole ``signoff run`` (``-j 10 --record``) gave::
+
+   SIGNOFF PASS inversion_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +31.0 ps (SS), hold +9.6 ps (FF, func and shift), IR drop 0.42%,
+24.8 mW, cell area 8,026.0 um2: the flow's final figures equal sign-off's
+to 0.2 ps. The lane's views were written again from this database, one
+corner a session, extraction before constraints.

@@ -45,10 +45,11 @@ fi
 # Sign-off, partitions first: the top's levels check reads their runs
 # -----------------------------------------------------------------------------
 
-check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 8
-check signoff_analog_weights signoff run signoff/analog_weights.toml -j 8
-check signoff_bfw_top_A0 signoff run signoff/bfw_top.toml -j 8
-check signoff_bfw_top_B0 signoff run signoff/bfw_top.toml -D revision=B0 -D results=build/bfw_top/B0 -j 8
+# Each run writes its figures to runs/signoff.csv (--record), to be committed
+check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 8 --record
+check signoff_analog_weights signoff run signoff/analog_weights.toml -j 8 --record
+check signoff_bfw_top_A0 signoff run signoff/bfw_top.toml -j 8 --record
+check signoff_bfw_top_B0 signoff run signoff/bfw_top.toml -D revision=B0 -D results=build/bfw_top/B0 -j 8 --record
 
 # -----------------------------------------------------------------------------
 # Own checks

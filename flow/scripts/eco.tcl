@@ -205,7 +205,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup repair may size and buffer, but never removes a buffer: removing one
 # hangs its loads on the driver ahead, which is how the lane's scan enable
 # came to one BUFx5 with 98 loads
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal
+# It aims ECO_SETUP_MARGIN above zero: the routed result of an edit reads
+# worse than its estimate, which gives the new nets no wire (B0's rounds 3
+# and 4: sized to +0.2 ps, routed -46.3 and -25.5 ps). It sizes only: its
+# rebuffering failed on every net it tried there (RSZ-0075), and with the
+# margin it stopped on a routed net whose global route it could not rebuild
+# (RSZ-0074, u_regs.memory_addr[3]).
+set setup_aim [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_buffering -setup_margin $setup_aim
 
 # Hold repair buffers a driver only where setup keeps ECO_HOLD_SETUP_MARGIN.
 # Its estimate gives the new nets no wire (EST-0027): in A0's second round a

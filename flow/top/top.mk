@@ -72,9 +72,11 @@ SCAN_EXCLUDE      = _sync\.stage[1-4]
 # earlier at SS than the top's own sign-off (-6.5 ps flat for +13.9 ps).
 ECO_PARTITIONS           = $(PARTITIONS)
 ECO_BOUNDARY_HOLD_MARGIN = 30
-# Three rounds may edit: B0's second round sized its elem_ready paths from
-# -65.1 ps to +0.8 ps before routing, which a reroute can take back
-ECO_ROUNDS               = 3
+# Four rounds may edit, and setup repair aims 30 ps above zero: B0's rounds
+# sized its elem_ready paths to +0.2 ps, and each reroute took back 25 to
+# 46 ps (Closure Runs, section 17)
+ECO_ROUNDS               = 4
+ECO_SETUP_MARGIN         = 30
 
 export SYNTH_PERIOD CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS TAP_DISTANCE \
        TOP_ROUTING_LAYER REVISION PLACE_DENSITY PLACE_PADDING SCAN_CHAINS SCAN_EXCLUDE \
