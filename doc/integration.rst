@@ -17,8 +17,11 @@ described in the Specification and the Interface documents.
 ``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0
 handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
 likewise). The views are written from the final databases of the run
-recorded in ``runs/``; those of A0 at the RTL of 4bf3e8e come from the run
-of ``runs/closure.rst``, and B0 has no database at that RTL yet.
+recorded in ``runs/``. Those of the current databases come from the
+databases of Closure Runs, sections 18 and 19, at the RTL of 4bf3e8e: the
+lane's signed-off database, A0's after its fifth ECO round, and B0's best
+routed database (finished from its fourth ECO round, with the misses that
+section 19 of that record lists).
 
 The views of each revision are listed below.
 
@@ -590,14 +593,15 @@ Level               Instances Power each (mW)        IR drop VDD   IR drop VSS  
 =================== ========= ====================== ============= ============= ========
 ``inversion_lane``  4         24.8                   0.42%         0.42%         1%
 ``analog_weights``  1         25.7                   0.39%         0.36%         1%
-Top logic           1         7.3                    0.88%         1.29%         2%
+Top logic, A0       1         7.3                    0.88%         1.30%         2%
+Top logic, B0       1         7.3                    0.88%         1.30%         2%
 Block               1         132.4
 =================== ========= ====================== ============= ============= ========
 
-The figures come from the sign-off runs of ``runs/closure.rst`` (lane and
-top A0, the top with its partitions counted by their own runs) and of
-``runs/top_routing.rst`` (analog partition). Power and IR drop are
-estimates, as stated in section 9.
+The figures come from the sign-off runs of Closure Runs, sections 18 and
+19 (lane and both revisions of the top, the top with its partitions
+counted by their own runs), and of Top Routing (analog partition). Power
+and IR drop are estimates, as stated in section 9.
 
 9 Estimates
 ===========

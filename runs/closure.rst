@@ -381,6 +381,23 @@ estimate gives new nets no wire. Fix: the top's setup repair aims 30 ps
 above zero (``ECO_SETUP_MARGIN``), repair_design keeps its slew margin, and
 four rounds may edit; B0 went on from round 4.
 
+Round 4 stopped at once with the setup margin and rebuffering on::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_regs.memory_addr\[3\]$_DFFE_PP_/QN' and net '_02171_' at grid (70965, 119415): found route to 1 pins, expected 2
+
+so the ECO's setup repair sizes only (rebuffering had failed on every net
+it tried, ``RSZ-0075``). Run again, round 4 resized 108 cells and inserted
+4 hold buffers (routing 27 min 37 s); round 5 judged ``setup WNS -18.9 ps;
+3 slew violations`` and failed the stage, the fourth editing round being
+the last. The ``elem_ready`` paths now pass (worst -80.8 ps at round 2).
+What is left is ``u_regs.beams[1]`` to ``u_regs.beams[31]``, a 32-bit
+counter whose flops lie in two groups a lane's height apart (section 4),
+and three nets whose slew each reroute brought back over 320 ps
+(``place2939/A`` 336.2 ps at SS). B0's final database was made from round
+4's by copying it to ``6_eco.odb`` and running the final stage and the
+stream: it is B0's best routed database, not a result of the ECO stage as
+written, and a clean run would stop at that stage.
+
 18. Lane: ECO Round 2 and Sign-off
 ----------------------------------
 
@@ -399,3 +416,40 @@ Setup +31.0 ps (SS), hold +9.6 ps (FF, func and shift), IR drop 0.42%,
 24.8 mW, cell area 8,026.0 um2: the flow's final figures equal sign-off's
 to 0.2 ps. The lane's views were written again from this database, one
 corner a session, extraction before constraints.
+
+19. Sign-off Runs of this Record
+--------------------------------
+
+Each run is a whole ``signoff run --record``; the partitions' runs come
+first, since the top's levels check reads them.
+
+The first A0 run, on the database of section 16, gave ``SIGNOFF FAIL
+bfw_top_A0 (not signed off): 29 passed; failed: slack``::
+
+   fail output_setup/func/SS: -0.002338 ns (at least 0), u_lane3/scan_out[1] to scan_out[13]; 2 of 363 endpoints miss, by 0.003284 ns in all
+
+The top's ECO had met this path against the lane's views from before the
+lane's round 2; the views written again from the lane's final database
+(one corner a session, extraction first) put 490.9 ps on the lane's arc
+from clk to ``scan_out[1]`` at SS. Every other check passed: hold +10.1 ps
+(FF), IR drop VDD 0.88% and VSS 1.30%, 132.4 mW, DRC and LVS with the
+partitions merged, levels (both partitions PASS), goals (die
+131,777.7 um2). Flat timing of the same databases passed in every corner
+and mode (setup +6.8 ps, hold +8.7 ps). A0 then went on as round 4 of its
+ECO on the new views: judged ``setup WNS -1.8 ps``, resized 20 cells. Its
+first attempt was ended in detailed routing by the kernel's out-of-memory
+killer (``Killed process ... (openroad.bin) ... anon-rss:14181264kB``)
+while the A0 and B0 sign-off runs shared the machine; run again alone
+beside B0's sign-off, it routed in 20 min 42 s and round 5 judged the
+result clean.
+
+B0, on the database of section 17, gave ``SIGNOFF FAIL bfw_top_B0 (not
+signed off): 28 passed; failed: slack, electrical``: setup -18.9 ps at SS
+on the ``u_regs.beams`` counter (2 endpoints), slew on three pins (worst
+336.2 ps at SS); hold +10.1 ps, IR drop VDD 0.88% and VSS 1.30%, DRC and
+LVS pass. Its pending rows were written after the run began, so the
+verdict is FAIL rather than OPEN. Own checks on B0: floorplan with the A0
+reference 13 of 13 pass (north strip 2.28 um left, 0 changes beyond the
+north edge), scan flush 24 of 24 chains, hand-off views read back
+(``HANDOFF CHECK PASS``), B0 views against A0 22 of 22 pass, flat timing
+fails setup at SS func on the same counter (-18.9 ps) and passes the rest.

@@ -25,3 +25,5 @@ lane-6,inversion_lane,4bf3e8e,ECO in two rounds on the routed database; GDS; who
 top-a0-6,bfw_top A0,4bf3e8e,from synthesis: trunk; grid halo from rows; routed; ECO in two rounds; GDS; whole signoff run,-8.0 (signoff SS; scan_out[12]),-8.0,+3.8 (flow),0,0 (router),2734.3 (flow),closure.rst
 top-b0-6,bfw_top B0,4bf3e8e,from synthesis; routed; ECO round 1 (DRT-1231; run again); round 2 stopped while routing,-65.1 (flow; ECO round 2 input),,,0,,,closure.rst
 analog-9,analog_weights,4bf3e8e,signoff run again at the new top RTL (layout of analog-8),+1.1 (signoff SS),0,+8.7 (signoff FF),0,0 (router); drc passes,2303.6,closure.rst
+lane-7,inversion_lane,4bf3e8e,ECO round 2 from the round-1 database (parasitics before constraints); GDS; whole signoff run: SIGNOFF PASS,+31.0 (signoff SS),0,+9.6 (signoff FF),0,0 (router); drc passes,8026.0 (signoff),closure.rst
+top-b0-7,bfw_top B0,4bf3e8e,ECO rounds 2 to 5 from the round-1 database; stage failed after round 4; finished from round 4; GDS; whole signoff run: FAIL (slack; electrical),-18.9 (signoff SS; u_regs.beams),-19.9,+10.1 (signoff FF),0,0 (router); drc passes,2325.5 (signoff),closure.rst

@@ -23,36 +23,38 @@ bfw_top_A0,bench_turnaround_cycles,31208
 bfw_top_A0,bench_turnaround_grouped_cycles,31208
 bfw_top_A0,bench_turnaround_stride2_cycles,31208
 bfw_top_A0,bench_turnaround_stride4_cycles,31208
-bfw_top_A0,cell_area_um2,2287.94
+bfw_top_A0,cell_area_um2,2298.57
 bfw_top_A0,core_area_um2,129955
 bfw_top_A0,die_area_um2,131778
 bfw_top_A0,excepted_endpoints,36
-bfw_top_A0,exceptions,11
-bfw_top_A0,hold_slack_ns,0.005074
+bfw_top_A0,exceptions,8
+bfw_top_A0,hold_slack_ns,0.01005
+bfw_top_A0,max_delays_ns,1.01725
 bfw_top_A0,period_ns,1.01725
-bfw_top_A0,power_mw,132.421
-bfw_top_A0,setup_slack_ns,-0.007952
+bfw_top_A0,power_mw,132.422
+bfw_top_A0,setup_slack_ns,-0.002338
 bfw_top_A0,synth_cells,13320
 bfw_top_A0,timed_endpoints,13451
-bfw_top_A0,wire_length_um,188834
+bfw_top_A0,wire_length_um,188963
 bfw_top_B0,bench_beam_latency_cycles,9
 bfw_top_B0,bench_cycles,36985
 bfw_top_B0,bench_turnaround_cycles,31208
 bfw_top_B0,bench_turnaround_grouped_cycles,31208
 bfw_top_B0,bench_turnaround_stride2_cycles,31208
 bfw_top_B0,bench_turnaround_stride4_cycles,31208
-bfw_top_B0,cell_area_um2,2293.23
+bfw_top_B0,cell_area_um2,2325.45
 bfw_top_B0,core_area_um2,123410
 bfw_top_B0,die_area_um2,125189
 bfw_top_B0,excepted_endpoints,36
 bfw_top_B0,exceptions,8
-bfw_top_B0,hold_slack_ns,0.006658
+bfw_top_B0,hold_slack_ns,0.010058
+bfw_top_B0,max_delays_ns,1.01725
 bfw_top_B0,period_ns,1.01725
-bfw_top_B0,power_mw,132.177
-bfw_top_B0,setup_slack_ns,-0.08951
-bfw_top_B0,synth_cells,13261
-bfw_top_B0,timed_endpoints,13315
-bfw_top_B0,wire_length_um,194557
+bfw_top_B0,power_mw,132.389
+bfw_top_B0,setup_slack_ns,-0.01889
+bfw_top_B0,synth_cells,13320
+bfw_top_B0,timed_endpoints,13451
+bfw_top_B0,wire_length_um,193657
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
 inversion_lane,bench_turnaround_cycles,31208

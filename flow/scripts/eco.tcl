@@ -202,15 +202,14 @@ foreach pin [expr {$round == 1 && [info exists ::env(ECO_SKEW_PINS)] ? $::env(EC
 # 422 ps of slew on one top net and 401 ps on the lane's scan enable.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup repair may size and buffer, but never removes a buffer: removing one
-# hangs its loads on the driver ahead, which is how the lane's scan enable
-# came to one BUFx5 with 98 loads
-# It aims ECO_SETUP_MARGIN above zero: the routed result of an edit reads
-# worse than its estimate, which gives the new nets no wire (B0's rounds 3
-# and 4: sized to +0.2 ps, routed -46.3 and -25.5 ps). It sizes only: its
-# rebuffering failed on every net it tried there (RSZ-0075), and with the
-# margin it stopped on a routed net whose global route it could not rebuild
-# (RSZ-0074, u_regs.memory_addr[3]).
+# Setup repair never removes a buffer: removing one hangs its loads on the
+# driver ahead, which is how the lane's scan enable came to one BUFx5 with
+# 98 loads. It aims ECO_SETUP_MARGIN above zero, since the routed result of
+# an edit reads worse than its estimate, which gives the new nets no wire
+# (B0's rounds 3 and 4: sized to +0.2 ps, routed -46.3 and -25.5 ps). It
+# sizes only: its rebuffering failed on every net it tried there
+# (RSZ-0075), and with the margin it stopped on a routed net whose global
+# route it could not rebuild (RSZ-0074, u_regs.memory_addr[3]).
 set setup_aim [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_buffering -setup_margin $setup_aim
 
