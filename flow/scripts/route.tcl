@@ -33,8 +33,11 @@ repair_design
 
 # Hold repair needs the delay cells here too: with buffers alone, the port
 # paths that share a driver with a setup-critical load stayed 57 ps short.
+# The margin lies above the ECO's own (ROUTE_HOLD_MARGIN in flow.mk): with 5 ps
+# here, detailed routing left about 800 lane scan shift paths under the
+# ECO's 10 ps, and their 852 hold buffers cost a reroute of the whole lane.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
