@@ -59,6 +59,9 @@ module top_regs (
   logic [31:0]      subbands;
   logic [31:0]      precoders;
   logic [31:0]      beams;
+  logic [31:0]      subbands_q;
+  logic [31:0]      precoders_q;
+  logic [31:0]      beams_q;
   logic [31:0]      register_value;
   logic             register_mapped;
   logic [31:0]      register_value_q;
@@ -163,6 +166,17 @@ module top_regs (
     end
   end
 
+  // The read multiplexer reads copies of the counters. Read straight from
+  // them, it drew each counter's carry logic apart: in B0's placement the
+  // carry of SUBBANDS ran over two wires of 130 to 150 ps each (-179.2 ps at
+  // SS); with the copies the same stage met its worst path by 59.3 ps. A
+  // copy is one cycle late, within the one cycle that a read may return.
+  always_ff @(posedge clk) begin
+    subbands_q  <= subbands;
+    precoders_q <= precoders;
+    beams_q     <= beams;
+  end
+
   // lambda
   // The write lands one cycle after the decode, because lambda fans out to
   // all four lanes and the decode and the fan-out do not fit in one cycle.
@@ -207,9 +221,9 @@ module top_regs (
       4'd5:    register_value = {16'd0, lane_drops_q[1]};
       4'd6:    register_value = {16'd0, lane_drops_q[2]};
       4'd7:    register_value = {16'd0, lane_drops_q[3]};
-      4'd8:    register_value = subbands;
-      4'd9:    register_value = precoders;
-      4'd10:   register_value = beams;
+      4'd8:    register_value = subbands_q;
+      4'd9:    register_value = precoders_q;
+      4'd10:   register_value = beams_q;
       default: register_mapped = 1'b0;
     endcase
   end
