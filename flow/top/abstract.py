@@ -60,7 +60,12 @@ for layer in layers:
         blocked.append(f"      RECT {box.left / dbu:.3f} {box.bottom / dbu:.3f} "
                        f"{box.right / dbu:.3f} {box.top / dbu:.3f} ;")
 
-# The raw abstract's metal blockage gives way; its other layers stay
+# The raw abstract's metal blockage gives way. Its other layers (the
+# threshold implants) cover the bounding box of the placed cells, which grows
+# with the stage (its east edge moved from 78.84 to 79.667 um at the lane's
+# detailed route); they cover the whole outline here, so that the abstract
+# is the same at every stage from the grid on and the top's layout, which
+# waits for the abstract, is not sent back to synthesis by a new stage.
 obs = re.search(r"\n(\s*)OBS\s*\n(.*?)\n\s*END\s*\n", text, re.S)
 if not obs:
     sys.exit(f"abstract: no OBS section in {raw}")
@@ -70,8 +75,12 @@ for line in obs.group(2).splitlines():
     named = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
     if named:
         layer = named.group(1)
-    if layer not in layers:
-        kept.append(line)
+        if layer not in layers:
+            kept.append(line)
+            kept.append(f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;")
+        continue
+    if layer not in layers and not re.match(r"\s*RECT\s", line):
+        sys.exit(f"abstract: unparsed line in the blockage of {layer}: {line.strip()}")
 body = "\n".join(blocked + kept)
 text = text[:obs.start(2)] + body + text[obs.end(2):]
 
