@@ -38,10 +38,15 @@ export SYNTH_PERIOD MACRO_ORIENTATIONS CORE_HEIGHT CORE_MARGIN UTILIZATION GROWT
        MACRO_HALO TAP_DISTANCE BEAM_PIN_X PLACE_DENSITY PLACE_PADDING SCAN_CHAINS \
        TOP_ROUTING_LAYER
 
-# ECO: elem_ready reaches the clock gate of output slot 5 through four gates,
-# and the gate's clock pin is clocked about 160 ps ahead of the mean arrival
-# that the port's 610 ps budget counts from; sign-off read -14.0 ps at SS.
-# A buffer on that clock pin alone gave the path 28 ps in a trial on the
-# final database (+2.2 to +30.2 ps by the flow's timing).
-ECO_SKEW_PINS       = u_output.g_slot[5].u_gate.u_icg/CLK
+# ECO: elem_ready reaches the clock gate of each output slot through four
+# gates, and each gate's clock pin is clocked about 160 ps ahead of the mean
+# arrival that the port's 610 ps budget counts from. A buffer on a gate's
+# clock pin gives its enable path about 20 to 30 ps. Slot 5 alone was the
+# worst of the earlier layout (sign-off -14.0 ps at SS); the rebuilt layout
+# missed at slot 0 (-11.1 ps, which sizing could not mend in two rounds)
+# with slots 1 to 4 at +1.0 to +4.6 ps. A buffer on slot 0's clock pin, tried
+# on that database with its extraction, gave slot 0 +19.0 ps and left hold
+# at +4.3 ps on the slot's own registers, which the ECO's hold repair then
+# meets. So every slot's gate gets one.
+ECO_SKEW_PINS       = $(foreach slot,0 1 2 3 4 5,u_output.g_slot[$(slot)].u_gate.u_icg/CLK)
 export ECO_SKEW_PINS
