@@ -169,8 +169,8 @@ module top_regs (
   // The read multiplexer reads copies of the counters. Read straight from
   // them, it drew each counter's carry logic apart: in B0's placement the
   // carry of SUBBANDS ran over two wires of 130 to 150 ps each (-179.2 ps at
-  // SS); with the copies the same stage met its worst path by 59.3 ps. A
-  // copy is one cycle late, within the one cycle that a read may return.
+  // SS). A copy is one cycle late, within the one cycle that a read may
+  // return.
   always_ff @(posedge clk) begin
     subbands_q  <= subbands;
     precoders_q <= precoders;

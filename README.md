@@ -18,44 +18,64 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-The design is **not signed off** as a whole. Two levels pass their whole
-`signoff run` (SIGNOFF PASS): the inversion lane (after its ECO round of
-this session) and the analog partition. The top in A0 passes every check
-but one: setup at SS on two scan output paths through the lane's timing
-view, -2.3 ps, a miss that appeared when the lane's views were written
-again from its new database; the flow's own flat timing of all A0 levels
-passes. B0 went through five ECO rounds without closing; its best database
-misses setup by 18.9 ps on one register counter and slew on three pins.
-Every miss is in `signoff/pending` with its figure and cause. Release 1.0
-is not made, and no clean `make signoff` from an empty build has run.
+The design is **not signed off** as a whole. The databases of the earlier
+sign-off runs were lost with the machine that held them, so this record
+rebuilt every level from an empty build with the committed flow (Rebuild
+From an Empty Build, in `runs/`). Where it stands:
 
-Figures come from the sign-off runs recorded in Closure Runs (sections 13
-to 19, in `runs/`), at commit @@COMMIT@@ for the flow and constraints (RTL
-of 4bf3e8e); sign-off figures are those of `signoff run --record`, in
-`runs/signoff.csv`.
+- Inversion lane: laid out again from synthesis to its routed database. Global route read setup +0.1 ps and hold +8.9 ps; detailed route ended clean; routed and extracted, the flow read setup +18.6 ps (SS), hold +9.8 ps (FF) and 22 pins over the 320 ps slew limit (worst 336.3 ps). ECO round 1 resized 15 cells and 2 clock drivers for the slew; its reroute stopped once on a pin without access point (DRT-1231), ran again, and was still routing when this record's runs ended. Its last sign-off run, SIGNOFF PASS, was on the lost layout.
+- Analog partition: laid out again to its routed database; its ECO stage
+  failed after two rounds at -11.1 ps (SS) on `elem_ready` to the clock
+  gate of output slot 0. The fix, a useful-skew buffer on every slot's gate
+  (`flow/levels/analog_weights.mk`), was tried on that database (+19.0 ps)
+  and has not run through the flow. Its last sign-off run, SIGNOFF PASS at
+  4bf3e8e, was on the lost layout.
+- Top, A0 and B0: laid out again from synthesis with one RTL change
+  (section 4 of the rebuild record: the register read multiplexer reads
+  copies of the three counters; B0's placement went from -179.2 ps to
+  +59.3 ps with it and a new lane view, but the routed B0 again reads the
+  counters' carries among its worst paths, with 105 to 132 ps of the top's
+  own clock skew against them), on partition views of the lane's and the
+  analog partition's routed databases before their ECO. B0 went through global and detailed
+  routing and its ECO round 1 (setup -19.3 ps, hold -12.1 ps, 11 partition-output hold endpoints under 30 ps, 3 slew pins) edited 170 cells and was rerouting when the runs ended; A0 reached global routing (setup +0.9 ps, hold
+  -54.5 ps on the `elem_ready` input, which the ECO's delay cells serve) and
+  its detailed route was stopped to leave memory to the lane. No sign-off
+  run of the top was made on this RTL; the last ones (A0 -2.3 ps, B0
+  -18.9 ps on the counter path) were on the lost databases at 4bf3e8e.
+
+Release 1.0 is not made, and no single `make signoff` from an empty build
+has run to its end.
+
+Figures name their run. Sign-off figures are those of `signoff run
+--record`, in `runs/signoff.csv`; this record's runs are at a1a02ca for the lane and the analog partition and 1abba6d for the top's third run.
+
+Rows marked *earlier* come from the sign-off runs of Closure Runs (sections
+13 to 19), at RTL 4bf3e8e, on databases that were lost with their machine;
+the RTL has changed since (the counter copies), so they are the last
+measured figures of those levels, not the state of this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +31.0 ps (SS) / +9.6 ps (FF) | `signoff run`, lane, SIGNOFF PASS |
-| Setup / hold, analog partition | 0 ps | +1.1 / +8.7 ps | `signoff run`, analog, SIGNOFF PASS at 4bf3e8e |
-| Setup / hold, top A0 | 0 ps | -2.3 ps (scan_out[13] at SS, 2 endpoints) / +10.1 ps (FF) | `signoff run`, A0, FAIL on slack alone |
-| Setup / hold, top B0 | 0 ps | -18.9 ps (u_regs.beams counter at SS, 2 endpoints) / +10.1 ps (FF) | `signoff run`, B0 |
-| Clock skew at the top's port registers | 5% of the period | met in A0 (36.2 ps) | `signoff run`, clocks |
-| Die area | at most 131,778 um2 | 131,777.7 um2 (A0, 205.848 x 640.170 um) | `signoff run`, goals |
-| Utilization, lane / analog | 53% / 48% | 54.8% / 48.9% routed | `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | lane 6.7%, analog 8.3%, top A0 5.2% | same |
-| Plain channels at the top | at most 12 um | 11.86 um | same |
-| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 and B0) | same |
-| Scan chains | every chain shifts | lane 4 of 4; top B0 24 of 24 (43,097 flops); A0 @@SCANA0@@ | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.42%, analog 0.39%, top A0 VDD 0.88% / VSS 1.30%, B0 VDD 0.88% / VSS 1.30% | `signoff run` |
-| DRC and LVS | clean | pass on the lane, on A0 and on B0 (partitions merged) | `signoff run` |
-| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
-| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff` |
-| Flat timing (all levels linked) | 0 ps | A0 passes (setup +6.8 ps, hold +8.7 ps); B0 -18.9 ps setup at SS func (the same counter path), hold passes | `scripts/flat_timing.sh` |
-| Power | none stated | lane 24.8, analog 25.7, top A0 132.4 mW with its partitions | `signoff run` |
-| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` |
+| Setup / hold, lane | 0 ps | rebuilt: +18.6 ps (SS) / +9.8 ps (FF) routed, before the ECO; *earlier* +31.0 / +9.6 ps, SIGNOFF PASS | rebuilt: flow, `6_eco_1_setup.txt`, `6_eco_1_hold.txt`; *earlier* `signoff run`, lane |
+| Setup / hold, analog partition | 0 ps | rebuilt: -11.1 ps (SS, flow, ECO stage failed) / +10.1 ps; *earlier* +1.1 / +8.7 ps | flow ECO log; *earlier* `signoff run`, SIGNOFF PASS at 4bf3e8e |
+| Setup / hold, top A0 | 0 ps | *earlier* -2.3 ps (scan_out[13] at SS, 2 endpoints) / +10.1 ps (FF); rebuilt: global route only | *earlier* `signoff run`, A0, FAIL on slack alone |
+| Setup / hold, top B0 | 0 ps | *earlier* -18.9 ps (u_regs.beams at SS) / +10.1 ps (FF); rebuilt: ECO round 1 read -19.3 ps / -12.1 ps (flow) on the routed database | *earlier* `signoff run`, B0; rebuilt: flow ECO log |
+| Clock skew at the top's port registers | 5% of the period | *earlier* met in A0 (36.2 ps) | `signoff run`, clocks |
+| Die area | at most 131,778 um2 | 131,777.7 um2 (A0, 205.848 x 640.170 um; the rebuilt floorplan prints the same outline) | `signoff run`, goals (*earlier*); floorplan log |
+| Utilization, lane / analog | 53% / 48% | rebuilt lane 55.1% at global route; *earlier* 54.8% / 48.9% routed | flow figures; *earlier* `scripts/check_floorplan.py` on `6_final.odb` |
+| SLVT share | at most 32% | rebuilt lane 6.6% at global route; *earlier* lane 6.7%, analog 8.3%, top A0 5.2% | flow figures; *earlier* `scripts/check_floorplan.py` |
+| Plain channels at the top | at most 12 um | *earlier* 11.86 um | same |
+| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | *earlier* 0 cells, 0 shapes (A0 and B0) | same |
+| Scan chains | every chain shifts | *earlier* lane 4 of 4; top B0 24 of 24 (43,097 flops); A0 not run on its final netlist | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop | 1% a partition, 2% at the top | *earlier* lane 0.42%, analog 0.39%, top A0 VDD 0.88% / VSS 1.30%, B0 VDD 0.88% / VSS 1.30% | `signoff run` |
+| DRC and LVS | clean | *earlier* pass on the lane, on A0 and on B0 (partitions merged); rebuilt: the router left 0 markers on the lane and B0 and 2 on the analog partition | `signoff run`; router reports |
+| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | *earlier* 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
+| Hand-off views | read back without a missing pin or arc | *earlier* A0 pass, B0 pass | `make ... handoff` |
+| Flat timing (all levels linked) | 0 ps | *earlier* A0 passes (setup +6.8 ps, hold +8.7 ps); B0 -18.9 ps setup at SS func (the counter path), hold passes | `scripts/flat_timing.sh` |
+| Power | none stated | *earlier* lane 24.8, analog 25.7, top A0 132.4 mW with its partitions | `signoff run` |
+| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` (top again at fab6751: 2 of 2 items pass) |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
@@ -63,18 +83,23 @@ a 10% derate and are estimates.
 
 ![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_route.png)
 
-The routed lane (80 x 229.5 um) and analog partition (115.5 x 94.5 um), and
-below the routed top in A0 and B0, top cells blue, partitions outlined.
+The routed lane of the rebuild (80 x 229.5 um, its `6_route.odb`, before
+the ECO) and the analog partition of the earlier record (115.5 x 94.5 um),
+and below the final A0 of the earlier record and the routed B0 of the
+rebuild (`6_route.odb`, before the ECO), top cells blue, partitions
+outlined.
 
-![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
+![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_route.png)
 
 ### RTL freeze
 
-The RTL was frozen at 6930385. One change followed, with its report as the
-reason (Closure Runs, section 4): the register read multiplexer's
-output is registered (4bf3e8e), since the read path crossed the die in one
-cycle; a register access is answered four clk cycles after it is taken
-(Interface, section 4), and the bench, mutants and coverage pass on it.
+The RTL was frozen at 6930385. Two changes followed, each with its report
+as the reason: the register read multiplexer's output is registered
+(4bf3e8e; Closure Runs, section 4), since the read path crossed the die in
+one cycle, so a register access is answered four clk cycles after it is
+taken (Interface, section 4); and the multiplexer reads copies of the three
+counters (fab6751; Rebuild From an Empty Build, section 4). The bench,
+mutants and coverage pass on each.
 
 ### Closed
 
@@ -84,57 +109,53 @@ cycle; a register access is answered four clk cycles after it is taken
 - Full scan at every level and a shift simulation through every chain.
 - Clock trees at every level; the top's clock on a trunk along its channels
   (`flow/scripts/trunk.tcl`).
-- Every level routed with no router violation and streamed to GDS.
+- Every level rebuilt from an empty build with the committed flow, from
+  synthesis: the lane through detailed routing to its routed and extracted database, which met setup and hold in the flow's own timing, the analog partition to its routed
+  database and ECO, the top in both revisions through routing.
+- Global routing repairs hold to 15 ps, above the ECO's 10 ps, so the
+  routed lane needed no hold buffer of its own ECO (Rebuild, section 3).
+- A partition's abstract no longer depends on its stage (implant
+  blockages over the whole outline), so new partition views change the
+  top's timing views alone and leave its layout as it is.
 - The ECO stage judges its own result: each round times its input on its
   own extraction at SS and FF and clock slew at TT, edits, routes the
   changed nets, and the next round judges the result; misses left after the
-  last editing round fail the stage (`flow/scripts/eco.sh`).
-- Lane: SIGNOFF PASS. Its last hold miss came from the flow reading its SDC
-  before the extraction, so the port reference register (nearest the mean
-  clock arrival) was picked on unloaded clock wires; every timing session
-  of the flow now reads parasitics first, and the flow's final figures
-  equal sign-off's.
-- Analog partition: SIGNOFF PASS.
-- Top A0: the scan output path is timed in the flow; paths from a
-  partition's output pins meet 30 ps of hold in the ECO, which closed the
-  flat hold miss on the lane status copies; the exceptions check passes;
-  every check but slack passes.
-- Causes fixed in the flow earlier: setup repair no longer strands the
-  scan-enable tree, the SRAM inputs get 25 ps more hold before routing, the
-  top's grid halo follows the row grid.
+  last editing round fail the stage (`flow/scripts/eco.sh`). It failed the
+  analog partition on a 11.1 ps miss rather than pass it on.
+- Every timing session of the flow reads parasitics before constraints, so
+  the port reference register is picked as sign-off picks it.
 - Flat timing measures the port budgets from the top's own registers, as
-  the top's sign-off does; A0 passes it at SS and FF in both modes.
-- Hand-off views of each revision in `build/handoff/A0` and `B0`, read back
-  by `make ... handoff`; the B0 check compares pins, keep-out and partition
-  structures on them (`scripts/check_b0_gds.py`); integration notes with
-  the north edge section (Integration Notes, section 12). The acceptance of the B0
-  abstract by the north neighbor's owner is outside this repository.
-- CI runs its checks in three chains side by side (11 of 11 passed on a
-  clean clone of 9dd74b3, 1445 s at a lower priority beside layout runs).
+  the top's sign-off does.
+- Hand-off views and the B0 comparison scripts (`make ... handoff`,
+  `scripts/check_b0_gds.py`); integration notes with the north edge section
+  (Integration Notes, section 12). The acceptance of the B0 abstract by the
+  north neighbor's owner is outside this repository.
+- CI runs its checks in three chains side by side: 11 of 11 passed on a
+  clean clone of c676c26 in 17 min (at a lower priority beside layout
+  runs), under the aim of 20 minutes.
 
 ### Open
 
-- Top A0: setup at SS, -2.3 ps on u_lane3/scan_out[1] to the port
-  scan_out[13] (2 endpoints). The top's ECO met it against the lane's views
-  from before the lane's last ECO; on the new views its next round read
-  -1.8 ps and sized 20 cells, and that round's routing was ended by the
-  out-of-memory killer while two sign-off runs shared the machine.
-- Top B0: setup at SS, -18.9 ps on u_regs.beams[1] to
-  u_regs.beams[31] (a 32-bit counter whose flops lie in the spine and in
-  the south channel), and data slew on three pins (worst place2939/A
-  336.2 ps against 320). Its ECO closed the elem_ready paths (-80.8 ps) in
-  four editing rounds, and the stage failed after them on these; the
-  database was finished from round 4. DRC, LVS, IR drop (1.30%), hold
-  (+10.1 ps) and every other check pass; die 125,188.7 um2.
-- No clean `make signoff` from an empty build has been run: the lane and
-  both revisions of the top went on from their routed databases through
-  ECO rounds, and B0's database was finished from its fourth round after
-  the stage had failed.
+- Analog partition: its ECO stage fails at -11.1 ps (SS) on `elem_ready`
+  to the clock gate of output slot 0. The useful-skew buffer on every
+  slot's gate is committed and tried on the failing database (+19.0 ps),
+  not run through the flow. Its detailed routes end with two M2 spacing
+  markers at the calibration SRAM, and each one then runs the router's
+  iterations to their end (about an hour at an ECO round).
+- Top: no sign-off run on this RTL. The routed B0 loses 105 to 132 ps on
+  its worst paths to the top's own clock (capture registers about 120 ps
+  ahead of launch), and the counters' carries still cross the channel
+  between the lower lanes; its ECO was still rerouting at the end. A0's detailed route was stopped for
+  memory. Both must be timed again on the partitions' final views.
+- Lane: its ECO round 1 (slew on 22 pins) was rerouting at the end; no sign-off run of the rebuilt lane.
+- A single `make signoff` from an empty build has not run to its end: the
+  rebuild ran its stages as separate runs, with the top on partition views
+  of routed databases before their ECO.
 - Release 1.0 is not made.
 - Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
   because of the whole-precoder buffer (Precoder Turnaround and the Lane
-  Output Buffer), and the die
-  is 205.848 x 640.170 um against the planned 206 x 436 um.
+  Output Buffer), and the die is 205.848 x 640.170 um against the planned
+  206 x 436 um.
 
 ## Use
 
