@@ -175,21 +175,33 @@ repair then serves. Every slot's gate now gets one (``ECO_SKEW_PINS`` in
 7. Results
 ----------
 
-Where each level stood when the session's runs ended (flow figures, from
-each stage's own reports):
+The lane went through its ECO to its final database and GDS, and its whole
+``signoff run --record`` (at 81c1dbe) gave ``SIGNOFF PASS inversion_lane:
+27 passed``: setup +21.9 ps at SS, hold +10.0 ps at FF, IR drop 0.34%
+(2.35 mV), 24.8 mW, 8,071 um2 of cells, DRC and LVS pass. The project's own
+checks on the same database: floorplan 7 of 7 (55.1% utilization, 6.6%
+SLVT), scan flush 4 of 4 chains (9,261 flops). The flow's own final figures
+read +21.9 ps and +10.5 ps. The other levels, where the session's runs
+ended (flow figures, from each stage's own reports):
 
 ============ =============================== ============== ============== ======================================
 Level        furthest stage                  setup (ps)     hold (ps)      state
 ============ =============================== ============== ============== ======================================
-lane         routed, extracted; ECO round 1  +18.6 (SS)     +9.8 (FF)      22 pins over 320 ps (worst 336.3);
-                                                                           round 1 resized 15 cells and 2 clock
-                                                                           drivers and was rerouting
+lane         final database; sign-off        +21.9 (SS)     +10.0 (FF)     SIGNOFF PASS
 analog       ECO, 2 rounds; stage failed     -11.1 (SS)     +10.1          section 6
 top A0       global route (third run)        +0.9           -54.5          ``elem_ready`` input; detailed route
                                                                            stopped (section 5)
-top B0       routed; ECO round 1             -19.3          -12.1          section 4; round 1 edited 170 cells
-                                                                           and was rerouting
+top B0       routed; ECO round 2             -26.0          (met)          section 4; round 1 edited 170 cells,
+                                                                           round 2 3 cells and was rerouting
 ============ =============================== ============== ============== ======================================
+
+The lane's ECO, from its log::
+
+   ECO round 1 on 6_route.odb: 22 slew violations
+   ECO: 2 clock drivers resized, 15 cells new or resized
+   ECO round 1: edited (6363 s)
+   ECO round 2 on 6_eco_1.odb: clean
+   ECO round 2: clean (79 s)
 
 The lane's global route repaired 2,281 hold endpoints with 700 buffers at
 55.1% utilization (6.6% SLVT), and its detailed route ended with 0
@@ -208,11 +220,10 @@ at a lower priority beside these runs (7c652a0 earlier: 11 passed, 12 min
 8. Not Run
 ----------
 
-No sign-off run of any level was made on the rebuilt layouts, and none of
-the project's own layout checks (floorplan, scan flush, flat timing,
-hand-off, B0 comparison) ran on them: no level reached its final database
-in the session. The next runs, in order: the lane's ECO to its final
-database and its sign-off; the analog partition's ECO from its routed
+Only the lane reached its final database, sign-off and own checks. The
+top's own checks (floorplan, scan flush, flat timing, hand-off, B0
+comparison) did not run on the rebuilt layouts. The next runs, in order:
+the analog partition's ECO from its routed
 database with the skew buffers of section 6; the partition views from
 both final databases; the top's ECO in both revisions from their routed
 databases on those views, after reading the top's clock skew of section 4;

@@ -29,5 +29,5 @@ lane-7,inversion_lane,4bf3e8e,ECO round 2 from the round-1 database (parasitics 
 top-b0-7,bfw_top B0,4bf3e8e,ECO rounds 2 to 5 from the round-1 database; stage failed after round 4; finished from round 4; GDS; whole signoff run: FAIL (slack; electrical),-18.9 (signoff SS; u_regs.beams),-19.9,+10.1 (signoff FF),0,0 (router); drc passes,2325.5 (signoff),closure.rst
 analog-10,analog_weights,a1a02ca,from an empty build; routed (2 router markers left); ECO in two rounds; stage failed at round 3,-11.1 (flow SS; elem_ready to slot 0 clock gate),-11.1,+10.1 (flow),0,2 (router; M2 spacing at the calibration SRAM),,rebuild.rst
 top-a0-8,bfw_top A0,fab6751,from synthesis on lane 6_route views; global route; detailed route stopped (memory),+0.9 (flow; global route),,-54.5 (flow; elem_ready input),0,,2844.0 (global route),rebuild.rst
-lane-8,inversion_lane,a1a02ca,from an empty build: global route (15 ps hold margin); routed (0 violations); extracted; ECO round 1 editing (slew) at the end of the session,+18.6 (flow SS; routed),0,+9.8 (flow FF; routed),0,0 (router),8192.0 (global route),rebuild.rst
-top-b0-8,bfw_top B0,1abba6d,from synthesis on lane and analog 6_route views; routed; ECO round 1 editing at the end of the session,-19.3 (flow SS; routed; ECO round 1 input),,-12.1 (flow; routed),0,0 (router),2795.2 (global route),rebuild.rst
+lane-8,inversion_lane,a1a02ca,from an empty build: global route (15 ps hold margin); routed (0 violations); ECO round 1 (slew; DRT-1231 and run again) and round 2 clean; GDS; whole signoff run at 81c1dbe: SIGNOFF PASS,+21.9 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,8071.0 (signoff),rebuild.rst
+top-b0-8,bfw_top B0,1abba6d,from synthesis on lane and analog 6_route views; routed; ECO round 1 edited 170 cells; round 2 judged -26.0 ps and was editing at the end of the session,-26.0 (flow SS; ECO round 2 input),,-12.1 (flow; routed),0,0 (router),2795.2 (global route),rebuild.rst

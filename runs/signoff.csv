@@ -61,15 +61,15 @@ inversion_lane,bench_turnaround_cycles,31208
 inversion_lane,bench_turnaround_grouped_cycles,31208
 inversion_lane,bench_turnaround_stride2_cycles,31208
 inversion_lane,bench_turnaround_stride4_cycles,31208
-inversion_lane,cell_area_um2,8025.97
+inversion_lane,cell_area_um2,8070.99
 inversion_lane,core_area_um2,17678
 inversion_lane,die_area_um2,18341.6
 inversion_lane,excepted_endpoints,0
 inversion_lane,exceptions,2
-inversion_lane,hold_slack_ns,0.00963
+inversion_lane,hold_slack_ns,0.010006
 inversion_lane,period_ns,1.01725
-inversion_lane,power_mw,24.8495
-inversion_lane,setup_slack_ns,0.030993
+inversion_lane,power_mw,24.8182
+inversion_lane,setup_slack_ns,0.021939
 inversion_lane,synth_cells,44627
 inversion_lane,timed_endpoints,38072
-inversion_lane,wire_length_um,332329
+inversion_lane,wire_length_um,331459

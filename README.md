@@ -23,7 +23,7 @@ sign-off runs were lost with the machine that held them, so this record
 rebuilt every level from an empty build with the committed flow (Rebuild
 From an Empty Build, in `runs/`). Where it stands:
 
-- Inversion lane: laid out again from synthesis to its routed database. Global route read setup +0.1 ps and hold +8.9 ps; detailed route ended clean; routed and extracted, the flow read setup +18.6 ps (SS), hold +9.8 ps (FF) and 22 pins over the 320 ps slew limit (worst 336.3 ps). ECO round 1 resized 15 cells and 2 clock drivers for the slew; its reroute stopped once on a pin without access point (DRT-1231), ran again, and was still routing when this record's runs ended. Its last sign-off run, SIGNOFF PASS, was on the lost layout.
+- Inversion lane: **SIGNOFF PASS**, rebuilt from an empty build (`signoff run --record` at 81c1dbe, 27 checks passed): setup +21.9 ps (SS), hold +10.0 ps (FF), IR drop 0.34%, 24.8 mW. Its global route read +0.1 ps / +8.9 ps; routed and extracted, the flow read +18.6 ps / +9.8 ps and 22 pins over the 320 ps slew limit; ECO round 1 resized 15 cells and 2 clock drivers for them (its reroute stopped once on a pin without access point, DRT-1231, and ran again), and round 2 judged the result clean. Own checks on its final database: floorplan 7 of 7, scan flush 4 of 4 chains.
 - Analog partition: laid out again to its routed database; its ECO stage
   failed after two rounds at -11.1 ps (SS) on `elem_ready` to the clock
   gate of output slot 0. The fix, a useful-skew buffer on every slot's gate
@@ -37,7 +37,7 @@ From an Empty Build, in `runs/`). Where it stands:
   counters' carries among its worst paths, with 105 to 132 ps of the top's
   own clock skew against them), on partition views of the lane's and the
   analog partition's routed databases before their ECO. B0 went through global and detailed
-  routing and its ECO round 1 (setup -19.3 ps, hold -12.1 ps, 11 partition-output hold endpoints under 30 ps, 3 slew pins) edited 170 cells and was rerouting when the runs ended; A0 reached global routing (setup +0.9 ps, hold
+  routing and its ECO round 1 (setup -19.3 ps, hold -12.1 ps, 11 partition-output hold endpoints under 30 ps, 3 slew pins) edited 170 cells; round 2 judged setup -26.0 ps and edited 3 cells, and was rerouting when the runs ended; A0 reached global routing (setup +0.9 ps, hold
   -54.5 ps on the `elem_ready` input, which the ECO's delay cells serve) and
   its detailed route was stopped to leave memory to the lane. No sign-off
   run of the top was made on this RTL; the last ones (A0 -2.3 ps, B0
@@ -47,7 +47,7 @@ Release 1.0 is not made, and no single `make signoff` from an empty build
 has run to its end.
 
 Figures name their run. Sign-off figures are those of `signoff run
---record`, in `runs/signoff.csv`; this record's runs are at a1a02ca for the lane and the analog partition and 1abba6d for the top's third run.
+--record`, in `runs/signoff.csv`; this record's runs are at a1a02ca for the lane's layout and 81c1dbe for its sign-off run, a1a02ca for the analog partition, and 1abba6d for the top's third run.
 
 Rows marked *earlier* come from the sign-off runs of Closure Runs (sections
 13 to 19), at RTL 4bf3e8e, on databases that were lost with their machine;
@@ -58,23 +58,23 @@ measured figures of those levels, not the state of this commit.
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | rebuilt: +18.6 ps (SS) / +9.8 ps (FF) routed, before the ECO; *earlier* +31.0 / +9.6 ps, SIGNOFF PASS | rebuilt: flow, `6_eco_1_setup.txt`, `6_eco_1_hold.txt`; *earlier* `signoff run`, lane |
+| Setup / hold, lane | 0 ps | +21.9 ps (SS) / +10.0 ps (FF) | `signoff run`, lane, SIGNOFF PASS (rebuilt, 81c1dbe) |
 | Setup / hold, analog partition | 0 ps | rebuilt: -11.1 ps (SS, flow, ECO stage failed) / +10.1 ps; *earlier* +1.1 / +8.7 ps | flow ECO log; *earlier* `signoff run`, SIGNOFF PASS at 4bf3e8e |
 | Setup / hold, top A0 | 0 ps | *earlier* -2.3 ps (scan_out[13] at SS, 2 endpoints) / +10.1 ps (FF); rebuilt: global route only | *earlier* `signoff run`, A0, FAIL on slack alone |
-| Setup / hold, top B0 | 0 ps | *earlier* -18.9 ps (u_regs.beams at SS) / +10.1 ps (FF); rebuilt: ECO round 1 read -19.3 ps / -12.1 ps (flow) on the routed database | *earlier* `signoff run`, B0; rebuilt: flow ECO log |
+| Setup / hold, top B0 | 0 ps | *earlier* -18.9 ps (u_regs.beams at SS) / +10.1 ps (FF); rebuilt: ECO round 1 read -19.3 ps / -12.1 ps (flow) on the routed database, round 2 -26.0 ps | *earlier* `signoff run`, B0; rebuilt: flow ECO log |
 | Clock skew at the top's port registers | 5% of the period | *earlier* met in A0 (36.2 ps) | `signoff run`, clocks |
 | Die area | at most 131,778 um2 | 131,777.7 um2 (A0, 205.848 x 640.170 um; the rebuilt floorplan prints the same outline) | `signoff run`, goals (*earlier*); floorplan log |
-| Utilization, lane / analog | 53% / 48% | rebuilt lane 55.1% at global route; *earlier* 54.8% / 48.9% routed | flow figures; *earlier* `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | rebuilt lane 6.6% at global route; *earlier* lane 6.7%, analog 8.3%, top A0 5.2% | flow figures; *earlier* `scripts/check_floorplan.py` |
+| Utilization, lane / analog | 53% / 48% | lane 55.1% routed (rebuilt); analog *earlier* 48.9% | `scripts/check_floorplan.py` on `6_final.odb` |
+| SLVT share | at most 32% | lane 6.6% (rebuilt); *earlier* analog 8.3%, top A0 5.2% | same |
 | Plain channels at the top | at most 12 um | *earlier* 11.86 um | same |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | *earlier* 0 cells, 0 shapes (A0 and B0) | same |
-| Scan chains | every chain shifts | *earlier* lane 4 of 4; top B0 24 of 24 (43,097 flops); A0 not run on its final netlist | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | *earlier* lane 0.42%, analog 0.39%, top A0 VDD 0.88% / VSS 1.30%, B0 VDD 0.88% / VSS 1.30% | `signoff run` |
-| DRC and LVS | clean | *earlier* pass on the lane, on A0 and on B0 (partitions merged); rebuilt: the router left 0 markers on the lane and B0 and 2 on the analog partition | `signoff run`; router reports |
+| Scan chains | every chain shifts | lane 4 of 4 (rebuilt, 9,261 flops); *earlier* top B0 24 of 24 (43,097 flops); A0 not run on its final netlist | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.34% (rebuilt); *earlier* analog 0.39%, top A0 VDD 0.88% / VSS 1.30%, B0 VDD 0.88% / VSS 1.30% | `signoff run` |
+| DRC and LVS | clean | lane pass (rebuilt); *earlier* pass on A0 and on B0 (partitions merged); the router left 2 markers on the rebuilt analog partition | `signoff run`; router reports |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | *earlier* 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
 | Hand-off views | read back without a missing pin or arc | *earlier* A0 pass, B0 pass | `make ... handoff` |
 | Flat timing (all levels linked) | 0 ps | *earlier* A0 passes (setup +6.8 ps, hold +8.7 ps); B0 -18.9 ps setup at SS func (the counter path), hold passes | `scripts/flat_timing.sh` |
-| Power | none stated | *earlier* lane 24.8, analog 25.7, top A0 132.4 mW with its partitions | `signoff run` |
+| Power | none stated | lane 24.8 mW (rebuilt); *earlier* analog 25.7, top A0 132.4 mW with its partitions | `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` (top again at fab6751: 2 of 2 items pass) |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
@@ -110,7 +110,7 @@ mutants and coverage pass on each.
 - Clock trees at every level; the top's clock on a trunk along its channels
   (`flow/scripts/trunk.tcl`).
 - Every level rebuilt from an empty build with the committed flow, from
-  synthesis: the lane through detailed routing to its routed and extracted database, which met setup and hold in the flow's own timing, the analog partition to its routed
+  synthesis: the lane to SIGNOFF PASS, the analog partition to its routed
   database and ECO, the top in both revisions through routing.
 - Global routing repairs hold to 15 ps, above the ECO's 10 ps, so the
   routed lane needed no hold buffer of its own ECO (Rebuild, section 3).
@@ -147,7 +147,7 @@ mutants and coverage pass on each.
   ahead of launch), and the counters' carries still cross the channel
   between the lower lanes; its ECO was still rerouting at the end. A0's detailed route was stopped for
   memory. Both must be timed again on the partitions' final views.
-- Lane: its ECO round 1 (slew on 22 pins) was rerouting at the end; no sign-off run of the rebuilt lane.
+- Lane: the top has not yet been timed on the rebuilt lane's final views.
 - A single `make signoff` from an empty build has not run to its end: the
   rebuild ran its stages as separate runs, with the top on partition views
   of routed databases before their ECO.
