@@ -24,6 +24,7 @@ lane_chain() {
 }
 
 top_chain() {
+  check counter bash tests/unit/top/counter.sh
   check signoff_bfw_top signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage \
     -j 4 --out "$out/signoff_bfw_top"
 }

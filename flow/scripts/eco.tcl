@@ -202,6 +202,106 @@ foreach pin [expr {$round == 1 && [info exists ::env(ECO_SKEW_PINS)] ? $::env(EC
 # 422 ps of slew on one top net and 401 ps on the lane's scan enable.
 repair_design -slew_margin 10 -cap_margin 10
 
+# repair_design estimates the wires it sees from the placement and finds no
+# estimate on a routed database (EST-0027): B0's third round found 3 pins
+# over the slew limit on the extraction, "repaired" them with no cell
+# changed, and the pins stayed over (worst 443.1 ps, limit 320). The pins
+# over a limit on this round's extraction (the electrical report above) get
+# their net's driver a larger drive strength of the same function, two
+# steps where the pin is more than 15% over; a driver that has none larger
+# gets a buffer halfway along the net.
+proc drive_strength {master} {
+  if {![regexp {^(\w+?)x(p?\d*p?\d*)(f?)_ASAP7_75t_(\w+)$} $master -> base size suffix vt]} {
+    return {}
+  }
+  set value [expr {double([string map {p .} [regsub {^p} $size {0p}]])}]
+  return [list $base $value $vt]
+}
+proc larger_drives {master steps} {
+  lassign [drive_strength $master] base value vt
+  if {$base eq ""} {
+    return ""
+  }
+  set found {}
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    # The level's DONT_USE patterns, which set_dont_use keeps from the
+    # resizer alone
+    set barred 0
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred} continue
+    lassign [drive_strength $name] other size
+    if {$other eq $base && $size > $value} {
+      dict set found $name $size
+    }
+  }
+  set order [lsort -real -stride 2 -index 1 $found]
+  if {![llength $order]} {
+    return ""
+  }
+  set index [expr {min($steps, [llength $order] / 2) - 1}]
+  return [lindex $order [expr {2 * $index}]]
+}
+set report [open $reports/6_eco_${round}_electrical.txt]
+set over {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+    lappend over [list $pin $limit $value]
+  } elseif {[string match *VIOLATED* $line]} {
+    error "ECO: electrical report line not parsed: $line"
+  }
+}
+close $report
+set resized {}
+set halfway 0
+foreach entry $over {
+  lassign $entry pin_name limit value
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    # An output port over its limit: its driver is the pin's driver
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {![llength $pin]} {
+    error "ECO: no pin $pin_name of the electrical report"
+  }
+  set net    [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "electrical: $pin_name has no single driver pin; left"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  if {[dict exists $resized $name]} continue
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  set larger [larger_drives $master [expr {$value > 1.15 * $limit ? 2 : 1}]]
+  if {$larger ne ""} {
+    puts "electrical: $pin_name at $value ps (limit $limit), driver $name $master to $larger"
+    replace_cell $inst $larger
+    dict set resized $name $larger
+    continue
+  }
+  # No larger drive: a buffer halfway between the driver and this load
+  if {[llength [get_ports -quiet $pin_name]]} {
+    puts "electrical: $pin_name at $value ps (limit $limit), driver $name $master; a port, left"
+    continue
+  }
+  set from [[sta::sta_to_db_inst $inst] getLocation]
+  set to   [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $micron}]
+  set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+    -buffer_name eco${round}_slew_$halfway -net_name eco${round}_slew_net_$halfway
+  puts "electrical: $pin_name at $value ps (limit $limit), driver $name $master; buffer at ($x, $y)"
+  dict set resized $name buffered
+  incr halfway
+}
+
 # Setup repair never removes a buffer: removing one hangs its loads on the
 # driver ahead, which is how the lane's scan enable came to one BUFx5 with
 # 98 loads. It aims ECO_SETUP_MARGIN above zero, since the routed result of

@@ -148,23 +148,41 @@ module top_regs (
   end
 
   // counters
+  // Each counter is two 16-bit halves, with a register that holds whether
+  // the low half is all ones. The upper half's carry then starts at that
+  // register instead of passing the low half's sixteen bits, and the event
+  // pulse, which comes late from the precoder merge, passes one half's carry
+  // alone. The routed B0 layout timed the plain 32-bit carry of PRECODERS at
+  // -10.1 ps (SS), with eleven gates behind the merge's register. The count
+  // is the same in every cycle as a plain 32-bit counter's.
+  logic [2:0]       count_event;
+  logic [2:0][15:0] count_low;
+  logic [2:0][15:0] count_high;
+  logic [2:0]       count_low_full;
+
+  assign count_event = {beam_accepted, precoder_sent, subband_started};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      subbands  <= 32'd0;
-      precoders <= 32'd0;
-      beams     <= 32'd0;
+      count_low      <= '0;
+      count_high     <= '0;
+      count_low_full <= '0;
     end else begin
-      if (subband_started) begin
-        subbands <= subbands + 32'd1;
-      end
-      if (precoder_sent) begin
-        precoders <= precoders + 32'd1;
-      end
-      if (beam_accepted) begin
-        beams <= beams + 32'd1;
+      for (int k = 0; k < 3; k++) begin
+        if (count_event[k]) begin
+          count_low[k]      <= count_low[k] + 16'd1;
+          count_low_full[k] <= count_low[k] == 16'hfffe;
+          if (count_low_full[k]) begin
+            count_high[k] <= count_high[k] + 16'd1;
+          end
+        end
       end
     end
   end
+
+  assign subbands  = {count_high[0], count_low[0]};
+  assign precoders = {count_high[1], count_low[1]};
+  assign beams     = {count_high[2], count_low[2]};
 
   // The read multiplexer reads copies of the counters. Read straight from
   // them, it drew each counter's carry logic apart: in B0's placement the
