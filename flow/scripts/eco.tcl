@@ -114,6 +114,36 @@ if {![regexp {^clock pins over \S+ ps at TT: (\d+), worst (\S+) ps$} $clock_line
 if {$clock_pins} {
   lappend misses "$clock_pins clock pins over $slew ps at TT, worst $clock_worst ps"
 }
+
+# Markers that the detailed route of the input left: its own report, the
+# routed stage's for round 1 and the round before's after it
+proc router_markers {file} {
+  if {![file readable $file]} {
+    error "ECO: router report $file missing"
+  }
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+  set markers {}
+  foreach line $lines {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set srcs {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
+      set srcs [split [string trim $text]]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $type $srcs [list $x0 $y0 $x1 $y1] $layer]
+    } elseif {[string trim $line] ne ""} {
+      error "ECO: router report line not parsed: $line"
+    }
+  }
+  return $markers
+}
+set marker_file [expr {$::env(ECO_IN) eq "6_route.odb" ? "$reports/6_route_drc.rpt" : "$reports/6_eco_drc.rpt"}]
+set markers [router_markers $marker_file]
+if {[llength $markers]} {
+  lappend misses "[llength $markers] router markers"
+}
 puts "ECO round $round on $::env(ECO_IN): [expr {[llength $misses] ? [join $misses {; }] : {clean}}]"
 
 if {![llength $misses] || !$::env(ECO_REPAIR)} {
@@ -201,6 +231,22 @@ foreach pin [expr {$round == 1 && [info exists ::env(ECO_SKEW_PINS)] ? $::env(EC
 # Routed wires are longer than the placement's estimate; sign-off found
 # 422 ps of slew on one top net and 401 ps on the lane's scan enable.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffers that repair_design adds here are sized with no wire on their
+# output, since the new nets have no extraction: in A0's rounds 1 to 3 every
+# pin over the slew limit after the reroute (3 in round 2, worst 420.7 ps;
+# 1 in round 3) hung on a BUFx2 that the round before had added. New
+# buffers therefore get at least the drive of a BUFx4.
+set floor 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || [string match eco_skew_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx(2|3)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+    replace_cell [get_cells [$inst getName]] BUFx4_ASAP7_75t_$vt
+    incr floor
+  }
+}
+puts "ECO: $floor new buffers of the design repair raised to BUFx4"
 
 # repair_design estimates the wires it sees from the placement and finds no
 # estimate on a routed database (EST-0027): B0's third round found 3 pins
@@ -360,6 +406,58 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 
 # -----------------------------------------------------------------------------
+# Router markers
+# -----------------------------------------------------------------------------
+
+# A marker's nets are routed again. A marker against a hard block's edge
+# also closes the last track there: the analog partition's routes ended
+# twice with an M2 via 13 nm from the calibration SRAM's edge, on the track
+# next to it, and each reroute put it back. A blockage of the marker's layer,
+# 54 nm deep, runs along that edge for 4 um either side of the marker.
+set marker_nets {}
+set closed 0
+set micron [$block getDbUnitsPerMicron]
+foreach marker $markers {
+  lassign $marker type srcs bbox layer_name
+  lassign [lmap value $bbox {expr {int(round($value * $micron))}}] mx0 my0 mx1 my1
+  foreach src $srcs {
+    if {[regexp {^net:(.*)$} $src -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: no net $name of a router marker"
+      }
+      dict set marker_nets $name $net
+    } elseif {[regexp {^inst:(.*)$} $src -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance $name of a router marker"
+      }
+      if {![[$inst getMaster] isBlock]} continue
+      lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] bx0 by0 bx1 by1
+      set depth [expr {int(round(0.054 * $micron))}]
+      set reach [expr {4 * $micron}]
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      # The edge nearest the marker
+      set gaps [list west [expr {abs($mx1 - $bx0)}] east [expr {abs($mx0 - $bx1)}] \
+                     south [expr {abs($my1 - $by0)}] north [expr {abs($my0 - $by1)}]]
+      set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+      switch $edge {
+        west  { set box [list [expr {$bx0 - $depth}] [expr {$my0 - $reach}] $bx0 [expr {$my1 + $reach}]] }
+        east  { set box [list $bx1 [expr {$my0 - $reach}] [expr {$bx1 + $depth}] [expr {$my1 + $reach}]] }
+        south { set box [list [expr {$mx0 - $reach}] [expr {$by0 - $depth}] [expr {$mx1 + $reach}] $by0] }
+        north { set box [list [expr {$mx0 - $reach}] $by1 [expr {$mx1 + $reach}] [expr {$by1 + $depth}]] }
+      }
+      odb::dbObstruction_create $block $layer {*}$box
+      puts "router marker: $type on $layer_name at $name's $edge edge; track closed at $box"
+      incr closed
+    }
+  }
+}
+if {[llength $markers]} {
+  puts "ECO: [llength $markers] router markers, [dict size $marker_nets] nets routed again, $closed edge tracks closed"
+}
+
+# -----------------------------------------------------------------------------
 # Legal placement of the new and resized cells
 # -----------------------------------------------------------------------------
 
@@ -381,7 +479,7 @@ foreach inst [$block getInsts] {
 puts "ECO: [dict size $drivers] clock drivers resized, [llength $changed] cells new or resized"
 
 # A round that changes nothing fails: what it found stays
-if {![llength $changed]} {
+if {![llength $changed] && ![dict size $marker_nets]} {
   eco_status failed
   puts "ECO: no edit found for: [join $misses {; }]"
   exit
@@ -423,6 +521,13 @@ foreach pin_name [split [expr {[info exists ::env(ECO_STRANDED_PINS)] ? $::env(E
     error "ECO: no instance for $pin_name"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+# Nets of the router's markers
+dict for {name net} $marker_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr touched
