@@ -31,3 +31,7 @@ analog-10,analog_weights,a1a02ca,from an empty build; routed (2 router markers l
 top-a0-8,bfw_top A0,fab6751,from synthesis on lane 6_route views; global route; detailed route stopped (memory),+0.9 (flow; global route),,-54.5 (flow; elem_ready input),0,,2844.0 (global route),rebuild.rst
 lane-8,inversion_lane,a1a02ca,from an empty build: global route (15 ps hold margin); routed (0 violations); ECO round 1 (slew; DRT-1231 and run again) and round 2 clean; GDS; whole signoff run at 81c1dbe: SIGNOFF PASS,+21.9 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,8071.0 (signoff),rebuild.rst
 top-b0-8,bfw_top B0,1abba6d,from synthesis on lane and analog 6_route views; routed; ECO round 1 edited 170 cells; round 2 judged -26.0 ps and was editing at the end of the session,-26.0 (flow SS; ECO round 2 input),,-12.1 (flow; routed),0,0 (router),2795.2 (global route),rebuild.rst
+analog-11,analog_weights,20603df,ECO from its routed database with the slot skew buffers (round 1 edited 34 cells; round 2 clean); GDS; whole signoff run: FAIL (routing; 2 router markers),+7.7 (signoff SS),0,+7.1 (signoff FF),0,2 (router; M2 spacing at the calibration SRAM),2370.5 (signoff),closure_rebuilt.rst
+analog-12,analog_weights,20603df,ECO continued from round 2 at 3fd7c30 (router markers: net routed again with the SRAM's edge track closed; 14 cells); round 3 clean; GDS; whole signoff run: SIGNOFF PASS,+8.4 (signoff SS),0,+10.1 (signoff FF),0,0 (router); drc passes,2371.9 (signoff),closure_rebuilt.rst
+top-a0-9,bfw_top A0,20603df,from synthesis on lane 6_final and analog 6_route views; routed; ECO rounds 1 to 4 edited (99; 5; 1; 4 cells); round 5 clean (at 3fd7c30); GDS; whole signoff run: SIGNOFF PASS,+32.5 (signoff SS),0,+10.4 (signoff FF),0,0 (router); drc passes,2403.7 (signoff),closure_rebuilt.rst
+top-b0-9,bfw_top B0,20603df,from synthesis on lane 6_final and analog 6_route views; routed; ECO rounds 1 to 3 edited (108; 37; 8 cells); round 4 clean; GDS; whole signoff run: SIGNOFF PASS,+21.1 (signoff SS),0,+7.4 (signoff FF),0,0 (router); drc passes,2404.3 (signoff),closure_rebuilt.rst

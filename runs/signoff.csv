@@ -5,56 +5,56 @@ analog_weights,bench_turnaround_cycles,31208
 analog_weights,bench_turnaround_grouped_cycles,31208
 analog_weights,bench_turnaround_stride2_cycles,31208
 analog_weights,bench_turnaround_stride4_cycles,31208
-analog_weights,cell_area_um2,2258.38
+analog_weights,cell_area_um2,2371.87
 analog_weights,core_area_um2,10461.4
 analog_weights,die_area_um2,10910.2
 analog_weights,excepted_endpoints,0
 analog_weights,exceptions,2
-analog_weights,hold_slack_ns,0.008693
+analog_weights,hold_slack_ns,0.010056
 analog_weights,period_ns,1.01725
-analog_weights,power_mw,25.6726
-analog_weights,setup_slack_ns,0.001091
+analog_weights,power_mw,25.6758
+analog_weights,setup_slack_ns,0.008408
 analog_weights,synth_cells,10789
 analog_weights,timed_endpoints,14860
-analog_weights,wire_length_um,93478.1
+analog_weights,wire_length_um,101896
 bfw_top_A0,bench_beam_latency_cycles,9
 bfw_top_A0,bench_cycles,36985
 bfw_top_A0,bench_turnaround_cycles,31208
 bfw_top_A0,bench_turnaround_grouped_cycles,31208
 bfw_top_A0,bench_turnaround_stride2_cycles,31208
 bfw_top_A0,bench_turnaround_stride4_cycles,31208
-bfw_top_A0,cell_area_um2,2298.57
+bfw_top_A0,cell_area_um2,2403.73
 bfw_top_A0,core_area_um2,129955
 bfw_top_A0,die_area_um2,131778
 bfw_top_A0,excepted_endpoints,36
 bfw_top_A0,exceptions,8
-bfw_top_A0,hold_slack_ns,0.01005
+bfw_top_A0,hold_slack_ns,0.010401
 bfw_top_A0,max_delays_ns,1.01725
 bfw_top_A0,period_ns,1.01725
-bfw_top_A0,power_mw,132.422
-bfw_top_A0,setup_slack_ns,-0.002338
-bfw_top_A0,synth_cells,13320
-bfw_top_A0,timed_endpoints,13451
-bfw_top_A0,wire_length_um,188963
+bfw_top_A0,power_mw,132.439
+bfw_top_A0,setup_slack_ns,0.032492
+bfw_top_A0,synth_cells,13425
+bfw_top_A0,timed_endpoints,13847
+bfw_top_A0,wire_length_um,191195
 bfw_top_B0,bench_beam_latency_cycles,9
 bfw_top_B0,bench_cycles,36985
 bfw_top_B0,bench_turnaround_cycles,31208
 bfw_top_B0,bench_turnaround_grouped_cycles,31208
 bfw_top_B0,bench_turnaround_stride2_cycles,31208
 bfw_top_B0,bench_turnaround_stride4_cycles,31208
-bfw_top_B0,cell_area_um2,2325.45
+bfw_top_B0,cell_area_um2,2404.3
 bfw_top_B0,core_area_um2,123410
 bfw_top_B0,die_area_um2,125189
 bfw_top_B0,excepted_endpoints,36
 bfw_top_B0,exceptions,8
-bfw_top_B0,hold_slack_ns,0.010058
+bfw_top_B0,hold_slack_ns,0.00736
 bfw_top_B0,max_delays_ns,1.01725
 bfw_top_B0,period_ns,1.01725
-bfw_top_B0,power_mw,132.389
-bfw_top_B0,setup_slack_ns,-0.01889
-bfw_top_B0,synth_cells,13320
-bfw_top_B0,timed_endpoints,13451
-bfw_top_B0,wire_length_um,193657
+bfw_top_B0,power_mw,132.456
+bfw_top_B0,setup_slack_ns,0.021132
+bfw_top_B0,synth_cells,13425
+bfw_top_B0,timed_endpoints,13847
+bfw_top_B0,wire_length_um,190552
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
 inversion_lane,bench_turnaround_cycles,31208

@@ -18,88 +18,96 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-The design is **not signed off** as a whole. The databases of the earlier
-sign-off runs were lost with the machine that held them, so this record
-rebuilt every level from an empty build with the committed flow (Rebuild
-From an Empty Build, in `runs/`). Where it stands:
+All four sign-off names pass: `inversion_lane`, `analog_weights`,
+`bfw_top_A0` and `bfw_top_B0` each have SIGNOFF PASS from their own
+`signoff run --record` at 3fd7c30, with B0's pending rows, which no
+longer failed, taken out (the lane's layout from the rebuild, the
+analog partition's ECO at 3fd7c30, the top's layout from 20603df): see the table below, whose figures come from those runs unless
+a row says otherwise. The record is Closure on the Rebuilt Layouts (in
+`runs/`), which goes on from Rebuild From an Empty Build.
 
-- Inversion lane: **SIGNOFF PASS**, rebuilt from an empty build (`signoff run --record` at 81c1dbe, 27 checks passed): setup +21.9 ps (SS), hold +10.0 ps (FF), IR drop 0.34%, 24.8 mW. Its global route read +0.1 ps / +8.9 ps; routed and extracted, the flow read +18.6 ps / +9.8 ps and 22 pins over the 320 ps slew limit; ECO round 1 resized 15 cells and 2 clock drivers for them (its reroute stopped once on a pin without access point, DRT-1231, and ran again), and round 2 judged the result clean. Own checks on its final database: floorplan 7 of 7, scan flush 4 of 4 chains.
-- Analog partition: laid out again to its routed database; its ECO stage
-  failed after two rounds at -11.1 ps (SS) on `elem_ready` to the clock
-  gate of output slot 0. The fix, a useful-skew buffer on every slot's gate
-  (`flow/levels/analog_weights.mk`), was tried on that database (+19.0 ps)
-  and has not run through the flow. Its last sign-off run, SIGNOFF PASS at
-  4bf3e8e, was on the lost layout.
-- Top, A0 and B0: laid out again from synthesis with one RTL change
-  (section 4 of the rebuild record: the register read multiplexer reads
-  copies of the three counters; B0's placement went from -179.2 ps to
-  +59.3 ps with it and a new lane view, but the routed B0 again reads the
-  counters' carries among its worst paths, with 105 to 132 ps of the top's
-  own clock skew against them), on partition views of the lane's and the
-  analog partition's routed databases before their ECO. B0 went through global and detailed
-  routing and its ECO round 1 (setup -19.3 ps, hold -12.1 ps, 11 partition-output hold endpoints under 30 ps, 3 slew pins) edited 170 cells; round 2 judged setup -26.0 ps and edited 3 cells, and was rerouting when the runs ended; A0 reached global routing (setup +0.9 ps, hold
-  -54.5 ps on the `elem_ready` input, which the ECO's delay cells serve) and
-  its detailed route was stopped to leave memory to the lane. No sign-off
-  run of the top was made on this RTL; the last ones (A0 -2.3 ps, B0
-  -18.9 ps on the counter path) were on the lost databases at 4bf3e8e.
+- Inversion lane: **SIGNOFF PASS** (27 checks), on its database of the
+  rebuild, run again because the top's RTL changed: setup +21.9 ps (SS),
+  hold +10.0 ps (FF), IR drop 0.34%, 24.8 mW. Own checks: floorplan 7 of 7,
+  scan flush 4 of 4 chains.
+- Analog partition: **SIGNOFF PASS** (27 checks): setup +8.4 ps (SS), hold
+  +10.1 ps (FF), IR drop 0.50%, 25.7 mW. Its ECO met the output slots'
+  clock gates with the useful-skew buffers, and routed the net of the
+  router's two markers at the calibration SRAM again with the SRAM's edge
+  track closed beside them (3fd7c30), which the sign-off run before it had
+  failed on. Own checks: scan flush 4 of 4 chains; floorplan 6 of 7, its
+  utilization is 51.5% against 48% +/- 3 (see Open).
+- Top A0: **SIGNOFF PASS** (30 checks, the levels check on the two
+  partitions' runs among them): setup +32.5 ps (SS), hold +10.4 ps (FF),
+  IR drop 1.30% (VSS; VDD 0.88%), 132.4 mW with its partitions, die
+  131,777.7 um2.
+- Top B0: **SIGNOFF PASS** (30 checks): setup +21.1 ps (SS), hold +7.4 ps
+  (FF), IR drop 1.30% (VSS; VDD 0.88%), 132.5 mW, die 125,188.7 um2.
+- Own checks of the top on the same databases: floorplan A0 and B0 (with
+  the B0 refit against A0) pass; scan flush 24 of 24 chains in each; the
+  hand-off views of both revisions read back; the B0 comparison 22 of 22;
+  the four-state check passes. Flat timing passes for B0 and fails for A0
+  by 6.8 ps of setup and 1.0 ps of hold at SS on paths between the top
+  and the lanes (see Open).
+
+The RTL changed once more, with its report as the reason (20603df): the
+counters carry through a registered low-half flag (RTL freeze, below).
 
 Release 1.0 is not made, and no single `make signoff` from an empty build
-has run to its end.
+has run to its end: the levels were run stage by stage over two sessions.
 
 Figures name their run. Sign-off figures are those of `signoff run
---record`, in `runs/signoff.csv`; this record's runs are at a1a02ca for the lane's layout and 81c1dbe for its sign-off run, a1a02ca for the analog partition, and 1abba6d for the top's third run.
-
-Rows marked *earlier* come from the sign-off runs of Closure Runs (sections
-13 to 19), at RTL 4bf3e8e, on databases that were lost with their machine;
-the RTL has changed since (the counter copies), so they are the last
-measured figures of those levels, not the state of this commit.
+--record`, in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +21.9 ps (SS) / +10.0 ps (FF) | `signoff run`, lane, SIGNOFF PASS (rebuilt, 81c1dbe) |
-| Setup / hold, analog partition | 0 ps | rebuilt: -11.1 ps (SS, flow, ECO stage failed) / +10.1 ps; *earlier* +1.1 / +8.7 ps | flow ECO log; *earlier* `signoff run`, SIGNOFF PASS at 4bf3e8e |
-| Setup / hold, top A0 | 0 ps | *earlier* -2.3 ps (scan_out[13] at SS, 2 endpoints) / +10.1 ps (FF); rebuilt: global route only | *earlier* `signoff run`, A0, FAIL on slack alone |
-| Setup / hold, top B0 | 0 ps | *earlier* -18.9 ps (u_regs.beams at SS) / +10.1 ps (FF); rebuilt: ECO round 1 read -19.3 ps / -12.1 ps (flow) on the routed database, round 2 -26.0 ps | *earlier* `signoff run`, B0; rebuilt: flow ECO log |
-| Clock skew at the top's port registers | 5% of the period | *earlier* met in A0 (36.2 ps) | `signoff run`, clocks |
-| Die area | at most 131,778 um2 | 131,777.7 um2 (A0, 205.848 x 640.170 um; the rebuilt floorplan prints the same outline) | `signoff run`, goals (*earlier*); floorplan log |
-| Utilization, lane / analog | 53% / 48% | lane 55.1% routed (rebuilt); analog *earlier* 48.9% | `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | lane 6.6% (rebuilt); *earlier* analog 8.3%, top A0 5.2% | same |
-| Plain channels at the top | at most 12 um | *earlier* 11.86 um | same |
-| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | *earlier* 0 cells, 0 shapes (A0 and B0) | same |
-| Scan chains | every chain shifts | lane 4 of 4 (rebuilt, 9,261 flops); *earlier* top B0 24 of 24 (43,097 flops); A0 not run on its final netlist | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.34% (rebuilt); *earlier* analog 0.39%, top A0 VDD 0.88% / VSS 1.30%, B0 VDD 0.88% / VSS 1.30% | `signoff run` |
-| DRC and LVS | clean | lane pass (rebuilt); *earlier* pass on A0 and on B0 (partitions merged); the router left 2 markers on the rebuilt analog partition | `signoff run`; router reports |
-| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | *earlier* 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
-| Hand-off views | read back without a missing pin or arc | *earlier* A0 pass, B0 pass | `make ... handoff` |
-| Flat timing (all levels linked) | 0 ps | *earlier* A0 passes (setup +6.8 ps, hold +8.7 ps); B0 -18.9 ps setup at SS func (the counter path), hold passes | `scripts/flat_timing.sh` |
-| Power | none stated | lane 24.8 mW (rebuilt); *earlier* analog 25.7, top A0 132.4 mW with its partitions | `signoff run` |
-| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 17 / 28 and 19 / 29 and 20 | `signoff --only mutants` (top again at fab6751: 2 of 2 items pass) |
+| Setup / hold, lane | 0 ps | +21.9 ps (SS) / +10.0 ps (FF) | `signoff run`, SIGNOFF PASS |
+| Setup / hold, analog partition | 0 ps | +8.4 ps (SS) / +10.1 ps (FF) | `signoff run`, SIGNOFF PASS |
+| Setup / hold, top A0 | 0 ps | +32.5 ps (SS) / +10.4 ps (FF) | `signoff run`, SIGNOFF PASS |
+| Setup / hold, top B0 | 0 ps | +21.1 ps (SS) / +7.4 ps (FF) | `signoff run`, SIGNOFF PASS |
+| Clock skew at the top's port registers | 5% of the period | A0 22.8 ps, B0 25.3 ps (clk, SS) | `signoff run`, clocks |
+| Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | `signoff run`, goals |
+| Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 51.5% (over the check's +/- 3, see Open) | `scripts/check_floorplan.py` on `6_final.odb` |
+| SLVT share | at most 32% | lane 6.6%, analog 7.7%, A0 7.3%, B0 7.9% | same |
+| Plain channels at the top | at most 12 um | 11.86 um (A0 and B0) | same |
+| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 and B0) | same |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.34%, analog 0.50%, A0 and B0 1.30% (VSS; VDD 0.88%) | `signoff run` |
+| DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | `signoff run` |
+| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
+| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff` |
+| Flat timing (all levels linked) | 0 ps | A0 FAIL at SS: setup -6.8 ps, hold -1.0 ps (FF passes); B0 passes, +10.3 ps / +9.6 ps | `scripts/flat_timing.sh` |
+| Power | none stated | lane 24.8 mW, analog 25.7 mW, A0 132.4 mW and B0 132.5 mW with their partitions | `signoff run` |
+| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 28 and 19 / 29 and 20 | `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
 a 10% derate and are estimates.
 
-![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_route.png)
+![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_final.png)
 
 The routed lane of the rebuild (80 x 229.5 um, its `6_route.odb`, before
-the ECO) and the analog partition of the earlier record (115.5 x 94.5 um),
-and below the final A0 of the earlier record and the routed B0 of the
-rebuild (`6_route.odb`, before the ECO), top cells blue, partitions
+the ECO, which changed 15 cells) and the final analog partition
+(115.5 x 94.5 um, `6_final.odb` at 3fd7c30), and below the final A0 and B0
+(`6_final.odb` at 20603df and 3fd7c30), top cells blue, partitions
 outlined.
 
-![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_route.png)
+![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
 ### RTL freeze
 
-The RTL was frozen at 6930385. Two changes followed, each with its report
+The RTL was frozen at 6930385. Three changes followed, each with its report
 as the reason: the register read multiplexer's output is registered
 (4bf3e8e; Closure Runs, section 4), since the read path crossed the die in
 one cycle, so a register access is answered four clk cycles after it is
-taken (Interface, section 4); and the multiplexer reads copies of the three
-counters (fab6751; Rebuild From an Empty Build, section 4). The bench,
-mutants and coverage pass on each.
+taken (Interface, section 4); the multiplexer reads copies of the three
+counters (fab6751; Rebuild From an Empty Build, section 4); and each
+counter carries through a registered low-half flag (20603df; Closure on
+the Rebuilt Layouts, section 2), with the same count in every cycle. The
+bench, mutants and coverage pass on each; the last one also has a unit
+bench of its own (`tests/unit/top/counter.sh`).
 
 ### Closed
 
@@ -110,8 +118,8 @@ mutants and coverage pass on each.
 - Clock trees at every level; the top's clock on a trunk along its channels
   (`flow/scripts/trunk.tcl`).
 - Every level rebuilt from an empty build with the committed flow, from
-  synthesis: the lane to SIGNOFF PASS, the analog partition to its routed
-  database and ECO, the top in both revisions through routing.
+  synthesis, to its final database, GDS and its own `signoff run`
+  (verdicts in Status).
 - Global routing repairs hold to 15 ps, above the ECO's 10 ps, so the
   routed lane needed no hold buffer of its own ECO (Rebuild, section 3).
 - A partition's abstract no longer depends on its stage (implant
@@ -121,7 +129,14 @@ mutants and coverage pass on each.
   own extraction at SS and FF and clock slew at TT, edits, routes the
   changed nets, and the next round judges the result; misses left after the
   last editing round fail the stage (`flow/scripts/eco.sh`). It failed the
-  analog partition on a 11.1 ps miss rather than pass it on.
+  analog partition on a 11.1 ps miss rather than pass it on. Its slew
+  repair works from the extraction (drivers of pins over the limit get a
+  larger drive, and its own new buffers at least a BUFx4's), and it judges
+  the router's markers of its input and routes their nets again, with a
+  hard block's edge track closed beside a marker (Closure on the Rebuilt
+  Layouts, sections 4 and 5).
+- The counter carries: no counter path stands among the ten worst of
+  either revision at any stage since 20603df.
 - Every timing session of the flow reads parasitics before constraints, so
   the port reference register is picked as sign-off picks it.
 - Flat timing measures the port budgets from the top's own registers, as
@@ -136,22 +151,27 @@ mutants and coverage pass on each.
 
 ### Open
 
-- Analog partition: its ECO stage fails at -11.1 ps (SS) on `elem_ready`
-  to the clock gate of output slot 0. The useful-skew buffer on every
-  slot's gate is committed and tried on the failing database (+19.0 ps),
-  not run through the flow. Its detailed routes end with two M2 spacing
-  markers at the calibration SRAM, and each one then runs the router's
-  iterations to their end (about an hour at an ECO round).
-- Top: no sign-off run on this RTL. The routed B0 loses 105 to 132 ps on
-  its worst paths to the top's own clock (capture registers about 120 ps
-  ahead of launch), and the counters' carries still cross the channel
-  between the lower lanes; its ECO was still rerouting at the end. A0's detailed route was stopped for
-  memory. Both must be timed again on the partitions' final views.
-- Lane: the top has not yet been timed on the rebuilt lane's final views.
+- Flat timing of A0 fails at SS by 6.8 ps of setup (`lambda[12]` to
+  `u_lane1/lambda_q[12]`, 4 endpoints in lanes 1 and 3) and 1.0 ps of
+  hold (`u_lane1/sts_drops[6]` to `u_regs.lane_drops_q[22]`); FF passes,
+  and B0 passes (+10.3 ps / +9.6 ps). The lane's timing view gives each
+  input pin one scalar setup and hold value, so the 263.2 ps slew that the
+  top drives into `lambda[12]` (one INVx2 for four lanes) is charged to the
+  lane's input delay cells in flat timing only. Next: hold the top's slew
+  into partition pins to what the views assume, or write the views with
+  slew-dependent constraints. Listed in `signoff/pending`.
+- Analog utilization: 51.5% on its final database against 48% +/- 3 in
+  the floorplan check (the rebuilt ECO and global route added hold delay
+  cells); the check fails on it. The sign-off run has no such bar.
 - A single `make signoff` from an empty build has not run to its end: the
-  rebuild ran its stages as separate runs, with the top on partition views
-  of routed databases before their ECO.
+  levels were laid out stage by stage over two sessions, and the top's
+  first ECO rounds judged the analog partition's views from its routed
+  database before its ECO (Closure on the Rebuilt Layouts, section 1).
 - Release 1.0 is not made.
+- The top's clock insertion (about 760 ps at SS) is derated on both sides
+  of every path between its taps, since each tap's delay cells sit on its
+  own branch; sharing them was not built (Closure on the Rebuilt Layouts,
+  section 3).
 - Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
   because of the whole-precoder buffer (Precoder Turnaround and the Lane
   Output Buffer), and the die is 205.848 x 640.170 um against the planned
@@ -165,7 +185,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command): `signoff run --only lock,design,bench,mutants,coverage` on every level, the four-state reset check, `signoff run --early` on every level, the lane through global placement with its floorplan check |
+| `make ci` | the checks of every landing (the test command): `signoff run --only lock,design,bench,mutants,coverage` on every level, the four-state reset check, the counters' unit bench, `signoff run --early` on every level, the lane through global placement with its floorplan check |
 | `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks; hours |
 | `make lane-place`, `make analog-finish` | one level through a stage (`flow/flow.mk`) |
 | `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
@@ -173,6 +193,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=B0 place` | the top in a revision |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision, in `build/handoff/A0`, read back |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
+| `bash tests/unit/top/counter.sh` | the register file's counters against plain 32-bit counts (`--break` must fail) |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
 
 ## Layout
