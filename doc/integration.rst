@@ -18,10 +18,11 @@ described in the Specification and the Interface documents.
 handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
 likewise). The views are written from the final databases of the run
 recorded in ``runs/``. Those of the current databases come from the
-databases of Closure Runs, sections 18 and 19, at the RTL of 4bf3e8e: the
-lane's signed-off database, A0's after its fifth ECO round, and B0's best
-routed database (finished from its fourth ECO round, with the misses that
-section 19 of that record lists).
+final databases of Closure on the Rebuilt Layouts, section 6, at the RTL
+of 20603df, each signed off by its own ``signoff run`` at 3fd7c30: the
+lane's of Rebuild From an Empty Build, the analog partition's after its
+third ECO round, A0's after its fifth and B0's after its fourth. Both
+revisions' views were built and read back from them.
 
 The views of each revision are listed below.
 
@@ -549,13 +550,14 @@ Bits       Flops of     Clock      Length (flops)
 [11:8]     ``u_lane2``  ``clk``    2,313 on [11], 2,316 on the others
 [15:12]    ``u_lane3``  ``clk``    2,313 on [15], 2,316 on the others
 [19:16]    ``u_analog`` ``clk``    815 each
-[22:20]    top          ``clk``    873 on [22], 875 on the others
+[22:20]    top          ``clk``    906 on [22], 908 on the others
 [23]       top          ``aclk``   170
 ========== ============ ========== ===================================
 
 The lengths are taken from the scan reports written when each database was
-stitched: the lane and the analog partition at RTL 6930385, and the top in
-A0 and B0 at RTL 4bf3e8e, whose chains are equal. The longest chain sets the
+stitched: the lane and the analog partition at RTL 6930385 (their chains
+were the same in the rebuild), and the top in A0 and B0 at RTL 20603df,
+whose chains are equal. The longest chain sets the
 shift length of a pattern, 2,316 cycles.
 
 8 Keep-out, Supplies and Power
@@ -591,17 +593,17 @@ The figures of each level are listed below.
 =================== ========= ====================== ============= ============= ========
 Level               Instances Power each (mW)        IR drop VDD   IR drop VSS   Limit
 =================== ========= ====================== ============= ============= ========
-``inversion_lane``  4         24.8                   0.42%         0.42%         1%
-``analog_weights``  1         25.7                   0.39%         0.36%         1%
-Top logic, A0       1         7.3                    0.88%         1.30%         2%
-Top logic, B0       1         7.3                    0.88%         1.30%         2%
-Block               1         132.4
+``inversion_lane``  4         24.8                   0.33%         0.34%         1%
+``analog_weights``  1         25.7                   0.50%         0.46%         1%
+Top logic, A0       1         7.5                    0.88%         1.30%         2%
+Top logic, B0       1         7.5                    0.88%         1.30%         2%
+Block               1         132.4 (A0), 132.5 (B0)
 =================== ========= ====================== ============= ============= ========
 
-The figures come from the sign-off runs of Closure Runs, sections 18 and
-19 (lane and both revisions of the top, the top with its partitions
-counted by their own runs), and of Top Routing (analog partition). Power
-and IR drop are estimates, as stated in section 9.
+The figures come from the sign-off runs of Closure on the Rebuilt
+Layouts, section 6, at 3fd7c30 (the top's power with its partitions, less
+the partitions' own runs gives the top logic's). Power and IR drop are
+estimates, as stated in section 9.
 
 9 Estimates
 ===========
