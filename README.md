@@ -145,9 +145,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   `scripts/check_b0_gds.py`); integration notes with the north edge section
   (Integration Notes, section 12). The acceptance of the B0 abstract by the
   north neighbor's owner is outside this repository.
-- CI runs its checks in three chains side by side: 11 of 11 passed on a
-  clean clone of c676c26 in 17 min (at a lower priority beside layout
-  runs), under the aim of 20 minutes.
+- CI runs its checks in three chains side by side: 12 of 12 passed on a
+  clean clone of 3fd7c30 in 9 min 41 s, under the aim of 20 minutes (the
+  commits after it change documents, records and the pending list only).
 
 ### Open
 
