@@ -224,6 +224,18 @@ partitions' outputs, and flat timing 33.5 ps less. Next: keep the top's slew int
 views assume (an ECO judgement of those pins), or write the views with
 slew-dependent constraints; neither was run.
 
+A probe of A0's final database with its extraction at SS, after these
+runs, read the slew at every input pin of the five partitions: 664 pins
+over 100 ps, 465 over 200 ps and 153 over 250 ps; leaving the scan inputs
+out, 449 over 200 ps, the worst 355.7 ps at ``u_lane1/est_data[9]`` and
+344.7 ps at ``u_lane3/rst_n``; the lanes' scan inputs, which the lanes'
+scan outputs drive across the channels, up to 1,476.9 ps
+(``u_lane3/scan_in[2]``). The partitions' timing views carry no slew limit
+on their input pins, so neither the top's repair nor its sign-off limits
+these nets, though the cells behind the pins have a 320 ps limit of their
+own. Writing the views with the limit of the cells behind each pin would
+let the top's flow see them; this was not run.
+
 Clock insertion from the flat runs at SS, func (mean of the registers of
 each level, and their spread from first to last, ps): A0 top clk 765.4
 (51.3), aclk 774.2 (13.6), lanes 722.0 to 726.5 (63.9 each), analog

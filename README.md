@@ -160,6 +160,13 @@ bench of its own (`tests/unit/top/counter.sh`).
   lane's input delay cells in flat timing only. Next: hold the top's slew
   into partition pins to what the views assume, or write the views with
   slew-dependent constraints. Listed in `signoff/pending`.
+- Slew into the partitions: on A0's final database, 449 partition input
+  pins (scan inputs left out) see over 200 ps at SS, the worst 355.7 ps,
+  and the lanes' scan inputs up to 1,476.9 ps, above the 320 ps limit of
+  the cells behind them. The partitions' timing views carry no slew limit
+  on their pins, so neither the top's repair nor its sign-off sees these
+  nets; this is also the cause of A0's flat-timing miss above (a probe
+  after the sign-off runs, Closure on the Rebuilt Layouts, section 6).
 - Analog utilization: 51.5% on its final database against 48% +/- 3 in
   the floorplan check (the rebuilt ECO and global route added hold delay
   cells); the check fails on it. The sign-off run has no such bar.
