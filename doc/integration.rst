@@ -58,8 +58,18 @@ Logs                      ``logs/``                    the sessions that wrote a
 
 The kit has one set of RC rules for every corner, so the three SPEF files
 hold the same extraction. The timing views are written from the func SDC
-less its driving cells and derates, so that the chip's clock buffers and the
-chip's own derate are not counted twice.
+less its driving cells, so that the chip's clock buffers are not counted
+twice (``flow/top/views.tcl``; the partitions' views at the block's own
+level are written the same way). Each data input's setup, hold, recovery
+and removal values are tables over the input's transition at 5, 40, 80, 160
+and 300 ps, written as one model at each slew, and each input has a
+``max_transition`` of 300 ps: at 320 ps the wires behind some inputs took
+the first cells over their own 320 ps limit. ``write_timing_model`` leaves
+derates out of every value, so each check value is shifted by what the
+block's 5% derates take from that input's worst slack (capture clock early
+and data late for setup, capture clock late and data early for hold); the
+delay arcs are written without derates, since the chip derates them as
+cells. Clock inputs are characterised at an ideal edge.
 
 The rule ends by reading the views back (``flow/top/handoff_check.sh``). It
 fails on any error, and on any warning other than the missing timing view
