@@ -66,12 +66,15 @@ CLOCK_TRUNK       = clk aclk
 SCAN_CHAINS       = clk:20,21,22 aclk:23
 SCAN_EXCLUDE      = _sync\.stage[1-4]
 
-# ECO: paths from a partition's output pins meet 30 ps of hold here. The
-# partition's timing view has one arc a pin, and flat timing of the A0
-# databases read the lane's status outputs into the register copies 20.4 ps
-# earlier at SS than the top's own sign-off (-6.5 ps flat for +13.9 ps).
+# ECO: paths from a partition's output pins meet 45 ps of hold here. The
+# partition's timing view has one arc a pin, from its latest path: on the
+# lane's sts_drops[6] at SS that is 457.3 ps against 435.4 ps for the
+# earliest. Flat timing of the A0 databases read the lane's status outputs
+# into the register copies 20.4 ps, and on later databases 33.5 ps, earlier
+# at SS than the top's own sign-off (-1.0 and -1.2 ps flat with 30 ps asked
+# here).
 ECO_PARTITIONS           = $(PARTITIONS)
-ECO_BOUNDARY_HOLD_MARGIN = 30
+ECO_BOUNDARY_HOLD_MARGIN = 45
 # Four rounds may edit, and setup repair aims 30 ps above zero: B0's rounds
 # sized its elem_ready paths to +0.2 ps, and each reroute took back 25 to
 # 46 ps (Closure Runs, section 17)
