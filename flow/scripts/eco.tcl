@@ -331,21 +331,45 @@ foreach entry $over {
     dict set resized $name $larger
     continue
   }
-  # No larger drive: a buffer halfway between the driver and this load
+  # No larger drive: the net's loads over the limit are split by position
+  # into groups of at most eight, each behind a BUFx6f at the middle of its
+  # group. One buffer for the first such load alone left 22 of B0's 23 pins
+  # on one net (a BUFx24 to the skid registers' AO21 selects, up to
+  # 343.3 ps) for a later round.
   if {[llength [get_ports -quiet $pin_name]]} {
     puts "electrical: $pin_name at $value ps (limit $limit), driver $name $master; a port, left"
     continue
   }
-  set from [[sta::sta_to_db_inst $inst] getLocation]
-  set to   [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
   set micron [$block getDbUnitsPerMicron]
-  set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $micron}]
-  set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $micron}]
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
-    -buffer_name eco${round}_slew_$halfway -net_name eco${round}_slew_net_$halfway
-  puts "electrical: $pin_name at $value ps (limit $limit), driver $name $master; buffer at ($x, $y)"
+  set loads {}
+  foreach other $over {
+    set other_pin [get_pins -quiet [lindex $other 0]]
+    if {![llength $other_pin]} continue
+    if {[get_full_name [get_nets -of_objects $other_pin]] ne [get_full_name $net]} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $other_pin]] getLocation] x y
+    lappend loads [list $other_pin [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr [join [lmap load $group { lindex $load 1 }] +]]
+    set y [expr [join [lmap load $group { lindex $load 2 }] +]]
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group { lindex $load 0 }] \
+      -location [list $x $y] \
+      -buffer_name eco${round}_slew_$halfway -net_name eco${round}_slew_net_$halfway
+    puts "electrical: [llength $group] loads of $name's net ($master, up to $value ps, limit $limit);\
+          buffer at ([format %.3f $x], [format %.3f $y])"
+    incr halfway
+  }
   dict set resized $name buffered
-  incr halfway
 }
 
 # Setup repair never removes a buffer: removing one hangs its loads on the
