@@ -129,6 +129,11 @@ $(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))
 # final database is copied under the name of each corner. The folder is read
 # back last.
 HANDOFF          ?= build/handoff/$(REVISION)
+# The block's own inputs are limited to 100 ps in its timing views (the
+# partitions' 300 ps): with 300 ps at every input, the test_mode port's
+# 211 um of wire to its one INVx1 read 492.6 ps there, and the input
+# buffer input173 321.9 ps (views.tcl stops on any pin over its limit).
+HANDOFF_INPUT_SLEWS ?= 5 25 50 75 100
 
 .PHONY: handoff
 handoff: $(RESULTS)/6_final.gds
@@ -137,7 +142,7 @@ handoff: $(RESULTS)/6_final.gds
 	for corner in ss tt ff; do \
 	  PARTITION=$(DESIGN) CORNER=$$corner VIEWS=$(HANDOFF)/logs PARTITION_ODB=$(RESULTS)/6_final.odb \
 	    PARTITION_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=constraints/bfw_top_func.sdc \
-	    VIEW_BLOCK_LIBS="$(BLOCK_SS_LIBS)" \
+	    VIEW_BLOCK_LIBS="$(BLOCK_SS_LIBS)" VIEW_SLEWS="$(HANDOFF_INPUT_SLEWS)" \
 	    $(OPENROAD) -log $(HANDOFF)/logs/views_$$corner.log flow/top/views.tcl || exit 1; \
 	  mv $(HANDOFF)/logs/new/$(DESIGN)_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
