@@ -18,11 +18,13 @@ described in the Specification and the Interface documents.
 handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
 likewise). The views are written from the final databases of the run
 recorded in ``runs/``. Those of the current databases come from the
-final databases of Closure on the Rebuilt Layouts, section 6, at the RTL
-of 20603df, each signed off by its own ``signoff run`` at 3fd7c30: the
-lane's of Rebuild From an Empty Build, the analog partition's after its
-third ECO round, A0's after its fifth and B0's after its fourth. Both
-revisions' views were built and read back from them.
+final databases of Slew-Aware Partition Views, section 5, at the RTL of
+20603df: A0's after its ninth ECO round (signed off at f1a8362) and B0's
+after its sixth (signed off at 74d5075), with the partitions of Closure
+on the Rebuilt Layouts (signed off at 3fd7c30). Both revisions' views were
+built and read back from them at 74d5075. The block's own inputs carry a
+100 ps limit in its timing views, since its ``test_mode`` input has no
+buffer at the port (Slew-Aware Partition Views, section 5).
 
 The views of each revision are listed below.
 
@@ -62,9 +64,10 @@ less its driving cells, so that the chip's clock buffers are not counted
 twice (``flow/top/views.tcl``; the partitions' views at the block's own
 level are written the same way). Each data input's setup, hold, recovery
 and removal values are tables over the input's transition at 5, 40, 80, 160
-and 300 ps, written as one model at each slew, and each input has a
-``max_transition`` of 300 ps: at 320 ps the wires behind some inputs took
-the first cells over their own 320 ps limit. ``write_timing_model`` leaves
+and 300 ps (the block's own: 5 to 100 ps), written as one model at each
+slew, and each input has the last slew as its ``max_transition``: at
+320 ps the wires behind some of a partition's inputs took the first cells
+over their own 320 ps limit, and the session stops on any such pin. ``write_timing_model`` leaves
 derates out of every value, so each check value is shifted by what the
 block's 5% derates take from that input's worst slack (capture clock early
 and data late for setup, capture clock late and data early for hold); the
@@ -611,8 +614,10 @@ Block               1         132.4 (A0), 132.5 (B0)
 =================== ========= ====================== ============= ============= ========
 
 The figures come from the sign-off runs of Closure on the Rebuilt
-Layouts, section 6, at 3fd7c30 (the top's power with its partitions, less
-the partitions' own runs gives the top logic's). Power and IR drop are
+Layouts, section 6, at 3fd7c30 for the partitions, and of Slew-Aware
+Partition Views, section 5, for the top (A0 at f1a8362, B0 at 74d5075;
+the top's power with its partitions, less the partitions' own runs, gives
+the top logic's). Power and IR drop are
 estimates, as stated in section 9.
 
 9 Estimates

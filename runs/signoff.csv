@@ -23,38 +23,38 @@ bfw_top_A0,bench_turnaround_cycles,31208
 bfw_top_A0,bench_turnaround_grouped_cycles,31208
 bfw_top_A0,bench_turnaround_stride2_cycles,31208
 bfw_top_A0,bench_turnaround_stride4_cycles,31208
-bfw_top_A0,cell_area_um2,2403.73
+bfw_top_A0,cell_area_um2,2417.09
 bfw_top_A0,core_area_um2,129955
 bfw_top_A0,die_area_um2,131778
 bfw_top_A0,excepted_endpoints,36
 bfw_top_A0,exceptions,8
-bfw_top_A0,hold_slack_ns,0.010401
+bfw_top_A0,hold_slack_ns,0.010513
 bfw_top_A0,max_delays_ns,1.01725
 bfw_top_A0,period_ns,1.01725
-bfw_top_A0,power_mw,132.439
-bfw_top_A0,setup_slack_ns,0.032492
+bfw_top_A0,power_mw,132.44
+bfw_top_A0,setup_slack_ns,0.032808
 bfw_top_A0,synth_cells,13425
 bfw_top_A0,timed_endpoints,13847
-bfw_top_A0,wire_length_um,191195
+bfw_top_A0,wire_length_um,191358
 bfw_top_B0,bench_beam_latency_cycles,9
 bfw_top_B0,bench_cycles,36985
 bfw_top_B0,bench_turnaround_cycles,31208
 bfw_top_B0,bench_turnaround_grouped_cycles,31208
 bfw_top_B0,bench_turnaround_stride2_cycles,31208
 bfw_top_B0,bench_turnaround_stride4_cycles,31208
-bfw_top_B0,cell_area_um2,2404.3
+bfw_top_B0,cell_area_um2,2425.14
 bfw_top_B0,core_area_um2,123410
 bfw_top_B0,die_area_um2,125189
 bfw_top_B0,excepted_endpoints,36
 bfw_top_B0,exceptions,8
-bfw_top_B0,hold_slack_ns,0.00736
+bfw_top_B0,hold_slack_ns,0.010172
 bfw_top_B0,max_delays_ns,1.01725
 bfw_top_B0,period_ns,1.01725
-bfw_top_B0,power_mw,132.456
-bfw_top_B0,setup_slack_ns,0.021132
+bfw_top_B0,power_mw,132.457
+bfw_top_B0,setup_slack_ns,0.029984
 bfw_top_B0,synth_cells,13425
 bfw_top_B0,timed_endpoints,13847
-bfw_top_B0,wire_length_um,190552
+bfw_top_B0,wire_length_um,190909
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
 inversion_lane,bench_turnaround_cycles,31208

@@ -20,41 +20,41 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 All four sign-off names pass: `inversion_lane`, `analog_weights`,
 `bfw_top_A0` and `bfw_top_B0` each have SIGNOFF PASS from their own
-`signoff run --record` at 3fd7c30, with B0's pending rows, which no
-longer failed, taken out (the lane's layout from the rebuild, the
-analog partition's ECO at 3fd7c30, the top's layout from 20603df): see the table below, whose figures come from those runs unless
-a row says otherwise. The record is Closure on the Rebuilt Layouts (in
-`runs/`), which goes on from Rebuild From an Empty Build.
+`signoff run --record`. The partitions' runs are those of 3fd7c30 (their
+layouts are unchanged since). The top's runs are new, A0's at f1a8362
+and B0's at 74d5075 (the commits between them change the ECO's slew
+repair and the hand-off rule only), on
+timing views of the partitions that now carry the slew at each input pin
+and the partitions' own derates in their check values, with a 300 ps limit
+on every input pin (Slew-Aware Partition Views, in `runs/`): both
+revisions went on from their earlier ECO databases through more ECO
+rounds, and flat timing with every level linked now passes in both. The
+table below takes its figures from those runs unless a row says otherwise.
 
-- Inversion lane: **SIGNOFF PASS** (27 checks), on its database of the
-  rebuild, run again because the top's RTL changed: setup +21.9 ps (SS),
-  hold +10.0 ps (FF), IR drop 0.34%, 24.8 mW. Own checks: floorplan 7 of 7,
-  scan flush 4 of 4 chains.
-- Analog partition: **SIGNOFF PASS** (27 checks): setup +8.4 ps (SS), hold
-  +10.1 ps (FF), IR drop 0.50%, 25.7 mW. Its ECO met the output slots'
-  clock gates with the useful-skew buffers, and routed the net of the
-  router's two markers at the calibration SRAM again with the SRAM's edge
-  track closed beside them (3fd7c30), which the sign-off run before it had
-  failed on. Own checks: scan flush 4 of 4 chains; floorplan 6 of 7, its
-  utilization is 51.5% against 48% +/- 3 (see Open).
+- Inversion lane: **SIGNOFF PASS** (27 checks, at 3fd7c30): setup +21.9 ps
+  (SS), hold +10.0 ps (FF), IR drop 0.34%, 24.8 mW. Own checks: floorplan
+  7 of 7, scan flush 4 of 4 chains.
+- Analog partition: **SIGNOFF PASS** (27 checks, at 3fd7c30): setup
+  +8.4 ps (SS), hold +10.1 ps (FF), IR drop 0.50%, 25.7 mW. Own checks:
+  scan flush 4 of 4 chains; floorplan 6 of 7, its utilization is 51.5%
+  against 48% +/- 3 (see Open).
 - Top A0: **SIGNOFF PASS** (30 checks, the levels check on the two
-  partitions' runs among them): setup +32.5 ps (SS), hold +10.4 ps (FF),
+  partitions' runs among them): setup +32.8 ps (SS), hold +10.5 ps (FF),
   IR drop 1.30% (VSS; VDD 0.88%), 132.4 mW with its partitions, die
   131,777.7 um2.
-- Top B0: **SIGNOFF PASS** (30 checks): setup +21.1 ps (SS), hold +7.4 ps
-  (FF), IR drop 1.30% (VSS; VDD 0.88%), 132.5 mW, die 125,188.7 um2.
-- Own checks of the top on the same databases: floorplan A0 and B0 (with
-  the B0 refit against A0) pass; scan flush 24 of 24 chains in each; the
-  hand-off views of both revisions read back; the B0 comparison 22 of 22;
-  the four-state check passes. Flat timing passes for B0 and fails for A0
-  by 6.8 ps of setup and 1.0 ps of hold at SS on paths between the top
-  and the lanes (see Open).
+- Top B0: **SIGNOFF PASS** (30 checks): setup +30.0 ps (SS), hold
+  +10.2 ps (FF), IR drop 1.30% (VSS; VDD 0.88%), 132.5 mW, die
+  125,188.7 um2. Its last ECO rounds ran with 30 ps of hold margin on
+  paths from partition outputs rather than the flow's 45 ps (see Open).
+- Own checks of the top on the same databases: floorplan A0 12 of 12 and
+  B0 13 of 13 (with the refit against A0); scan flush 24 of 24 chains in
+  each; flat timing passes in both (A0: +26.8 ps setup and +27.3 ps hold
+  at SS, +10.1 ps hold at FF; B0: +26.8 ps, +10.1 ps and +10.1 ps); the
+  hand-off views of both revisions read back; the B0 comparison 22 of 22.
 
-The RTL changed once more, with its report as the reason (20603df): the
-counters carry through a registered low-half flag (RTL freeze, below).
-
+`signoff/pending` is empty: its last row, flat timing of A0, passes now.
 Release 1.0 is not made, and no single `make signoff` from an empty build
-has run to its end: the levels were run stage by stage over two sessions.
+has run to its end (see Open).
 
 Figures name their run. Sign-off figures are those of `signoff run
 --record`, in `runs/signoff.csv`.
@@ -65,9 +65,9 @@ Figures name their run. Sign-off figures are those of `signoff run
 | Beam request to first element word | 11 cycles | 9 | same |
 | Setup / hold, lane | 0 ps | +21.9 ps (SS) / +10.0 ps (FF) | `signoff run`, SIGNOFF PASS |
 | Setup / hold, analog partition | 0 ps | +8.4 ps (SS) / +10.1 ps (FF) | `signoff run`, SIGNOFF PASS |
-| Setup / hold, top A0 | 0 ps | +32.5 ps (SS) / +10.4 ps (FF) | `signoff run`, SIGNOFF PASS |
-| Setup / hold, top B0 | 0 ps | +21.1 ps (SS) / +7.4 ps (FF) | `signoff run`, SIGNOFF PASS |
-| Clock skew at the top's port registers | 5% of the period | A0 22.8 ps, B0 25.3 ps (clk, SS) | `signoff run`, clocks |
+| Setup / hold, top A0 | 0 ps | +32.8 ps (SS) / +10.5 ps (FF) | `signoff run` at f1a8362, SIGNOFF PASS |
+| Setup / hold, top B0 | 0 ps | +30.0 ps (SS) / +10.2 ps (FF) | `signoff run` at 74d5075, SIGNOFF PASS |
+| Clock skew at the top's port registers | 5% of the period | A0 22.7 ps, B0 32.3 ps (clk, SS) | `signoff run`, clocks |
 | Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | `signoff run`, goals |
 | Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 51.5% (over the check's +/- 3, see Open) | `scripts/check_floorplan.py` on `6_final.odb` |
 | SLVT share | at most 32% | lane 6.6%, analog 7.7%, A0 7.3%, B0 7.9% | same |
@@ -78,7 +78,7 @@ Figures name their run. Sign-off figures are those of `signoff run
 | DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | `signoff run` |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
 | Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff` |
-| Flat timing (all levels linked) | 0 ps | A0 FAIL at SS: setup -6.8 ps, hold -1.0 ps (FF passes); B0 passes, +10.3 ps / +9.6 ps | `scripts/flat_timing.sh` |
+| Flat timing (all levels linked) | 0 ps | A0 +26.8 ps / +27.3 ps at SS, +171.5 ps / +10.1 ps at FF; B0 +26.8 / +10.1 ps at SS, +167.7 / +10.1 ps at FF | `scripts/flat_timing.sh` on the final databases |
 | Power | none stated | lane 24.8 mW, analog 25.7 mW, A0 132.4 mW and B0 132.5 mW with their partitions | `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 28 and 19 / 29 and 20 | `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
@@ -91,8 +91,9 @@ a 10% derate and are estimates.
 The routed lane of the rebuild (80 x 229.5 um, its `6_route.odb`, before
 the ECO, which changed 15 cells) and the final analog partition
 (115.5 x 94.5 um, `6_final.odb` at 3fd7c30), and below the final A0 and B0
-(`6_final.odb` at 20603df and 3fd7c30), top cells blue, partitions
-outlined.
+of Slew-Aware Partition Views (`6_final.odb`, A0 after ECO round 9 and B0
+after round 6; the B0 picture is byte for byte that of its database
+before), top cells blue, partitions outlined.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
@@ -145,36 +146,57 @@ bench of its own (`tests/unit/top/counter.sh`).
   `scripts/check_b0_gds.py`); integration notes with the north edge section
   (Integration Notes, section 12). The acceptance of the B0 abstract by the
   north neighbor's owner is outside this repository.
+- The partitions' timing views carry the slew at each input pin (check
+  values as tables over 5 to 300 ps), the partitions' own 5% derates in
+  their check values, and a 300 ps limit on every input pin that the top's
+  repair and sign-off hold (`flow/top/views.tcl`). The top's sign-off and
+  flat timing now agree within a few ps on paths into the partitions (A0:
+  -9.4 ps against -6.8 ps flat on the databases before), and no partition
+  input pin of either revision is over 300 ps (the lanes' scan inputs had
+  read up to 1,476.9 ps). Paths from partition outputs keep a hold margin
+  in the ECO for the view's single arc (45 ps; B0 30 ps, see Open).
+- The ECO's slew repair splits the loads of a net whose driver has no
+  larger drive into groups of at most eight, each behind its own buffer.
 - CI runs its checks in three chains side by side: 12 of 12 passed on a
-  clean clone of 3fd7c30 in 9 min 41 s, under the aim of 20 minutes (the
-  commits after it change documents, records and the pending list only).
+  clean clone of 74d5075 in 10 min 9 s, beside a sign-off run, under the
+  aim of 20 minutes (the commits after it change documents, records,
+  pictures and the pending list only).
 
 ### Open
 
-- Flat timing of A0 fails at SS by 6.8 ps of setup (`lambda[12]` to
-  `u_lane1/lambda_q[12]`, 4 endpoints in lanes 1 and 3) and 1.0 ps of
-  hold (`u_lane1/sts_drops[6]` to `u_regs.lane_drops_q[22]`); FF passes,
-  and B0 passes (+10.3 ps / +9.6 ps). The lane's timing view gives each
-  input pin one scalar setup and hold value, so the 263.2 ps slew that the
-  top drives into `lambda[12]` (one INVx2 for four lanes) is charged to the
-  lane's input delay cells in flat timing only. Next: hold the top's slew
-  into partition pins to what the views assume, or write the views with
-  slew-dependent constraints. Listed in `signoff/pending`.
-- Slew into the partitions: on A0's final database, 449 partition input
-  pins (scan inputs left out) see over 200 ps at SS, the worst 355.7 ps,
-  and the lanes' scan inputs up to 1,476.9 ps, above the 320 ps limit of
-  the cells behind them. The partitions' timing views carry no slew limit
-  on their pins, so neither the top's repair nor its sign-off sees these
-  nets; this is also the cause of A0's flat-timing miss above (a probe
-  after the sign-off runs, Closure on the Rebuilt Layouts, section 6).
+- B0's last ECO rounds ran with 30 ps, not 45 ps, of hold margin on paths
+  from partition outputs (`ECO_BOUNDARY_HOLD_MARGIN=30` on the command
+  line). At 45 ps the ECO put delay cells on 161 skid-register inputs that
+  the elem_ready select path shares, and its setup then fell to -36.3 ps
+  over three rounds: the delay-cell step asks a path for 30 ps of setup
+  room (plus 15 ps a size), less than the routed cell and the reroute
+  took. Flat timing of B0 passes at 30 ps (+10.1 ps hold at SS and FF).
+  Next: put such a delay cell on the branch that only the short path uses
+  (the analog output's input of the AO21) and ask the ECO's full setup
+  margin of it (Slew-Aware Partition Views, section 3).
+- The test_mode port drives one INVx1 211 um away with no input buffer:
+  at 300 ps on the port that pin reads 492.6 ps, so the block's hand-off
+  views limit its own inputs to 100 ps. An input buffer at the port is the
+  fix; not built.
+- A single `make signoff` from an empty build has not run to its end. The
+  lane alone takes about 4 hours to its final database (detailed routing
+  1 h 44 min at 8 threads, then an ECO round whose reroute took 1 h 46 min
+  for 15 cells of slew repair), and the whole run about 8 hours, over a
+  session. A trial of the lane's global routing with M2 and M3 derated
+  further and a slew margin in its repair was stopped at 40% of its first
+  detailed-routing pass (3,443 markers against 4,155 at that point before)
+  to free memory for the top's runs; not concluded.
+- Release 1.0 is not made.
+- Four mutants survive the top's bench in both revisions' sign-off runs
+  (the check passes on its count): the `count_event[1]` condition of the
+  counters' low-half flag (`rtl/top/top_regs.sv`, line 172), and in the
+  lanes `rst_q` in the CMAC's read valid (`lane_cmac.sv`, 112), the
+  `write_sample == 0` compare of the output tag store (`lane_output.sv`,
+  79) and `load_step` of the sequencer's fetch (`lane_sequencer.sv`, 698).
+  No better test was written for them in this round.
 - Analog utilization: 51.5% on its final database against 48% +/- 3 in
   the floorplan check (the rebuilt ECO and global route added hold delay
   cells); the check fails on it. The sign-off run has no such bar.
-- A single `make signoff` from an empty build has not run to its end: the
-  levels were laid out stage by stage over two sessions, and the top's
-  first ECO rounds judged the analog partition's views from its routed
-  database before its ECO (Closure on the Rebuilt Layouts, section 1).
-- Release 1.0 is not made.
 - The top's clock insertion (about 760 ps at SS) is derated on both sides
   of every path between its taps, since each tap's delay cells sit on its
   own branch; sharing them was not built (Closure on the Rebuilt Layouts,
