@@ -228,6 +228,17 @@ Its detailed route (5 threads) read 3,443 markers at 40% of the first pass
 against 4,155 at that point before, and was stopped there to free memory
 for B0's ECO, which the kernel had ended once. Not concluded.
 
+The mutant check of both top runs caught 30 of the drawn mutants and 16
+of the control draw, and 4 of the control draw survived: ``count_event[1]``
+stuck at 0 as the condition of the counters' low-half flag
+(``rtl/top/top_regs.sv``, line 172), and three in the lanes
+(``lane_cmac.sv`` line 112, ``lane_output.sv`` line 79,
+``lane_sequencer.sv`` line 698). The first shows only after 65,536
+precoders; a copy of ``top_regs.sv`` with that fault made by hand, run in
+the counters' unit bench (``tests/unit/top/counter.sh`` with the copy in
+place of the file), failed with 224,988 of 300,000 cycles wrong. No test
+was written for the three in the lanes.
+
 CI (``bash .ci/run`` on a clean clone of 74d5075, empty home) gave
 ``12 passed, 0 failed`` in 10 min 9 s, beside B0's sign-off run.
 

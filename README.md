@@ -193,7 +193,10 @@ bench of its own (`tests/unit/top/counter.sh`).
   lanes `rst_q` in the CMAC's read valid (`lane_cmac.sv`, 112), the
   `write_sample == 0` compare of the output tag store (`lane_output.sv`,
   79) and `load_step` of the sequencer's fetch (`lane_sequencer.sv`, 698).
-  No better test was written for them in this round.
+  The first only shows after 65,536 precoders, beyond the bench: a copy of
+  `top_regs.sv` with that fault made by hand fails the counters' unit
+  bench (in CI), with 224,988 of its 300,000 cycles wrong. No better test
+  was written for the three in the lanes.
 - Analog utilization: 51.5% on its final database against 48% +/- 3 in
   the floorplan check (the rebuilt ECO and global route added hold delay
   cells); the check fails on it. The sign-off run has no such bar.
