@@ -224,9 +224,22 @@ Its global route moved demand from M2 and M3 (111,219 and 238,688 against
 132,987 and 283,593 before) to M4 and M5 (66,916 and 140,810 against
 45,474 and 94,570), with no overflow, setup +0.5 ps and hold +9.1 ps
 (before: +0.1 ps and +8.9 ps).
-Its detailed route (5 threads) read 3,443 markers at 40% of the first pass
-against 4,155 at that point before, and was stopped there to free memory
-for B0's ECO, which the kernel had ended once. Not concluded.
+Its first detailed route (5 threads) was stopped at 40% of the first pass
+to free memory for B0's ECO, which the kernel had ended once. Run again on
+8 threads once the top's runs had ended, it gave, against the lane's
+detailed route of the rebuild (8 threads):
+
+============ ============================ ============================
+pass         trial                        before
+============ ============================ ============================
+1            16,869 markers, 17 min 26 s  19,039 markers, 23 min 21 s
+2            1,733 markers, 24 min 02 s   2,301 markers, 32 min 20 s
+============ ============================ ============================
+
+It was stopped at the start of its third pass, for the end of the session:
+whether it ends clean, how long it takes in all, whether its timing holds
+after routing and whether the slew margin spares the lane's ECO its reroute
+were not measured. The flow was not changed.
 
 The mutant check of both top runs caught 30 of the drawn mutants and 16
 of the control draw, and 4 of the control draw survived: ``count_event[1]``

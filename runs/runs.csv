@@ -37,4 +37,4 @@ top-a0-9,bfw_top A0,20603df,from synthesis on lane 6_final and analog 6_route vi
 top-b0-9,bfw_top B0,20603df,from synthesis on lane 6_final and analog 6_route views; routed; ECO rounds 1 to 3 edited (108; 37; 8 cells); round 4 clean; GDS; whole signoff run: SIGNOFF PASS,+21.1 (signoff SS),0,+7.4 (signoff FF),0,0 (router); drc passes,2404.3 (signoff),closure_rebuilt.rst
 top-a0-10,bfw_top A0,20603df,on new partition views (dcf9c2c): ECO from the earlier round-4 database; rounds 5 and 6 edited (86; 4 cells); round 7 clean at 30 ps; flat hold -1.2 ps; margin 45 ps (f1a8362): rounds 7 and 8 edited (68; 2 delay cells); round 9 clean; GDS; whole signoff run: SIGNOFF PASS,+32.8 (signoff SS),0,+10.5 (signoff FF),0,0 (router); drc passes,2417.1 (signoff),partition_views.rst
 top-b0-10,bfw_top B0,20603df,on new partition views: ECO round 4 (156 cells; DRT-1231 and run again); at 45 ps rounds 5 to 7 went from 161 boundary hold endpoints to setup -34.8 ps and 23 slew pins (round 7 ended by the kernel); round 7 again with the load split (ab14763) read -36.3 ps at round 8; stopped; from round 5 at 30 ps: 28 cells; round 6 clean; GDS; whole signoff run: SIGNOFF PASS,+30.0 (signoff SS),0,+10.2 (signoff FF),0,0 (router); drc passes,2425.1 (signoff),partition_views.rst
-lane-trial-1,inversion_lane,20603df,trial from 5_cts.odb: global route with M2 0.5 and M3 0.4 adjustment and repair slew margin 15; detailed route stopped at 40% of its first pass (3443 markers; 4155 before at that point),+0.5 (flow GR),0,+9.1 (flow GR),0,3443 (router; pass 1 at 40%),8193.7 (GR),partition_views.rst
+lane-trial-1,inversion_lane,20603df,trial from 5_cts.odb: global route with M2 0.5 and M3 0.4 adjustment and repair slew margin 15; detailed route (8 threads) stopped after its second pass (16869 then 1733 markers in 17 min 26 s and 24 min 02 s; before 19039 and 2301 in 23 min 21 s and 32 min 20 s),+0.5 (flow GR),0,+9.1 (flow GR),0,1733 (router; after pass 2),8193.7 (GR),partition_views.rst

@@ -183,9 +183,11 @@ bench of its own (`tests/unit/top/counter.sh`).
   1 h 44 min at 8 threads, then an ECO round whose reroute took 1 h 46 min
   for 15 cells of slew repair), and the whole run about 8 hours, over a
   session. A trial of the lane's global routing with M2 and M3 derated
-  further and a slew margin in its repair was stopped at 40% of its first
-  detailed-routing pass (3,443 markers against 4,155 at that point before)
-  to free memory for the top's runs; not concluded.
+  further and a slew margin in its repair took its first two
+  detailed-routing passes in 41 min against 56 min (1,733 markers left
+  against 2,301), and was stopped there; whether it ends clean, its
+  timing and whether it spares the lane's ECO its reroute were not
+  measured (Slew-Aware Partition Views, section 6).
 - Release 1.0 is not made.
 - Four mutants survive the top's bench in both revisions' sign-off runs
   (the check passes on its count): the `count_event[1]` condition of the
