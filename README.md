@@ -157,10 +157,10 @@ bench of its own (`tests/unit/top/counter.sh`).
   in the ECO for the view's single arc (45 ps; B0 30 ps, see Open).
 - The ECO's slew repair splits the loads of a net whose driver has no
   larger drive into groups of at most eight, each behind its own buffer.
-- CI runs its checks in three chains side by side: 12 of 12 passed on a
-  clean clone of 74d5075 in 10 min 9 s, beside a sign-off run, under the
-  aim of 20 minutes (the commits after it change documents, records,
-  pictures and the pending list only).
+- CI runs its checks in three chains side by side: 12 of 12 passed on
+  clean clones of 74d5075 (10 min 9 s, beside a sign-off run) and of
+  fcae2de (10 min 5 s), under the aim of 20 minutes (the commit after it
+  changes this line only).
 
 ### Open
 
