@@ -94,7 +94,14 @@ SCAN_SETTINGS      = $(SCAN_CHAINS)
 # Hold margin of the repair at global route: the ECO's (ECO_HOLD_MARGIN) and
 # 5 ps for the change from global-route estimates to the routed extraction
 ROUTE_HOLD_MARGIN ?= 15
-ROUTE_SETTINGS     = $(TOP_ROUTING_LAYER) $(ROUTE_HOLD_MARGIN)
+# Further global-route adjustments by layer ("M2 0.5 M3 0.4"), over the 0.25
+# of every signal layer, and the slew and capacitance margins (percent) of
+# the design repair at global route
+ROUTE_LAYER_ADJUSTMENTS ?=
+ROUTE_SLEW_MARGIN  ?= 0
+ROUTE_CAP_MARGIN   ?= 0
+ROUTE_SETTINGS     = $(TOP_ROUTING_LAYER) $(ROUTE_HOLD_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+                      $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN)
 
 define settings
 $(RESULTS)/.$(1).settings: FORCE
@@ -188,7 +195,7 @@ ECO_PARTITIONS     ?=
 ECO_CLOCK_SLEW     ?= 60
 ECO_SKEW_PINS      ?=
 ECO_SKEW_CELL      ?= BUFx2_ASAP7_75t_R
-export ECO_REPAIR ECO_ROUNDS ECO_HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_CLOCK_SLEW ECO_SKEW_PINS ECO_SKEW_CELL \
+export ECO_REPAIR ECO_ROUNDS ECO_HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_CLOCK_SLEW ECO_SKEW_PINS ECO_SKEW_CELL \
        ECO_BOUNDARY_HOLD_MARGIN ECO_PARTITIONS ECO_HOLD_SETUP_MARGIN ECO_SETUP_MARGIN
 
 $(RESULTS)/6_route.spef: $(RESULTS)/6_route.odb $(SCRIPTS)/extract.tcl

@@ -2,85 +2,105 @@
 # -----------------------------------------------------------------------------
 # signoff.sh : every level to GDS, then sign-off and own checks
 # -----------------------------------------------------------------------------
+# Runs side by side where nothing waits on the other: the two partitions
+# (8 and 7 threads), then the two revisions of the top (6 threads each) with
+# the partitions' sign-off runs and own checks beside them, then the top's
+# sign-off runs, then its own checks. Each line of the results is in
+# build/own_checks/chain_*.txt; the logs are in build/own_checks.
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/own_checks
 mkdir -p "$out"
+rm -f "$out"/chain_*.txt
 source scripts/checks.sh
+
+echo "make signoff at $(git rev-parse --short HEAD), started $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 
 top() {
   make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk "$@"
 }
 
 # -----------------------------------------------------------------------------
-# Layout
+# Partitions
 # -----------------------------------------------------------------------------
-
-# Partitions side by side, then both revisions of the top
 make lane-finish THREADS=8 > build/lane_flow.log 2>&1 &
 lane=$!
-make analog-finish THREADS=4 > build/analog_flow.log 2>&1
+make analog-finish THREADS=7 > build/analog_flow.log 2>&1
 analog=$?
 wait $lane
 lane=$?
+echo "partition layout ended $(date -u '+%H:%M:%S') UTC (lane $lane, analog $analog)"
 if [ $lane -ne 0 ] || [ $analog -ne 0 ]; then
   echo "FAIL  partition layout (lane $lane, analog $analog)"
   exit 1
 fi
-
 top THREADS=4 views > build/top_views.log 2>&1 || { echo "FAIL  partition views"; exit 1; }
-top REVISION=A0 THREADS=4 finish > build/top_a0_flow.log 2>&1 &
+
+# -----------------------------------------------------------------------------
+# Top layout, with the partitions' sign-off beside it
+# -----------------------------------------------------------------------------
+# Each sign-off run writes its figures to runs/signoff.csv (--record), to be
+# committed. The top's levels check reads the partitions' runs, which end
+# long before the top's layout.
+partitions() {
+  check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 3 --record
+  check signoff_analog_weights signoff run signoff/analog_weights.toml -j 3 --record
+  for level in inversion_lane analog_weights; do
+    check "floorplan_$level" openroad -python -no_splash -exit scripts/check_floorplan.py build/$level/6_final.odb
+    check "scan_flush_$level" bash scripts/scan_flush.sh $level
+  done
+  refuse scan_flush_broken bash scripts/scan_flush.sh --break 1 analog_weights
+}
+chain partitions partitions
+top REVISION=A0 THREADS=6 finish > build/top_a0_flow.log 2>&1 &
 a0=$!
-top REVISION=B0 THREADS=4 finish > build/top_b0_flow.log 2>&1
+top REVISION=B0 THREADS=6 finish > build/top_b0_flow.log 2>&1
 b0=$?
 wait $a0
 a0=$?
+echo "top layout ended $(date -u '+%H:%M:%S') UTC (A0 $a0, B0 $b0)"
 if [ $a0 -ne 0 ] || [ $b0 -ne 0 ]; then
+  collect
   echo "FAIL  top layout (A0 $a0, B0 $b0)"
   exit 1
 fi
+collect
+rm -f "$out"/chain_*.txt
 
 # -----------------------------------------------------------------------------
-# Sign-off, partitions first: the top's levels check reads their runs
+# Top sign-off, both revisions side by side
 # -----------------------------------------------------------------------------
-
-# Each run writes its figures to runs/signoff.csv (--record), to be committed
-check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 8 --record
-check signoff_analog_weights signoff run signoff/analog_weights.toml -j 8 --record
-check signoff_bfw_top_A0 signoff run signoff/bfw_top.toml -j 8 --record
-check signoff_bfw_top_B0 signoff run signoff/bfw_top.toml -D revision=B0 -D results=build/bfw_top/B0 -j 8 --record
-
-# -----------------------------------------------------------------------------
-# Own checks
-# -----------------------------------------------------------------------------
-
-for level in inversion_lane analog_weights; do
-  check "floorplan_$level" openroad -python -no_splash -exit scripts/check_floorplan.py build/$level/6_final.odb
-done
-check floorplan_bfw_top_A0 openroad -python -no_splash -exit scripts/check_floorplan.py build/bfw_top/6_final.odb
-check floorplan_bfw_top_B0 openroad -python -no_splash -exit scripts/check_floorplan.py build/bfw_top/B0/6_final.odb \
-  --reference build/bfw_top/6_final.odb
-
-for level in inversion_lane analog_weights bfw_top; do
-  check "scan_flush_$level" bash scripts/scan_flush.sh $level
-done
-check scan_flush_bfw_top_B0 bash scripts/scan_flush.sh --netlist build/bfw_top/B0/6_final.v --out build/scan_flush/bfw_top_B0 bfw_top
-refuse scan_flush_broken bash scripts/scan_flush.sh --break 1 analog_weights
-
-check flat_timing_A0 bash scripts/flat_timing.sh build/flat_timing/A0
-check flat_timing_B0 env TOP_RESULTS=build/bfw_top/B0 bash scripts/flat_timing.sh build/flat_timing/B0
-check four_state bash scripts/check_four_state.sh "$out/four_state"
+chain top_a0 check signoff_bfw_top_A0 signoff run signoff/bfw_top.toml -j 7 --record
+chain top_b0 check signoff_bfw_top_B0 signoff run signoff/bfw_top.toml -D revision=B0 \
+  -D results=build/bfw_top/B0 -j 7 --record
+collect
+rm -f "$out"/chain_*.txt
 
 # -----------------------------------------------------------------------------
-# Hand-off views of both revisions
+# Top's own checks and hand-off views
 # -----------------------------------------------------------------------------
-
-check handoff_A0 top REVISION=A0 THREADS=4 handoff
-check handoff_B0 top REVISION=B0 THREADS=4 handoff
+top_a0() {
+  check floorplan_bfw_top_A0 openroad -python -no_splash -exit scripts/check_floorplan.py build/bfw_top/6_final.odb
+  check scan_flush_bfw_top bash scripts/scan_flush.sh bfw_top
+  check flat_timing_A0 bash scripts/flat_timing.sh build/flat_timing/A0
+  check handoff_A0 top REVISION=A0 THREADS=4 handoff
+}
+top_b0() {
+  check floorplan_bfw_top_B0 openroad -python -no_splash -exit scripts/check_floorplan.py build/bfw_top/B0/6_final.odb \
+    --reference build/bfw_top/6_final.odb
+  check scan_flush_bfw_top_B0 bash scripts/scan_flush.sh --netlist build/bfw_top/B0/6_final.v \
+    --out build/scan_flush/bfw_top_B0 bfw_top
+  check flat_timing_B0 env TOP_RESULTS=build/bfw_top/B0 bash scripts/flat_timing.sh build/flat_timing/B0
+  check handoff_B0 top REVISION=B0 THREADS=4 handoff
+}
+chain top_a0 top_a0
+chain top_b0 top_b0
+chain four_state check four_state bash scripts/check_four_state.sh "$out/four_state"
+collect
 
 # B0 against A0, pin by pin and partition by partition, on the hand-off views
 check b0_views "$PYTHON_EXE" scripts/check_b0_gds.py
 
-echo "$passed passed, $failed failed"
+echo "make signoff ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

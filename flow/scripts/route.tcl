@@ -16,6 +16,13 @@ set bottom M2
 set top    $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal $bottom-$top -clock M4-$top
 set_global_routing_layer_adjustment $bottom-$top 0.25
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Design repair with the level's margins (percent of each limit)
+proc repair_design_margins {} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+}
 
 # -----------------------------------------------------------------------------
 # Global route and repair
@@ -25,11 +32,11 @@ global_route \
   -congestion_report_file $::env(REPORTS)/6_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
-repair_design
+repair_design_margins
 repair_timing -setup
 # Setup repair removes buffers and hangs their loads on the driver ahead;
 # slew and capacitance are repaired again after it
-repair_design
+repair_design_margins
 
 # Hold repair needs the delay cells here too: with buffers alone, the port
 # paths that share a driver with a setup-critical load stayed 57 ps short.

@@ -75,10 +75,19 @@ SCAN_EXCLUDE      = _sync\.stage[1-4]
 # here).
 ECO_PARTITIONS           = $(PARTITIONS)
 ECO_BOUNDARY_HOLD_MARGIN = 45
-# Four rounds may edit, and setup repair aims 30 ps above zero: B0's rounds
+# B0 keeps 30 ps. At 45 ps its ECO put delay cells on 161 skid-register D
+# pins that the elem_ready select path shares, and setup fell to -36.3 ps
+# over three rounds; at 30 ps flat timing of B0 passed (hold +10.1 ps at SS
+# and FF; Slew-Aware Partition Views, section 3)
+ifeq ($(REVISION),B0)
+ECO_BOUNDARY_HOLD_MARGIN = 30
+endif
+# Six rounds may edit, and setup repair aims 30 ps above zero: B0's rounds
 # sized its elem_ready paths to +0.2 ps, and each reroute took back 25 to
-# 46 ps (Closure Runs, section 17)
-ECO_ROUNDS               = 4
+# 46 ps (Closure Runs, section 17). A0 on the partition views with slew
+# tables edited in four rounds after its first four on the earlier views
+# (Slew-Aware Partition Views, section 3).
+ECO_ROUNDS               = 6
 ECO_SETUP_MARGIN         = 30
 
 export SYNTH_PERIOD CORE_WIDTH CORE_MARGIN UTILIZATION GROWTH HOLD_BUFFER HOLD_BUFFERS TAP_DISTANCE \
