@@ -22,6 +22,8 @@ module bfw_tb;
   localparam int ANALOG_WORDS      = ROW_BASE + 2 * ROW_COUNT * ROW_WORDS;
 
   localparam int TURNAROUND_LIMIT  = 39321;
+  localparam int LANE_INTERVAL_MAX = 2120;
+  localparam int INTERVAL_SUBBANDS = 4;
   localparam int BEAM_LATENCY_MAX  = 11;
   localparam int CLK_RESET_CYCLES  = 16;
   localparam int ARESET_CYCLES     = 8;
@@ -1591,6 +1593,49 @@ module bfw_tb;
   // ---------------------------------------------------------------------------
   // skew_tags
   // ---------------------------------------------------------------------------
+  // Subbands of one tag all go to one lane. Queued together, each one after
+  // the first is complete when the last step of the one before issues, so the
+  // lane runs at full load and has the merge to itself.
+  task automatic check_lane_interval(int tag);
+    longint previous;
+    longint interval;
+    longint worst;
+    int     finished;
+    int     waited;
+
+    for (int i = 0; i < INTERVAL_SUBBANDS; i++) begin
+      send_subband(tag, i);
+    end
+
+    previous = -1;
+    worst    = 0;
+    finished = precoders_finished;
+    for (int i = 0; i < INTERVAL_SUBBANDS; i++) begin
+      waited = 0;
+      while (precoders_finished == finished) begin
+        tick();
+        waited++;
+        if (waited > TURNAROUND_LIMIT) begin
+          fail($sformatf("lane interval: precoder %0d of tag %0d not sent after %0d cycles", i, tag, waited));
+          return;
+        end
+      end
+      finished = precoders_finished;
+      if (previous >= 0) begin
+        interval = last_precoder_cycle - previous;
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+      previous = last_precoder_cycle;
+    end
+
+    $display("FIGURE lane_interval_cycles %0d", worst);
+    if (worst > LANE_INTERVAL_MAX) begin
+      fail($sformatf("one lane sent precoders %0d cycles apart under full load, over %0d", worst, LANE_INTERVAL_MAX));
+    end
+  endtask
+
   task automatic test_skew_tags();
     start_up(0);
 
@@ -1609,6 +1654,9 @@ module bfw_tb;
       send_subband(4 * (i % 16) + i / 16, (i * 5) % SUBBANDS);
     end
     measure_turnaround("turnaround_grouped_cycles");
+
+    // one tag throughout, so one lane takes every subband back to back
+    check_lane_interval(200);
 
     wait_idle(1000, "skew_tags");
     check_counters();

@@ -20,6 +20,7 @@ from bfw_model import analog, lane  # noqa: E402
 SEED = 20240605
 SUBBANDS = 64
 BEATS = 32
+FAR_USER_DIVISOR = 24
 
 # LAMBDA register values: reset value, one reachable from it by a two-byte
 # strobe write (bytes 3 and 2), and one written whole.
@@ -40,13 +41,22 @@ HEADER = "// made by tests/cases/generate.py from the reference model; do not ed
 # ---------------------------------------------------------------------------
 
 def channel(rng, index):
-    """One 8 x 16 estimate, with the amplitude swept across the pool."""
+    """One 8 x 16 estimate, with the amplitude swept across the pool.
+
+    Each full-scale estimate holds one far user, 28 dB below the others. Its
+    Cholesky pivot falls below 2**22, so the reciprocal square root normalizes
+    it by four or more bit pairs, which users of equal strength do not reach.
+    """
     if index % 16 == 15:
         amplitude = 32767
     else:
         amplitude = int(32767 * (0.04 + 0.5 * (index % 16) / 15))
     h_i = rng.integers(-amplitude, amplitude + 1, size=(lane.USERS, lane.CHAINS))
     h_q = rng.integers(-amplitude, amplitude + 1, size=(lane.USERS, lane.CHAINS))
+    if index % 16 == 15:
+        far = index // 16
+        h_i[far] //= FAR_USER_DIVISOR
+        h_q[far] //= FAR_USER_DIVISOR
     if index == 31:
         h_i[0, 0] = -32768
         h_q[7, 15] = -32768

@@ -6,6 +6,7 @@ module analog_weights_tb;
   localparam int MAX_REQUESTS = 4096;
   localparam int TIMEOUT      = 400000;
   localparam int ENTRY_ROUNDS = 4;
+  localparam int RESET_STALL  = 40;
 
   typedef enum int {BEAM_IDLE, BEAM_STREAM, BEAM_REPEAT} beam_mode_t;
   typedef enum int {CHECK_STREAM, CHECK_REWRITE} check_mode_t;
@@ -616,6 +617,22 @@ module analog_weights_tb;
     readback_position = 0;
     set_mem(MEM_READBACK);
     $display("analog_weights_tb: final read back of %0d words", reads_checked);
+
+    // Reset with the element port stalled. The top holds elem_ready high at
+    // the end of the partition's reset, so only this bench covers the case.
+    ready_percent = 100;
+    stall_left    = RESET_STALL;
+    rst_n         = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    while (stall_left > 0) begin
+      @(negedge clk);
+      if (elem_valid) begin
+        fail("elem_valid high after a reset with elem_ready low and no request");
+        break;
+      end
+    end
+    $display("analog_weights_tb: reset with elem_ready low, %0d cycles watched after it", RESET_STALL - 16);
 
     repeat (20) @(negedge clk);
     if (elem_valid || mem_rvalid) begin

@@ -195,10 +195,26 @@ bench of its own (`tests/unit/top/counter.sh`).
   lanes `rst_q` in the CMAC's read valid (`lane_cmac.sv`, 112), the
   `write_sample == 0` compare of the output tag store (`lane_output.sv`,
   79) and `load_step` of the sequencer's fetch (`lane_sequencer.sv`, 698).
-  The first only shows after 65,536 precoders, beyond the bench: a copy of
-  `top_regs.sv` with that fault made by hand fails the counters' unit
-  bench (in CI), with 224,988 of its 300,000 cycles wrong. No better test
-  was written for the three in the lanes.
+  The first only shows once PRECODERS passes 65,535, and no register
+  access can preset a counter. At the sustained rate of four precoders in
+  2,021 cycles that takes about 33.1 million cycles, some 8 minutes of RTL
+  simulation at the bench's 67,000 cycles a second, against 40 s for all
+  runs together. A copy of `top_regs.sv` with that fault made by hand
+  fails the counters' unit bench (in CI), with 224,988 of its 300,000
+  cycles wrong. The three in the lanes change no output in func, so no
+  test at the pins can catch them. With `test_mode` at 0 a lane's reset
+  lasts at least two cycles, whatever the pulse at the pin, and the CMAC's
+  read valid takes a 0 at the second reset edge because the sequencer's
+  step valid was cleared at the first. It shows only after a one-cycle
+  reset with `test_mode` at 1, which is below the 16-cycle minimum. The
+  tag of a precoder does not change over the four samples of its first
+  beat, so storing it at each of them stores the same value. The fetch's
+  last-read flag differs only when a step next to the last estimate read
+  of a subband (chain 11, user 7, k = 6 or 7) stalls, and there only the
+  claim of a buffer credit, at k = 0, can stall a step. Monitors of these
+  conditions in copies of the three files, over the twelve bench runs, saw
+  the read valid differ 65 times inside a reset (once in `u_lane2`) and
+  never reach the next stage, and the other two conditions never arose.
 - Analog utilization: 51.5% on its final database against 48% +/- 3 in
   the floorplan check (the rebuilt ECO and global route added hold delay
   cells); the check fails on it. The sign-off run has no such bar.
