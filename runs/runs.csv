@@ -38,3 +38,8 @@ top-b0-9,bfw_top B0,20603df,from synthesis on lane 6_final and analog 6_route vi
 top-a0-10,bfw_top A0,20603df,on new partition views (dcf9c2c): ECO from the earlier round-4 database; rounds 5 and 6 edited (86; 4 cells); round 7 clean at 30 ps; flat hold -1.2 ps; margin 45 ps (f1a8362): rounds 7 and 8 edited (68; 2 delay cells); round 9 clean; GDS; whole signoff run: SIGNOFF PASS,+32.8 (signoff SS),0,+10.5 (signoff FF),0,0 (router); drc passes,2417.1 (signoff),partition_views.rst
 top-b0-10,bfw_top B0,20603df,on new partition views: ECO round 4 (156 cells; DRT-1231 and run again); at 45 ps rounds 5 to 7 went from 161 boundary hold endpoints to setup -34.8 ps and 23 slew pins (round 7 ended by the kernel); round 7 again with the load split (ab14763) read -36.3 ps at round 8; stopped; from round 5 at 30 ps: 28 cells; round 6 clean; GDS; whole signoff run: SIGNOFF PASS,+30.0 (signoff SS),0,+10.2 (signoff FF),0,0 (router); drc passes,2425.1 (signoff),partition_views.rst
 lane-trial-1,inversion_lane,20603df,trial from 5_cts.odb: global route with M2 0.5 and M3 0.4 adjustment and repair slew margin 15; detailed route (8 threads) stopped after its second pass (16869 then 1733 markers in 17 min 26 s and 24 min 02 s; before 19039 and 2301 in 23 min 21 s and 32 min 20 s),+0.5 (flow GR),0,+9.1 (flow GR),0,1733 (router; after pass 2),8193.7 (GR),partition_views.rst
+lane-9,inversion_lane,fd9df35,make signoff from an empty build: global route with M2 0.5 and M3 0.4 and repair slew margin 15; routed in 1 h 14 min (0 violations); ECO round 1 clean; GDS at 03:44; whole signoff run --record: SIGNOFF PASS,+16.1 (signoff SS),0,+2.3 (signoff FF),0,0 (router); drc passes,8070.9 (signoff),clean_signoff.rst
+analog-13,analog_weights,fd9df35,make signoff from an empty build: routed in 1 h 07 min (2 markers); ECO round 1 edited 34 cells and routed the markers' net again (0 markers); round 2 clean; GDS at 03:58; whole signoff run --record: SIGNOFF PASS,+7.7 (signoff SS),0,+7.1 (signoff FF),0,0 (router); drc passes,2370.5 (signoff),clean_signoff.rst
+top-b0-11,bfw_top B0,fd9df35,make signoff from an empty build on the clean partitions' views: routed in 23 min; ECO rounds 1 and 2 edited; round 3 clean (30 ps boundary margin); GDS at 05:19; whole signoff run in its own folder without --record: all pass but record (figures differ from the earlier run's),+0.6 (signoff SS),0,+10.3 (signoff FF),0,0 (router); drc passes,2423.4 (signoff),clean_signoff.rst
+top-a0-11,bfw_top A0,fd9df35,make signoff from an empty build on the clean partitions' views: routed in 25 min; ECO rounds 1 to 6 edited; round 7 failed the stage (elem_ready to elem_data[106] with four hold cells of rounds 2 to 5 on its D pin),-3.9 (flow SS; ECO round 7),,+10.2 (flow; ECO round 7),0,0 (router),2864.9 (global route),clean_signoff.rst
+top-a0-trial-1,bfw_top A0,fd9df35,trial of the ECO's delay cell on the branch pin: round 7 on the clean run's 6_eco_6.odb placed 4 delay cells on AO21 inputs and none on a D pin; round 8 failed (the same elem_data[106] path and skid_data[104] at 44.99 ps),-4.6 (flow SS; round 8),,+10.1 (flow; round 8),0,0 (router),,clean_signoff.rst

@@ -54,7 +54,8 @@ proc hold_short {margin args} {
   # The paths are read before anything else: a setup query or an edit
   # leaves the path objects stale, and reading one then crashed the tool
   lmap path $ends {
-    list [get_property $path endpoint] [expr {$margin - [get_property $path slack]}]
+    list [get_property $path endpoint] [expr {$margin - [get_property $path slack]}] \
+      [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
   }
 }
 
@@ -397,8 +398,10 @@ set delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_
 # Boundary endpoints under their own margin get them the same way.
 for {set pass 0} {$pass < 3} {incr pass} {
   set short [hold_short $margin]
+  set crossing {}
   if {$boundary_margin > 0} {
-    lappend short {*}[hold_short $boundary_margin {*}$boundary]
+    set crossing [hold_short $boundary_margin {*}$boundary]
+    lappend short {*}$crossing
   }
   if {![llength $short]} break
   # The largest need of each endpoint
@@ -410,16 +413,40 @@ for {set pass 0} {$pass < 3} {incr pass} {
       dict set needs $name [list $pin $need]
     }
   }
+  # A path from a partition output takes its delay cell on the input pin
+  # nearest its endpoint that keeps ECO_HOLD_SETUP_MARGIN of setup. On the
+  # element skid registers the D pin is shared with the elem_ready select
+  # path: cells there cost A0 and B0 up to 36 ps of setup once routed, while
+  # the AO21 input from the analog partition had over 500 ps to spare.
+  set branch [dict create]
+  foreach entry $crossing {
+    lassign $entry pin need names
+    dict set branch [get_full_name $pin] [lrange $names 1 end-1]
+  }
   set ends [dict keys $needs]
   set wanted [lmap {name entry} $needs {
     lassign $entry pin need
-    list $pin $need [get_property $pin slack_max]
+    set target $pin
+    if {[dict exists $branch $name]} {
+      foreach step [lreverse [dict get $branch $name]] {
+        set candidate [get_pins -quiet $step]
+        if {$candidate eq "" || [get_property $candidate direction] ne "input"} continue
+        set slack [get_property $candidate slack_max]
+        if {[string is double -strict $slack] && $slack >= $setup_room} {
+          set target $candidate
+          break
+        }
+      }
+    }
+    list $target $need [get_property $target slack_max]
   }]
   set count 0
+  set used [dict create]
   foreach entry $wanted {
     lassign $entry pin need room
     set index [expr {min(3, int($need / 15.0))}]
-    if {$room < 30.0 + 15.0 * $index} continue
+    if {$room < 30.0 + 15.0 * $index || [dict exists $used [get_full_name $pin]]} continue
+    dict set used [get_full_name $pin] 1
     insert_buffer -buffer_cell [lindex $delays $index] -load_pins [list $pin] \
       -buffer_name eco${round}_hold_${pass}_$count -net_name eco${round}_hold_net_${pass}_$count
     incr count

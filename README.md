@@ -18,43 +18,53 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-All four sign-off names pass: `inversion_lane`, `analog_weights`,
-`bfw_top_A0` and `bfw_top_B0` each have SIGNOFF PASS from their own
-`signoff run --record`. The partitions' runs are those of 3fd7c30 (their
-layouts are unchanged since). The top's runs are new, A0's at f1a8362
-and B0's at 74d5075 (the commits between them change the ECO's slew
-repair and the hand-off rule only), on
-timing views of the partitions that now carry the slew at each input pin
-and the partitions' own derates in their check values, with a 300 ps limit
-on every input pin (Slew-Aware Partition Views, in `runs/`): both
-revisions went on from their earlier ECO databases through more ECO
-rounds, and flat timing with every level linked now passes in both. The
-table below takes its figures from those runs unless a row says otherwise.
+One `make signoff` ran on a clean clone of fd9df35, from an empty build,
+with nothing set on the command line (One Make Signoff From an Empty
+Build, in `runs/`). It started at 02:05 UTC. Both partitions reached their
+final databases in under two hours and passed sign-off in that run. B0
+reached its final database at 05:19. A0's ECO stage failed at 06:45 after
+its six editing rounds, on -3.9 ps of setup and one endpoint under the
+45 ps boundary hold margin, so the run stopped there (`FAIL  top layout
+(A0 2, B0 0)`) and closure from one run is not shown yet.
 
-- Inversion lane: **SIGNOFF PASS** (27 checks, at 3fd7c30): setup +21.9 ps
-  (SS), hold +10.0 ps (FF), IR drop 0.34%, 24.8 mW. Own checks: floorplan
-  7 of 7, scan flush 4 of 4 chains.
-- Analog partition: **SIGNOFF PASS** (27 checks, at 3fd7c30): setup
-  +8.4 ps (SS), hold +10.1 ps (FF), IR drop 0.50%, 25.7 mW. Own checks:
+- Inversion lane, clean run: **SIGNOFF PASS** (`signoff run --record` at
+  fd9df35): setup +16.1 ps (SS), hold +2.3 ps (FF), IR drop 0.37%,
+  24.8 mW. Own checks: floorplan 7 of 7, scan flush 4 of 4 chains. The
+  lane now takes 1 h 39 min to its final database (about 4 hours before),
+  since its ECO finds nothing to edit.
+- Analog partition, clean run: **SIGNOFF PASS** (at fd9df35): setup
+  +7.7 ps (SS), hold +7.1 ps (FF), IR drop 0.47%, 25.7 mW. Own checks:
   scan flush 4 of 4 chains; floorplan 6 of 7, its utilization is 51.5%
   against 48% +/- 3 (see Open).
-- Top A0: **SIGNOFF PASS** (30 checks, the levels check on the two
-  partitions' runs among them): setup +32.8 ps (SS), hold +10.5 ps (FF),
-  IR drop 1.30% (VSS; VDD 0.88%), 132.4 mW with its partitions, die
-  131,777.7 um2.
-- Top B0: **SIGNOFF PASS** (30 checks): setup +30.0 ps (SS), hold
-  +10.2 ps (FF), IR drop 1.30% (VSS; VDD 0.88%), 132.5 mW, die
-  125,188.7 um2. Its last ECO rounds ran with 30 ps of hold margin on
-  paths from partition outputs rather than the flow's 45 ps (see Open).
-- Own checks of the top on the same databases: floorplan A0 12 of 12 and
-  B0 13 of 13 (with the refit against A0); scan flush 24 of 24 chains in
-  each; flat timing passes in both (A0: +26.8 ps setup and +27.3 ps hold
-  at SS, +10.1 ps hold at FF; B0: +26.8 ps, +10.1 ps and +10.1 ps); the
-  hand-off views of both revisions read back; the B0 comparison 22 of 22.
+- Top B0, clean run: final database at 05:19 after two editing ECO rounds.
+  A `signoff run` of it in a folder of its own (without `--record`)
+  passed every check but `record`, which compares the figures with
+  `runs/signoff.csv` and failed only because they differ from the earlier
+  B0 run's: setup +0.6 ps (SS), hold +10.3 ps (FF), IR drop 1.29% (VSS;
+  VDD 0.88%), 132.4 mW, die 125,188.7 um2, DRC and LVS pass. Its worst
+  setup path is elem_ready into the element skid registers (see Open).
+  Flat timing of it passes: +0.6 ps setup and +9.8 ps hold at SS, +7.1 ps
+  hold at FF. The run's own `--record` sign-off of B0 had not started.
+- Top A0, clean run: **not laid out to the end**. ECO rounds 1 to 6 each
+  edited, with setup at -64.4, -30.6, -7.5, -15.2, -5.1 and -4.1 ps at
+  the start of each round, and round 7 failed the stage at -3.9 ps. The
+  failing path, elem_ready into `elem_data[106]` of the element skid
+  registers, carried one hold cell from each of rounds 2 to 5 (a BUFx2
+  and three HB1xp67, 18.5 to 30.7 ps each) on the D pin that the path
+  shares with the analog partition's element data (see Open).
+- Earlier layouts, signed off in Slew-Aware Partition Views and unchanged:
+  A0 **SIGNOFF PASS** at f1a8362 (setup +32.8 ps, hold +10.5 ps, IR drop
+  1.30%, 132.4 mW, die 131,777.7 um2) and B0 **SIGNOFF PASS** at 74d5075
+  (+30.0 ps, +10.2 ps, 1.30%, 132.5 mW), both with flat timing, floorplan,
+  scan flush, hand-off and B0 comparison passing. They were laid out stage
+  by stage, with ECO rounds continued from the command line.
 
-`signoff/pending` is empty: its last row, flat timing of A0, passes now.
-Release 1.0 is not made, and no single `make signoff` from an empty build
-has run to its end (see Open).
+The tests changed after fd9df35 (5278a87): two new tests catch two more
+lane mutants. `signoff run --only design,bench,coverage,mutants` at
+5278a87 passes on every level (One Make Signoff From an Empty Build,
+section 6). The bench and mutant figures in the table are from that run.
+
+`signoff/pending` is empty. Release 1.0 is not made.
 
 Figures name their run. Sign-off figures are those of `signoff run
 --record`, in `runs/signoff.csv`.
@@ -63,10 +73,10 @@ Figures name their run. Sign-off figures are those of `signoff run
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +21.9 ps (SS) / +10.0 ps (FF) | `signoff run`, SIGNOFF PASS |
-| Setup / hold, analog partition | 0 ps | +8.4 ps (SS) / +10.1 ps (FF) | `signoff run`, SIGNOFF PASS |
+| Setup / hold, lane | 0 ps | +16.1 ps (SS) / +2.3 ps (FF) | clean run at fd9df35, SIGNOFF PASS |
+| Setup / hold, analog partition | 0 ps | +7.7 ps (SS) / +7.1 ps (FF) | clean run at fd9df35, SIGNOFF PASS |
 | Setup / hold, top A0 | 0 ps | +32.8 ps (SS) / +10.5 ps (FF) | `signoff run` at f1a8362, SIGNOFF PASS |
-| Setup / hold, top B0 | 0 ps | +30.0 ps (SS) / +10.2 ps (FF) | `signoff run` at 74d5075, SIGNOFF PASS |
+| Setup / hold, top B0 | 0 ps | +30.0 ps (SS) / +10.2 ps (FF); clean run +0.6 ps / +10.3 ps | `signoff run` at 74d5075, SIGNOFF PASS; clean run's database, `signoff run` without `--record` |
 | Clock skew at the top's port registers | 5% of the period | A0 22.7 ps, B0 32.3 ps (clk, SS) | `signoff run`, clocks |
 | Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | `signoff run`, goals |
 | Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 51.5% (over the check's +/- 3, see Open) | `scripts/check_floorplan.py` on `6_final.odb` |
@@ -74,13 +84,13 @@ Figures name their run. Sign-off figures are those of `signoff run
 | Plain channels at the top | at most 12 um | 11.86 um (A0 and B0) | same |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 and B0) | same |
 | Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.34%, analog 0.50%, A0 and B0 1.30% (VSS; VDD 0.88%) | `signoff run` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.47% (clean run); A0 and B0 1.30% (VSS; VDD 0.88%), clean B0 1.29% | `signoff run` |
 | DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | `signoff run` |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
 | Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff` |
-| Flat timing (all levels linked) | 0 ps | A0 +26.8 ps / +27.3 ps at SS, +171.5 ps / +10.1 ps at FF; B0 +26.8 / +10.1 ps at SS, +167.7 / +10.1 ps at FF | `scripts/flat_timing.sh` on the final databases |
+| Flat timing (all levels linked) | 0 ps | A0 +26.8 ps / +27.3 ps at SS, +171.5 ps / +10.1 ps at FF; B0 +26.8 / +10.1 ps at SS, +167.7 / +10.1 ps at FF; clean run's B0 +0.6 / +9.8 ps at SS, +151.7 / +7.1 ps at FF | `scripts/flat_timing.sh` on the final databases |
 | Power | none stated | lane 24.8 mW, analog 25.7 mW, A0 132.4 mW and B0 132.5 mW with their partitions | `signoff run` |
-| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 28 and 19 / 29 and 20 | `signoff run` |
+| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | `signoff run --only design,bench,coverage,mutants` at 5278a87 |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
@@ -157,6 +167,18 @@ bench of its own (`tests/unit/top/counter.sh`).
   in the ECO for the view's single arc (45 ps; B0 30 ps, see Open).
 - The ECO's slew repair splits the loads of a net whose driver has no
   larger drive into groups of at most eight, each behind its own buffer.
+- The lane's global route derates M2 and M3 further and repairs with 15%
+  slew and 10% capacitance margins: its detailed route took 1 h 14 min
+  (1 h 44 min before), and its ECO found nothing to edit, so the lane
+  reaches its final database in 1 h 39 min (One Make Signoff From an
+  Empty Build, section 2).
+- `make signoff` runs the levels side by side: both partitions, then both
+  revisions of the top with the partitions' sign-off runs beside them,
+  then the top's sign-off runs and own checks (`scripts/signoff.sh`).
+- Two more lane mutants are caught: each full-scale estimate holds one far
+  user, whose small Cholesky pivot the reciprocal square root normalizes
+  by four or more bit pairs, and `skew_tags` checks that one lane sends
+  precoders at most 2,120 cycles apart under full load.
 - CI runs its checks in three chains side by side: 12 of 12 passed on
   clean clones of 74d5075 (10 min 9 s, beside a sign-off run) and of
   fcae2de (10 min 5 s), under the aim of 20 minutes (the commit after it
@@ -164,30 +186,27 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- B0's last ECO rounds ran with 30 ps, not 45 ps, of hold margin on paths
-  from partition outputs (`ECO_BOUNDARY_HOLD_MARGIN=30` on the command
-  line). At 45 ps the ECO put delay cells on 161 skid-register inputs that
-  the elem_ready select path shares, and its setup then fell to -36.3 ps
-  over three rounds: the delay-cell step asks a path for 30 ps of setup
-  room (plus 15 ps a size), less than the routed cell and the reroute
-  took. Flat timing of B0 passes at 30 ps (+10.1 ps hold at SS and FF).
-  Next: put such a delay cell on the branch that only the short path uses
-  (the analog output's input of the AO21) and ask the ECO's full setup
-  margin of it (Slew-Aware Partition Views, section 3).
+- The clean run's A0 failed its ECO stage. At a 45 ps boundary hold
+  margin, each round put a delay cell for hold on a path from the analog
+  outputs onto the element skid registers' D pins, which the elem_ready
+  select path shares; sizing then met setup, and the reroute took it back
+  (setup -7.5, -15.2, -5.1, -4.1 and -3.9 ps at the start of rounds 3 to
+  7). This is the mechanism that drove the earlier B0 at 45 ps to
+  -36.3 ps; the clean B0 ran at 30 ps and passed, with +0.6 ps on the same
+  path. The ECO now puts such a cell on the path's input pin nearest its
+  endpoint that keeps the ECO's 60 ps of setup (on `elem_data[116]` the
+  AO21 input from the analog partition had 508 ps, the D pin 40.6 ps).
+  That change came after the run (see the record, section 7), so one
+  `make signoff` has to run again.
 - The test_mode port drives one INVx1 211 um away with no input buffer:
   at 300 ps on the port that pin reads 492.6 ps, so the block's hand-off
   views limit its own inputs to 100 ps. An input buffer at the port is the
   fix; not built.
-- A single `make signoff` from an empty build has not run to its end. The
-  lane alone takes about 4 hours to its final database (detailed routing
-  1 h 44 min at 8 threads, then an ECO round whose reroute took 1 h 46 min
-  for 15 cells of slew repair), and the whole run about 8 hours, over a
-  session. A trial of the lane's global routing with M2 and M3 derated
-  further and a slew margin in its repair took its first two
-  detailed-routing passes in 41 min against 56 min (1,733 markers left
-  against 2,301), and was stopped there; whether it ends clean, its
-  timing and whether it spares the lane's ECO its reroute were not
-  measured (Slew-Aware Partition Views, section 6).
+- One `make signoff` has not passed from an empty build. The partitions
+  now take under two hours and the top's layout about three (A0's six
+  ECO rounds 2 h 20 min of it), and the sign-off runs and own checks
+  follow, so the whole run fits a session only if A0's ECO closes in
+  fewer rounds.
 - Release 1.0 is not made.
 - Four mutants survive the top's bench in both revisions' sign-off runs
   (the check passes on its count): the `count_event[1]` condition of the
@@ -215,9 +234,18 @@ bench of its own (`tests/unit/top/counter.sh`).
   conditions in copies of the three files, over the twelve bench runs, saw
   the read valid differ 65 times inside a reset (once in `u_lane2`) and
   never reach the next stage, and the other two conditions never arose.
-- Analog utilization: 51.5% on its final database against 48% +/- 3 in
-  the floorplan check (the rebuilt ECO and global route added hold delay
-  cells); the check fails on it. The sign-off run has no such bar.
+  In the partitions' own runs at 5278a87, lane mutant 105 (a busy term
+  that another always covers) and analog mutant 26 (a reset value that
+  the top never exposes) survive, for the reasons in One Make Signoff
+  From an Empty Build, section 6.
+- Analog utilization: 51.5% on its final database (the clean run too)
+  against 48% +/- 3 in the floorplan check; the check fails on it. Hold
+  repair's cells are 371.5 um2 of its 2,370.5 um2 of cells (3,634
+  HB4xp67 delay cells and 8 buffers), more than the allowance for hold
+  buffers on macro inputs with which the floorplan sizes the core
+  (`HOLD_BUFFERS`). A larger allowance widens the partition and the die;
+  which paths take the delay cells, and whether fewer larger ones serve,
+  was not read. The sign-off run has no such bar.
 - The top's clock insertion (about 760 ps at SS) is derated on both sides
   of every path between its taps, since each tap's delay cells sit on its
   own branch; sharing them was not built (Closure on the Rebuilt Layouts,
