@@ -44,7 +44,8 @@ its six editing rounds, on -3.9 ps of setup and one endpoint under the
   VDD 0.88%), 132.4 mW, die 125,188.7 um2, DRC and LVS pass. Its worst
   setup path is elem_ready into the element skid registers (see Open).
   Flat timing of it passes: +0.6 ps setup and +9.8 ps hold at SS, +7.1 ps
-  hold at FF. The run's own `--record` sign-off of B0 had not started.
+  hold at FF. The run's own `--record` sign-off of B0 did not run, since
+  the run stopped at A0.
 - Top A0, clean run: **not laid out to the end**. ECO rounds 1 to 6 each
   edited, with setup at -64.4, -30.6, -7.5, -15.2, -5.1 and -4.1 ps at
   the start of each round, and round 7 failed the stage at -3.9 ps. The
@@ -180,9 +181,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   by four or more bit pairs, and `skew_tags` checks that one lane sends
   precoders at most 2,120 cycles apart under full load.
 - CI runs its checks in three chains side by side: 12 of 12 passed on
-  clean clones of 74d5075 (10 min 9 s, beside a sign-off run) and of
-  fcae2de (10 min 5 s), under the aim of 20 minutes (the commit after it
-  changes this line only).
+  clean clones of 5278a87 (11 min 15 s, beside layout runs) and of
+  557ae04 (9 min 42 s), under the aim of 20 minutes (the commit after it
+  changes the README only).
 
 ### Open
 
