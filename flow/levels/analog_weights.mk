@@ -17,8 +17,14 @@ CORE_HEIGHT         = 92.34
 CORE_MARGIN         = 1.08
 UTILIZATION         = 0.48
 GROWTH              = 1.25
-HOLD_BUFFER         = BUFx2_ASAP7_75t_L
-HOLD_BUFFERS        = 5
+# Hold repair pads the SRAM inputs with HB4xp67 delay cells: the clean run
+# at fd9df35 ended with 3,634 of them (371.5 um2) on 678 macro inputs, 5.4
+# a pin, where five BUFx2 a pin (247 um2) had been allowed, and its final
+# utilization was 51.5% against 48%. Six HB4xp67 a pin (415 um2) widen the
+# core by about 3.8 um at the fixed height; the die's width comes from the
+# lanes, so the die keeps its size.
+HOLD_BUFFER         = HB4xp67_ASAP7_75t_R
+HOLD_BUFFERS        = 6
 MACRO_HALO          = 2.0
 TAP_DISTANCE        = 25
 BEAM_PIN_X          = 86
