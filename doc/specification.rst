@@ -445,6 +445,17 @@ First outline (µm)                                  80 x 132     136 x 100
 Growth from 21% to 40% has been seen on this kit, so the sizes are set again
 from the first synthesis and once more from the first routed area.
 
+The first routed areas set the hold allowance again. Hold repair pads the
+SRAM inputs with the kit's ``HB4xp67`` (0.102 µm²). The clean run at
+fd9df35 (One Make Signoff From an Empty Build, in the run records) left
+3,634 of them in the analog partition, which has 678 SRAM inputs: 5.4 a
+pin. The analog flow therefore
+allows six ``HB4xp67`` on each SRAM input (415 µm²), where five ``BUFx2``
+(247 µm²) had been allowed. The partition's height is fixed, so its core
+widens by about 3.8 µm. The die's width comes from the lanes, so the die
+keeps its size. The lane keeps five ``BUFx2`` a pin. Its final utilization
+was 55.1%, inside its target of 53% +/- 3.
+
 10.2 A0 Outline
 ---------------
 
