@@ -205,6 +205,54 @@ dict for {name master} $drivers {
   replace_cell [get_cells $name] $master
 }
 
+# A pin over the limit at TT whose driver has no larger size hangs at the
+# end of a long wire, where a larger driver no longer helps: A0's
+# analog_beam_data[26] register sat 87 um from its leaf buffer and still
+# read 106.4 ps at TT after two upsizes to a BUFx16f. The pins of such a
+# net that are over the limit get a clock buffer of their own, halfway
+# between the driver and their centre, which splits the wire in two.
+set far {}
+set source [open $clock_file]
+gets $source
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s+(\S+)\s+[0-9.]+$} $line -> name]} {
+    error "ECO: $clock_file line not parsed: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "ECO: clock pin $name of $clock_file matches [llength $pin] pins"
+  }
+  set net    [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set inst   [get_cells -of_objects $driver]
+  if {[dict exists $drivers [get_full_name $inst]]} continue
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if {[regexp {^(.*_ASAP7_75t)_(\S+)$} $master -> family vt] && [dict exists $upsize $family]} continue
+  dict lappend far [get_full_name $net] [list $pin [get_full_name $inst]]
+}
+close $source
+set micron [$block getDbUnitsPerMicron]
+set split 0
+dict for {net_name entries} $far {
+  set pins [lmap entry $entries { lindex $entry 0 }]
+  lassign [[$block findInst [lindex $entries 0 1]] getLocation] dx dy
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {($dx + $x / [llength $pins]) / 2.0 / $micron}]
+  set y [expr {($dy + $y / [llength $pins]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name eco${round}_clock_$split -net_name eco${round}_clock_net_$split
+  puts "clock slew: [llength $pins] pins of $net_name behind a $::env(ECO_CLOCK_BUFFER) at\
+        ([format %.3f $x], [format %.3f $y])"
+  incr split
+}
+
 # -----------------------------------------------------------------------------
 # Useful skew
 # -----------------------------------------------------------------------------
