@@ -18,11 +18,11 @@ described in the Specification and the Interface documents.
 handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
 likewise). The views are written from the final databases of the run
 recorded in ``runs/``. Those of the current databases come from the
-final databases of Slew-Aware Partition Views, section 5, at the RTL of
-20603df: A0's after its ninth ECO round (signed off at f1a8362) and B0's
-after its sixth (signed off at 74d5075), with the partitions of Closure
-on the Rebuilt Layouts (signed off at 3fd7c30). Both revisions' views were
-built and read back from them at 74d5075. The block's own inputs carry a
+final databases of Second Make Signoff From an Empty Build, at the RTL of
+20603df: the partitions laid out at 1512acb, and A0 and B0 after their
+fourth ECO round, which ran at afb8dfc. Each level was signed off in that
+run. Both revisions' views were built and read back in that run, at
+afb8dfc. The block's own inputs carry a
 100 ps limit in its timing views, since its ``test_mode`` input has no
 buffer at the port (Slew-Aware Partition Views, section 5).
 
@@ -606,18 +606,16 @@ The figures of each level are listed below.
 =================== ========= ====================== ============= ============= ========
 Level               Instances Power each (mW)        IR drop VDD   IR drop VSS   Limit
 =================== ========= ====================== ============= ============= ========
-``inversion_lane``  4         24.8                   0.33%         0.34%         1%
-``analog_weights``  1         25.7                   0.50%         0.46%         1%
-Top logic, A0       1         7.5                    0.88%         1.30%         2%
-Top logic, B0       1         7.5                    0.88%         1.30%         2%
-Block               1         132.4 (A0), 132.5 (B0)
+``inversion_lane``  4         24.7                   0.37%         0.33%         1%
+``analog_weights``  1         25.7                   0.58%         0.62%         1%
+Top logic, A0       1         7.5                    1.28%         1.02%         2%
+Top logic, B0       1         7.7                    1.28%         1.02%         2%
+Block               1         132.2 (A0), 132.3 (B0)
 =================== ========= ====================== ============= ============= ========
 
-The figures come from the sign-off runs of Closure on the Rebuilt
-Layouts, section 6, at 3fd7c30 for the partitions, and of Slew-Aware
-Partition Views, section 5, for the top (A0 at f1a8362, B0 at 74d5075;
-the top's power with its partitions, less the partitions' own runs, gives
-the top logic's). Power and IR drop are
+The figures come from the sign-off runs of Second Make Signoff From an
+Empty Build, section 4 (the top's power with its partitions, less the
+partitions' own runs, gives the top logic's). Power and IR drop are
 estimates, as stated in section 9.
 
 9 Estimates

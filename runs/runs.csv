@@ -43,3 +43,7 @@ analog-13,analog_weights,fd9df35,make signoff from an empty build: routed in 1 h
 top-b0-11,bfw_top B0,fd9df35,make signoff from an empty build on the clean partitions' views: routed in 23 min; ECO rounds 1 and 2 edited; round 3 clean (30 ps boundary margin); GDS at 05:19; whole signoff run in its own folder without --record: all pass but record (figures differ from the earlier run's),+0.6 (signoff SS),0,+10.3 (signoff FF),0,0 (router); drc passes,2423.4 (signoff),clean_signoff.rst
 top-a0-11,bfw_top A0,fd9df35,make signoff from an empty build on the clean partitions' views: routed in 25 min; ECO rounds 1 to 6 edited; round 7 failed the stage (elem_ready to elem_data[106] with four hold cells of rounds 2 to 5 on its D pin),-3.9 (flow SS; ECO round 7),,+10.2 (flow; ECO round 7),0,0 (router),2864.9 (global route),clean_signoff.rst
 top-a0-trial-1,bfw_top A0,fd9df35,trial of the ECO's delay cell on the branch pin: round 7 on the clean run's 6_eco_6.odb placed 4 delay cells on AO21 inputs and none on a D pin; round 8 failed (the same elem_data[106] path and skid_data[104] at 44.99 ps),-4.6 (flow SS; round 8),,+10.1 (flow; round 8),0,0 (router),,clean_signoff.rst
+lane-10,inversion_lane,1512acb,second make signoff from an empty build: routed in 1 h 09 min (0 violations); ECO round 1 clean; GDS at 09:06; signoff run --record and --release: SIGNOFF PASS,+15.0 (signoff SS),0,+1.1 (signoff FF),0,0 (router); drc passes,8071.1 (signoff),clean_signoff_2.rst
+analog-14,analog_weights,1512acb,second make signoff from an empty build with six HB4xp67 a SRAM input allowed (core 117.126 x 92.340 um): routed in 1 h 03 min (0 violations); ECO rounds 1 and 2 edited (29 and 7 hold cells); round 3 clean; GDS at 09:10; signoff run --record and --release: SIGNOFF PASS; utilization 47.9%,+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),clean_signoff_2.rst
+top-a0-12,bfw_top A0,afb8dfc,second make signoff from an empty build: routed in 20 min; ECO rounds 1 to 3 edited at 1512acb and left one clock pin at 106.4 ps behind a BUFx16f; run stopped; round 4 at afb8dfc put a clock buffer halfway along its wire; round 5 clean; GDS at 11:30; signoff run --record and --release: SIGNOFF PASS,+23.8 (signoff SS),0,+10.9 (signoff FF),0,0 (router); drc passes,2423.0 (signoff),clean_signoff_2.rst
+top-b0-12,bfw_top B0,afb8dfc,second make signoff from an empty build: routed in 20 min; ECO rounds 1 to 3 edited at 1512acb and left six clock pins at up to 111.8 ps behind BUFx16f drivers; run stopped; round 4 at afb8dfc put two clock buffers halfway along their wires; round 5 clean; GDS at 11:31; signoff run --record and --release: SIGNOFF PASS,+30.1 (signoff SS),0,+9.8 (signoff FF),0,0 (router); drc passes,2419.5 (signoff),clean_signoff_2.rst

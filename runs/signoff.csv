@@ -1,75 +1,79 @@
 name,figure,value
 analog_weights,bench_beam_latency_cycles,9
 analog_weights,bench_cycles,36985
+analog_weights,bench_lane_interval_cycles,2120
 analog_weights,bench_turnaround_cycles,31208
 analog_weights,bench_turnaround_grouped_cycles,31208
 analog_weights,bench_turnaround_stride2_cycles,31208
 analog_weights,bench_turnaround_stride4_cycles,31208
-analog_weights,cell_area_um2,2370.46
-analog_weights,core_area_um2,10461.4
-analog_weights,die_area_um2,10910.2
+analog_weights,cell_area_um2,2368.81
+analog_weights,core_area_um2,10815.4
+analog_weights,die_area_um2,11272.5
 analog_weights,excepted_endpoints,0
 analog_weights,exceptions,2
-analog_weights,hold_slack_ns,0.007057
+analog_weights,hold_slack_ns,0.010049
 analog_weights,period_ns,1.01725
-analog_weights,power_mw,25.6722
-analog_weights,setup_slack_ns,0.007685
+analog_weights,power_mw,25.6912
+analog_weights,setup_slack_ns,0.013092
 analog_weights,synth_cells,10789
 analog_weights,timed_endpoints,14860
-analog_weights,wire_length_um,101885
+analog_weights,wire_length_um,96571.3
 bfw_top_A0,bench_beam_latency_cycles,9
 bfw_top_A0,bench_cycles,36985
+bfw_top_A0,bench_lane_interval_cycles,2120
 bfw_top_A0,bench_turnaround_cycles,31208
 bfw_top_A0,bench_turnaround_grouped_cycles,31208
 bfw_top_A0,bench_turnaround_stride2_cycles,31208
 bfw_top_A0,bench_turnaround_stride4_cycles,31208
-bfw_top_A0,cell_area_um2,2417.09
+bfw_top_A0,cell_area_um2,2422.96
 bfw_top_A0,core_area_um2,129955
 bfw_top_A0,die_area_um2,131778
 bfw_top_A0,excepted_endpoints,36
 bfw_top_A0,exceptions,8
-bfw_top_A0,hold_slack_ns,0.010513
+bfw_top_A0,hold_slack_ns,0.010886
 bfw_top_A0,max_delays_ns,1.01725
 bfw_top_A0,period_ns,1.01725
-bfw_top_A0,power_mw,132.44
-bfw_top_A0,setup_slack_ns,0.032808
+bfw_top_A0,power_mw,132.151
+bfw_top_A0,setup_slack_ns,0.023759
 bfw_top_A0,synth_cells,13425
 bfw_top_A0,timed_endpoints,13847
-bfw_top_A0,wire_length_um,191358
+bfw_top_A0,wire_length_um,191122
 bfw_top_B0,bench_beam_latency_cycles,9
 bfw_top_B0,bench_cycles,36985
+bfw_top_B0,bench_lane_interval_cycles,2120
 bfw_top_B0,bench_turnaround_cycles,31208
 bfw_top_B0,bench_turnaround_grouped_cycles,31208
 bfw_top_B0,bench_turnaround_stride2_cycles,31208
 bfw_top_B0,bench_turnaround_stride4_cycles,31208
-bfw_top_B0,cell_area_um2,2425.14
+bfw_top_B0,cell_area_um2,2419.46
 bfw_top_B0,core_area_um2,123410
 bfw_top_B0,die_area_um2,125189
 bfw_top_B0,excepted_endpoints,36
 bfw_top_B0,exceptions,8
-bfw_top_B0,hold_slack_ns,0.010172
+bfw_top_B0,hold_slack_ns,0.009759
 bfw_top_B0,max_delays_ns,1.01725
 bfw_top_B0,period_ns,1.01725
-bfw_top_B0,power_mw,132.457
-bfw_top_B0,setup_slack_ns,0.029984
+bfw_top_B0,power_mw,132.325
+bfw_top_B0,setup_slack_ns,0.030112
 bfw_top_B0,synth_cells,13425
 bfw_top_B0,timed_endpoints,13847
-bfw_top_B0,wire_length_um,190909
+bfw_top_B0,wire_length_um,190696
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
+inversion_lane,bench_lane_interval_cycles,2120
 inversion_lane,bench_turnaround_cycles,31208
 inversion_lane,bench_turnaround_grouped_cycles,31208
 inversion_lane,bench_turnaround_stride2_cycles,31208
 inversion_lane,bench_turnaround_stride4_cycles,31208
-inversion_lane,cell_area_um2,8070.93
+inversion_lane,cell_area_um2,8071.14
 inversion_lane,core_area_um2,17678
 inversion_lane,die_area_um2,18341.6
 inversion_lane,excepted_endpoints,0
 inversion_lane,exceptions,2
-inversion_lane,hold_slack_ns,0.002256
+inversion_lane,hold_slack_ns,0.001098
 inversion_lane,period_ns,1.01725
-inversion_lane,power_mw,24.7642
-inversion_lane,setup_slack_ns,0.016112
+inversion_lane,power_mw,24.737
+inversion_lane,setup_slack_ns,0.01503
 inversion_lane,synth_cells,44627
 inversion_lane,timed_endpoints,38072
-inversion_lane,wire_length_um,331103
+inversion_lane,wire_length_um,331082

@@ -18,93 +18,76 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-One `make signoff` ran on a clean clone of fd9df35, from an empty build,
-with nothing set on the command line (One Make Signoff From an Empty
-Build, in `runs/`). It started at 02:05 UTC. Both partitions reached their
-final databases in under two hours and passed sign-off in that run. B0
-reached its final database at 05:19. A0's ECO stage failed at 06:45 after
-its six editing rounds, on -3.9 ps of setup and one endpoint under the
-45 ps boundary hold margin, so the run stopped there (`FAIL  top layout
-(A0 2, B0 0)`) and closure from one run is not shown yet.
+The second `make signoff` from an empty build ran on a clean clone of
+1512acb, with nothing set on the command line (Second Make Signoff From an
+Empty Build, in `runs/`). It started at 07:34 UTC. Both partitions reached
+their final databases by 09:10 and passed sign-off in the run. Both
+revisions of the top met setup and hold in their ECO stage, but their
+rounds could not mend a clock pin at the end of a long wire whose driver
+was already a BUFx16f. The run was stopped after round 3, the ECO was
+changed (afb8dfc: such pins get a clock buffer of their own), and both
+revisions went on from round 4, then passed sign-off. Every level now
+has SIGNOFF PASS from `signoff run --record` and from `signoff run
+--release` on this run's databases, and every own check passes on them.
+The run was not one uninterrupted `make signoff` at one commit, so closure
+from one run and release 1.0 stay open (see Open).
 
-- Inversion lane, clean run: **SIGNOFF PASS** (`signoff run --record` at
-  fd9df35): setup +16.1 ps (SS), hold +2.3 ps (FF), IR drop 0.37%,
-  24.8 mW. Own checks: floorplan 7 of 7, scan flush 4 of 4 chains. The
-  lane now takes 1 h 39 min to its final database (about 4 hours before),
-  since its ECO finds nothing to edit.
-- Analog partition, clean run: **SIGNOFF PASS** (at fd9df35): setup
-  +7.7 ps (SS), hold +7.1 ps (FF), IR drop 0.47%, 25.7 mW. Own checks:
-  scan flush 4 of 4 chains; floorplan 6 of 7, its utilization is 51.5%
-  against 48% +/- 3 (see Open).
-- Top B0, clean run: final database at 05:19 after two editing ECO rounds.
-  A `signoff run` of it in a folder of its own (without `--record`)
-  passed every check but `record`, which compares the figures with
-  `runs/signoff.csv` and failed only because they differ from the earlier
-  B0 run's: setup +0.6 ps (SS), hold +10.3 ps (FF), IR drop 1.29% (VSS;
-  VDD 0.88%), 132.4 mW, die 125,188.7 um2, DRC and LVS pass. Its worst
-  setup path is elem_ready into the element skid registers (see Open).
-  Flat timing of it passes: +0.6 ps setup and +9.8 ps hold at SS, +7.1 ps
-  hold at FF. The run's own `--record` sign-off of B0 did not run, since
-  the run stopped at A0.
-- Top A0, clean run: **not laid out to the end**. ECO rounds 1 to 6 each
-  edited, with setup at -64.4, -30.6, -7.5, -15.2, -5.1 and -4.1 ps at
-  the start of each round, and round 7 failed the stage at -3.9 ps. The
-  failing path, elem_ready into `elem_data[106]` of the element skid
-  registers, carried one hold cell from each of rounds 2 to 5 (a BUFx2
-  and three HB1xp67, 18.5 to 30.7 ps each) on the D pin that the path
-  shares with the analog partition's element data (see Open).
-- Earlier layouts, signed off in Slew-Aware Partition Views and unchanged:
-  A0 **SIGNOFF PASS** at f1a8362 (setup +32.8 ps, hold +10.5 ps, IR drop
-  1.30%, 132.4 mW, die 131,777.7 um2) and B0 **SIGNOFF PASS** at 74d5075
-  (+30.0 ps, +10.2 ps, 1.30%, 132.5 mW), both with flat timing, floorplan,
-  scan flush, hand-off and B0 comparison passing. They were laid out stage
-  by stage, with ECO rounds continued from the command line.
-
-The tests changed after fd9df35 (5278a87): two new tests catch two more
-lane mutants. `signoff run --only design,bench,coverage,mutants` at
-5278a87 passes on every level (One Make Signoff From an Empty Build,
-section 6). The bench and mutant figures in the table are from that run.
+- Inversion lane: **SIGNOFF PASS** (`--record` and `--release`, at
+  1512acb): setup +15.0 ps (SS), hold +1.1 ps (FF), IR drop 0.37% (VDD),
+  24.7 mW. Floorplan 7 of 7, scan flush 4 of 4 chains.
+- Analog partition: **SIGNOFF PASS** (`--record` and `--release`, at
+  1512acb): setup +13.1 ps, hold +10.0 ps, IR drop 0.62% (VSS), 25.7 mW.
+  Floorplan 7 of 7, with utilization at 47.9% (51.5% before the hold
+  allowance of 1512acb), scan flush 4 of 4 chains.
+- Top A0: **SIGNOFF PASS** (`--record` and `--release`, ECO rounds 4 and 5
+  at afb8dfc): setup +23.8 ps, hold +10.9 ps, IR drop 1.28% (VDD; VSS
+  1.02%), 132.2 mW, die 131,777.7 um2. Flat timing passes, floorplan 12 of
+  12, scan flush 24 of 24 chains.
+- Top B0: **SIGNOFF PASS** (same): setup +30.1 ps, hold +9.8 ps, IR drop
+  1.28% (VDD; VSS 1.02%), 132.3 mW, die 125,188.7 um2. Flat timing passes,
+  floorplan against A0 13 of 13, scan flush 24 of 24 chains.
+- Hand-off views of both revisions were built from these databases and
+  read back (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF,
+  SDC of each mode, pin order), and B0's views against A0's pass 22 of
+  22.
 
 `signoff/pending` is empty. Release 1.0 is not made.
 
 Figures name their run. Sign-off figures are those of `signoff run
---record`, in `runs/signoff.csv`.
+--record` in the second clean run, in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +16.1 ps (SS) / +2.3 ps (FF) | clean run at fd9df35, SIGNOFF PASS |
-| Setup / hold, analog partition | 0 ps | +7.7 ps (SS) / +7.1 ps (FF) | clean run at fd9df35, SIGNOFF PASS |
-| Setup / hold, top A0 | 0 ps | +32.8 ps (SS) / +10.5 ps (FF) | `signoff run` at f1a8362, SIGNOFF PASS |
-| Setup / hold, top B0 | 0 ps | +30.0 ps (SS) / +10.2 ps (FF); clean run +0.6 ps / +10.3 ps | `signoff run` at 74d5075, SIGNOFF PASS; clean run's database, `signoff run` without `--record` |
-| Clock skew at the top's port registers | 5% of the period | A0 22.7 ps, B0 32.3 ps (clk, SS) | `signoff run`, clocks |
-| Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | `signoff run`, goals |
-| Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 51.5% (over the check's +/- 3, see Open) | `scripts/check_floorplan.py` on `6_final.odb` |
-| SLVT share | at most 32% | lane 6.6%, analog 7.7%, A0 7.3%, B0 7.9% | same |
+| Setup / hold, lane | 0 ps | +15.0 ps (SS) / +1.1 ps (FF) | second clean run, SIGNOFF PASS |
+| Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | same |
+| Setup / hold, top A0 | 0 ps | +23.8 ps (SS) / +10.9 ps (FF) | same |
+| Setup / hold, top B0 | 0 ps | +30.1 ps (SS) / +9.8 ps (FF) | same |
+| Clock slew at TT | 60 ps | lane 44.5 ps, analog 40.8 ps, A0 40.4 ps, B0 37.1 ps | same, clocks |
+| Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | same, goals |
+| Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, second clean run |
+| SLVT share | at most 32% | lane 6.6%, analog 7.5%, A0 7.6%, B0 7.4% | same |
 | Plain channels at the top | at most 12 um | 11.86 um (A0 and B0) | same |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 and B0) | same |
-| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.47% (clean run); A0 and B0 1.30% (VSS; VDD 0.88%), clean B0 1.29% | `signoff run` |
-| DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | `signoff run` |
-| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass (hand-off views of both revisions) | `scripts/check_b0_gds.py` on the hand-off views |
-| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff` |
-| Flat timing (all levels linked) | 0 ps | A0 +26.8 ps / +27.3 ps at SS, +171.5 ps / +10.1 ps at FF; B0 +26.8 / +10.1 ps at SS, +167.7 / +10.1 ps at FF; clean run's B0 +0.6 / +9.8 ps at SS, +151.7 / +7.1 ps at FF | `scripts/flat_timing.sh` on the final databases |
-| Power | none stated | lane 24.8 mW, analog 25.7 mW, A0 132.4 mW and B0 132.5 mW with their partitions | `signoff run` |
-| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | `signoff run --only design,bench,coverage,mutants` at 5278a87 |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists, second clean run |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.62%, A0 and B0 1.28% (VDD; VSS 1.02%) | second clean run, `signoff run` |
+| DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | same |
+| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, second clean run |
+| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff`, second clean run |
+| Flat timing (all levels linked) | 0 ps | A0 +23.8 ps setup / +18.5 ps hold at SS, +8.4 ps hold at FF; B0 +30.8 / +8.1 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh`, second clean run |
+| Power | none stated | lane 24.7 mW, analog 25.7 mW, A0 132.2 mW and B0 132.3 mW with their partitions | second clean run, `signoff run` |
+| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | second clean run, `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
 a 10% derate and are estimates.
 
-![lane](doc/images/inversion_lane_route.png) ![analog](doc/images/analog_weights_final.png)
+![lane](doc/images/inversion_lane_final.png) ![analog](doc/images/analog_weights_final.png)
 
-The routed lane of the rebuild (80 x 229.5 um, its `6_route.odb`, before
-the ECO, which changed 15 cells) and the final analog partition
-(115.5 x 94.5 um, `6_final.odb` at 3fd7c30), and below the final A0 and B0
-of Slew-Aware Partition Views (`6_final.odb`, A0 after ECO round 9 and B0
-after round 6; the B0 picture is byte for byte that of its database
-before), top cells blue, partitions outlined.
+The final lane (80 x 229.5 um) and analog partition (119.3 x 94.5 um),
+and below the final A0 and B0, all from the second clean run's
+`6_final.odb`, top cells blue, partitions outlined.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
@@ -180,35 +163,39 @@ bench of its own (`tests/unit/top/counter.sh`).
   user, whose small Cholesky pivot the reciprocal square root normalizes
   by four or more bit pairs, and `skew_tags` checks that one lane sends
   precoders at most 2,120 cycles apart under full load.
+- The analog floorplan allows six HB4xp67 delay cells on each SRAM input,
+  the cell and about the count that hold repair uses (1512acb). Its
+  utilization is 47.9% against 51.5% before, at the same die.
+- The ECO gives a clock pin over 60 ps at TT whose driver has no larger
+  size a clock buffer of its own, halfway along the wire (afb8dfc). The
+  far A0 register read 106.4 ps before it; after it, A0's worst clock pin
+  at sign-off reads 40.4 ps.
 - CI runs its checks in three chains side by side: 12 of 12 passed on
-  clean clones of 5278a87 (11 min 15 s, beside layout runs) and of
-  557ae04 (9 min 42 s), under the aim of 20 minutes (the commit after it
-  changes the README only).
+  clean clones of 557ae04 (9 min 42 s, on an idle machine) and of afb8dfc
+  (16 min 15 s, beside the top's ECO and sign-off runs), under the aim of
+  20 minutes.
 
 ### Open
 
-- The clean run's A0 failed its ECO stage. At a 45 ps boundary hold
-  margin, each round put a delay cell for hold on a path from the analog
-  outputs onto the element skid registers' D pins, which the elem_ready
-  select path shares; sizing then met setup, and the reroute took it back
-  (setup -7.5, -15.2, -5.1, -4.1 and -3.9 ps at the start of rounds 3 to
-  7). This is the mechanism that drove the earlier B0 at 45 ps to
-  -36.3 ps; the clean B0 ran at 30 ps and passed, with +0.6 ps on the same
-  path. The ECO now puts such a cell on the path's input pin nearest its
-  endpoint that keeps the ECO's 60 ps of setup (on `elem_data[116]` the
-  AO21 input from the analog partition had 508 ps, the D pin 40.6 ps).
-  That change came after the run (see the record, section 7), so one
-  `make signoff` has to run again.
+- Closure from one uninterrupted `make signoff` and release 1.0. The
+  second clean run gave SIGNOFF PASS on all four names and passing own
+  checks, but its top ECO was stopped at round 3 and went on from round 4
+  with the ECO change of afb8dfc (Second Make Signoff From an Empty Build,
+  section 3). The partitions ran at 1512acb. One `make signoff` at
+  afb8dfc or later, from an empty build, is the next thing to run, early
+  in a session: the second run reached the top's sign-off 4 h 2 min after
+  its start, a few minutes of it spent on the stop and the restart, and
+  with sign-off, own checks and hand-off views the whole run takes about
+  5 hours.
+- The far clock pin: the top's clock tree put A0's
+  `analog_beam_data[26]` register on a leaf 87 um away, and two of B0's
+  spine skid registers on a leaf that left them at 117.4 ps. The ECO now
+  mends such pins with a buffer of their own, but why the tree clusters a
+  register so far from its leaf was not read.
 - The test_mode port drives one INVx1 211 um away with no input buffer:
   at 300 ps on the port that pin reads 492.6 ps, so the block's hand-off
   views limit its own inputs to 100 ps. An input buffer at the port is the
   fix; not built.
-- One `make signoff` has not passed from an empty build. The partitions
-  now take under two hours and the top's layout about three (A0's six
-  ECO rounds 2 h 20 min of it), and the sign-off runs and own checks
-  follow, so the whole run fits a session only if A0's ECO closes in
-  fewer rounds.
-- Release 1.0 is not made.
 - Four mutants survive the top's bench in both revisions' sign-off runs
   (the check passes on its count): the `count_event[1]` condition of the
   counters' low-half flag (`rtl/top/top_regs.sv`, line 172), and in the
@@ -239,14 +226,6 @@ bench of its own (`tests/unit/top/counter.sh`).
   that another always covers) and analog mutant 26 (a reset value that
   the top never exposes) survive, for the reasons in One Make Signoff
   From an Empty Build, section 6.
-- Analog utilization: 51.5% on its final database (the clean run too)
-  against 48% +/- 3 in the floorplan check; the check fails on it. Hold
-  repair's cells are 371.5 um2 of its 2,370.5 um2 of cells (3,634
-  HB4xp67 delay cells and 8 buffers), more than the allowance for hold
-  buffers on macro inputs with which the floorplan sizes the core
-  (`HOLD_BUFFERS`). A larger allowance widens the partition and the die;
-  which paths take the delay cells, and whether fewer larger ones serve,
-  was not read. The sign-off run has no such bar.
 - The top's clock insertion (about 760 ps at SS) is derated on both sides
   of every path between its taps, since each tap's delay cells sit on its
   own branch; sharing them was not built (Closure on the Rebuilt Layouts,
