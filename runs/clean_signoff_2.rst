@@ -181,6 +181,19 @@ The ``--release`` runs, in folders of their own:
   applicable: lock, frozen, antenna, rebuilt, levels, goals, faults``
 - analog, at 1512acb: ``SIGNOFF PASS analog_weights: 27 passed; not
   applicable: lock, frozen, antenna, rebuilt, levels, goals, faults``
+- B0, at afb8dfc: ``SIGNOFF PASS bfw_top_B0: 30 passed; not applicable:
+  lock, frozen, antenna, rebuilt``
+- A0, at afb8dfc: ``SIGNOFF PASS bfw_top_A0: 30 passed; not applicable:
+  lock, frozen, antenna, rebuilt`` (its second run, below)
+
+The ``record`` check of each ``--release`` run compares its figures with
+those that the ``--record`` run wrote, and it passed. The top's two
+``--release`` runs first ran side by side with 4 jobs each, beside the
+own checks. The kernel stopped A0's run for memory after its gate-level
+simulation (``Out of memory: Killed process 28345 (python3)``, with an
+anon-rss of 13,147,348 kB),
+and it printed no verdict. A0's run was started again with 6 jobs, beside
+B0's run and a CI run.
 
 
 5. Own Checks

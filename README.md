@@ -171,9 +171,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   far A0 register read 106.4 ps before it; after it, A0's worst clock pin
   at sign-off reads 40.4 ps.
 - CI runs its checks in three chains side by side: 12 of 12 passed on
-  clean clones of 557ae04 (9 min 42 s, on an idle machine) and of afb8dfc
-  (16 min 15 s, beside the top's ECO and sign-off runs), under the aim of
-  20 minutes.
+  clean clones of 557ae04 (9 min 42 s, on an idle machine), of afb8dfc
+  (16 min 15 s, beside the top's ECO and sign-off runs) and of 3cba3a9
+  (13 min 4 s, beside two sign-off runs), under the aim of 20 minutes.
 
 ### Open
 
