@@ -17,14 +17,12 @@ described in the Specification and the Interface documents.
 ``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0
 handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
 likewise). The views are written from the final databases of the run
-recorded in ``runs/``. Those of the current databases come from the
-final databases of Second Make Signoff From an Empty Build, at the RTL of
-20603df: the partitions laid out at 1512acb, and A0 and B0 after their
-fourth ECO round, which ran at afb8dfc. Each level was signed off in that
-run. Both revisions' views were built and read back in that run, at
-afb8dfc. The block's own inputs carry a
-100 ps limit in its timing views, since its ``test_mode`` input has no
-buffer at the port (Slew-Aware Partition Views, section 5).
+recorded in ``runs/``. Those of release 1.0 come from the final
+databases of Release 1.0: One Make Signoff From an Empty Build, one
+``make signoff`` from an empty build at 380a10a, in which each level was
+signed off and both revisions' views were built and read back. The
+block's own inputs carry a 100 ps limit in its timing views, since its
+``test_mode`` input has no buffer at the port (Slew-Aware Partition Views, section 5).
 
 The views of each revision are listed below.
 
@@ -613,8 +611,8 @@ Top logic, B0       1         7.7                    1.28%         1.02%        
 Block               1         132.2 (A0), 132.3 (B0)
 =================== ========= ====================== ============= ============= ========
 
-The figures come from the sign-off runs of Second Make Signoff From an
-Empty Build, section 4 (the top's power with its partitions, less the
+The figures come from the sign-off runs of Release 1.0: One Make Signoff
+From an Empty Build, section 4 (the top's power with its partitions, less the
 partitions' own runs, gives the top logic's). Power and IR drop are
 estimates, as stated in section 9.
 

@@ -47,3 +47,7 @@ lane-10,inversion_lane,1512acb,second make signoff from an empty build: routed i
 analog-14,analog_weights,1512acb,second make signoff from an empty build with six HB4xp67 a SRAM input allowed (core 117.126 x 92.340 um): routed in 1 h 03 min (0 violations); ECO rounds 1 and 2 edited (29 and 7 hold cells); round 3 clean; GDS at 09:10; signoff run --record and --release: SIGNOFF PASS; utilization 47.9%,+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),clean_signoff_2.rst
 top-a0-12,bfw_top A0,afb8dfc,second make signoff from an empty build: routed in 20 min; ECO rounds 1 to 3 edited at 1512acb and left one clock pin at 106.4 ps behind a BUFx16f; run stopped; round 4 at afb8dfc put a clock buffer halfway along its wire; round 5 clean; GDS at 11:30; signoff run --record and --release: SIGNOFF PASS,+23.8 (signoff SS),0,+10.9 (signoff FF),0,0 (router); drc passes,2423.0 (signoff),clean_signoff_2.rst
 top-b0-12,bfw_top B0,afb8dfc,second make signoff from an empty build: routed in 20 min; ECO rounds 1 to 3 edited at 1512acb and left six clock pins at up to 111.8 ps behind BUFx16f drivers; run stopped; round 4 at afb8dfc put two clock buffers halfway along their wires; round 5 clean; GDS at 11:31; signoff run --record and --release: SIGNOFF PASS,+30.1 (signoff SS),0,+9.8 (signoff FF),0,0 (router); drc passes,2419.5 (signoff),clean_signoff_2.rst
+lane-11,inversion_lane,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 1 h 12 min (0 violations); ECO round 1 clean; GDS at 15:15; signoff run --record and --release: SIGNOFF PASS; the same figures as lane-10,+15.0 (signoff SS),0,+1.1 (signoff FF),0,0 (router); drc passes,8071.1 (signoff),release_1_0.rst
+analog-15,analog_weights,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 1 h 06 min (0 violations); ECO rounds 1 and 2 edited (29 and 7 hold cells); round 3 clean; GDS at 15:19; signoff run --record and --release: SIGNOFF PASS; utilization 47.9%,+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),release_1_0.rst
+top-a0-13,bfw_top A0,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 19 min; ECO rounds 1 and 2 edited (395 and 22 cells); round 3 put a clock buffer on the far analog_beam_data[26] register; round 4 clean; GDS at 17:01; signoff run --record and --release: SIGNOFF PASS,+19.3 (signoff SS),0,+10.5 (signoff FF),0,0 (router); drc passes,2424.4 (signoff),release_1_0.rst
+top-b0-13,bfw_top B0,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 20 min; ECO rounds 1 to 3 edited (148 and 13 cells and clock buffers for the aclk synchronizer in round 2 and two spine skid registers in round 3); round 4 clean; GDS at 17:19; signoff run --record and --release: SIGNOFF PASS,+29.3 (signoff SS),0,+9.1 (signoff FF),0,0 (router); drc passes,2419.6 (signoff),release_1_0.rst

@@ -18,66 +18,62 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-The second `make signoff` from an empty build ran on a clean clone of
-1512acb, with nothing set on the command line (Second Make Signoff From an
-Empty Build, in `runs/`). It started at 07:34 UTC. Both partitions reached
-their final databases by 09:10 and passed sign-off in the run. Both
-revisions of the top met setup and hold in their ECO stage, but their
-rounds could not mend a clock pin at the end of a long wire whose driver
-was already a BUFx16f. The run was stopped after round 3, the ECO was
-changed (afb8dfc: such pins get a clock buffer of their own), and both
-revisions went on from round 4, then passed sign-off. Every level now
-has SIGNOFF PASS from `signoff run --record` and from `signoff run
---release` on this run's databases, and every own check passes on them.
-The run was not one uninterrupted `make signoff` at one commit, so closure
-from one run and release 1.0 stay open (see Open).
+**Release 1.0 is commit 380a10a.** It was made by one uninterrupted `make
+signoff` on a clean clone of that commit, with an empty build folder and
+nothing set on the command line, followed by `signoff run --release` on
+each level (Release 1.0: One Make Signoff From an Empty Build, in
+`runs/`). The run started at 13:37 UTC and ended at 18:09 UTC (4 h 32
+min), with 19 steps passed and 0 failed. Every level has SIGNOFF PASS from
+`signoff run --record` in the run and from `signoff run --release` on the
+same databases, and every own check passes on them. `signoff/pending` is
+empty.
 
-- Inversion lane: **SIGNOFF PASS** (`--record` and `--release`, at
-  1512acb): setup +15.0 ps (SS), hold +1.1 ps (FF), IR drop 0.37% (VDD),
-  24.7 mW. Floorplan 7 of 7, scan flush 4 of 4 chains.
-- Analog partition: **SIGNOFF PASS** (`--record` and `--release`, at
-  1512acb): setup +13.1 ps, hold +10.0 ps, IR drop 0.62% (VSS), 25.7 mW.
-  Floorplan 7 of 7, with utilization at 47.9% (51.5% before the hold
-  allowance of 1512acb), scan flush 4 of 4 chains.
-- Top A0: **SIGNOFF PASS** (`--record` and `--release`, ECO rounds 4 and 5
-  at afb8dfc): setup +23.8 ps, hold +10.9 ps, IR drop 1.28% (VDD; VSS
-  1.02%), 132.2 mW, die 131,777.7 um2. Flat timing passes, floorplan 12 of
-  12, scan flush 24 of 24 chains.
-- Top B0: **SIGNOFF PASS** (same): setup +30.1 ps, hold +9.8 ps, IR drop
-  1.28% (VDD; VSS 1.02%), 132.3 mW, die 125,188.7 um2. Flat timing passes,
+- Inversion lane: **SIGNOFF PASS**: setup +15.0 ps (SS), hold +1.1 ps
+  (FF), IR drop 0.37% (VDD), 24.7 mW. Floorplan 7 of 7, scan flush 4 of 4
+  chains.
+- Analog partition: **SIGNOFF PASS**: setup +13.1 ps, hold +10.0 ps, IR
+  drop 0.62% (VSS), 25.7 mW. Floorplan 7 of 7 (utilization 47.9%), scan
+  flush 4 of 4 chains.
+- Top A0: **SIGNOFF PASS**: setup +19.3 ps, hold +10.5 ps, IR drop 1.28%
+  (VDD; VSS 1.02%), 132.2 mW, die 131,777.7 um2. Flat timing passes,
+  floorplan 12 of 12, scan flush 24 of 24 chains.
+- Top B0: **SIGNOFF PASS**: setup +29.3 ps, hold +9.1 ps, IR drop 1.28%
+  (VDD; VSS 1.02%), 132.3 mW, die 125,188.7 um2. Flat timing passes,
   floorplan against A0 13 of 13, scan flush 24 of 24 chains.
-- Hand-off views of both revisions were built from these databases and
-  read back (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF,
-  SDC of each mode, pin order), and B0's views against A0's pass 22 of
-  22.
+- Hand-off views of both revisions were built in the run from these
+  databases and read back (GDS, LEF abstract, Liberty at SS, TT and FF,
+  netlists, SPEF, SDC of each mode, pin order), and B0's views against
+  A0's pass 22 of 22.
 
-`signoff/pending` is empty. Release 1.0 is not made.
+What is not signed off, and what stays open with its figure and cause, is
+under Open. The acceptance of the B0 abstract by the north neighbor's
+owner is outside this repository.
 
-Figures name their run. Sign-off figures are those of `signoff run
---record` in the second clean run, in `runs/signoff.csv`.
+Figures name their run. "Release run" is the run above. Sign-off figures
+are those of its `signoff run --record`, in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +15.0 ps (SS) / +1.1 ps (FF) | second clean run, SIGNOFF PASS |
+| Setup / hold, lane | 0 ps | +15.0 ps (SS) / +1.1 ps (FF) | release run, SIGNOFF PASS |
 | Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | same |
-| Setup / hold, top A0 | 0 ps | +23.8 ps (SS) / +10.9 ps (FF) | same |
-| Setup / hold, top B0 | 0 ps | +30.1 ps (SS) / +9.8 ps (FF) | same |
+| Setup / hold, top A0 | 0 ps | +19.3 ps (SS) / +10.5 ps (FF) | same |
+| Setup / hold, top B0 | 0 ps | +29.3 ps (SS) / +9.1 ps (FF) | same |
 | Clock slew at TT | 60 ps | lane 44.5 ps, analog 40.8 ps, A0 40.4 ps, B0 37.1 ps | same, clocks |
 | Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | same, goals |
-| Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, second clean run |
+| Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, release run |
 | SLVT share | at most 32% | lane 6.6%, analog 7.5%, A0 7.6%, B0 7.4% | same |
 | Plain channels at the top | at most 12 um | 11.86 um (A0 and B0) | same |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 and B0) | same |
-| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists, second clean run |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.62%, A0 and B0 1.28% (VDD; VSS 1.02%) | second clean run, `signoff run` |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists, release run |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.62%, A0 and B0 1.28% (VDD; VSS 1.02%) | release run, `signoff run` |
 | DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | same |
-| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, second clean run |
-| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff`, second clean run |
-| Flat timing (all levels linked) | 0 ps | A0 +23.8 ps setup / +18.5 ps hold at SS, +8.4 ps hold at FF; B0 +30.8 / +8.1 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh`, second clean run |
-| Power | none stated | lane 24.7 mW, analog 25.7 mW, A0 132.2 mW and B0 132.3 mW with their partitions | second clean run, `signoff run` |
-| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | second clean run, `signoff run` |
+| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, release run |
+| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff`, release run |
+| Flat timing (all levels linked) | 0 ps | A0 +19.3 ps setup / +16.2 ps hold at SS, +8.4 ps hold at FF; B0 +29.3 / +8.2 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh`, release run |
+| Power | none stated | lane 24.7 mW, analog 25.7 mW, A0 132.2 mW and B0 132.3 mW with their partitions | release run, `signoff run` |
+| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | release run, `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
@@ -86,8 +82,8 @@ a 10% derate and are estimates.
 ![lane](doc/images/inversion_lane_final.png) ![analog](doc/images/analog_weights_final.png)
 
 The final lane (80 x 229.5 um) and analog partition (119.3 x 94.5 um),
-and below the final A0 and B0, all from the second clean run's
-`6_final.odb`, top cells blue, partitions outlined.
+and below the final A0 and B0, all from the release run's `6_final.odb`,
+top cells blue, partitions outlined.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
@@ -105,6 +101,19 @@ bench, mutants and coverage pass on each; the last one also has a unit
 bench of its own (`tests/unit/top/counter.sh`).
 
 ### Closed
+
+- Release 1.0 (380a10a): one uninterrupted `make signoff` from an empty
+  build gave SIGNOFF PASS on all four names and passing own checks, and
+  `signoff run --release` passes on each level (Release 1.0: One Make
+  Signoff From an Empty Build). The partitions repeat the second clean
+  run to the last digit. In the top's ECO stage, the edits of the first
+  two rounds met setup and hold, the clock buffers of afb8dfc mended the
+  far clock pins in rounds 2 and 3, and round 4 judged both revisions
+  clean.
+- The far clock pins were read: `scripts/clock_sinks.tcl` lists each
+  register's distance from its leaf buffer at the tree stage and, as a
+  trial, moves far pins to the nearest leaf of their tap (Release 1.0:
+  One Make Signoff From an Empty Build, section 7).
 
 - Specification, interface and review table (`doc/`), bit-accurate reference
   model (`model/`), full RTL of every level at full size, all 12 SRAMs behind
@@ -172,26 +181,28 @@ bench of its own (`tests/unit/top/counter.sh`).
   at sign-off reads 40.4 ps.
 - CI runs its checks in three chains side by side: 12 of 12 passed on
   clean clones of 557ae04 (9 min 42 s, on an idle machine), of afb8dfc
-  (16 min 15 s, beside the top's ECO and sign-off runs) and of 3cba3a9
-  (13 min 4 s, beside two sign-off runs), under the aim of 20 minutes.
+  (16 min 15 s, beside the top's ECO and sign-off runs), of 3cba3a9
+  (13 min 4 s, beside two sign-off runs) and of 8f7e5a7 (13 min 26 s,
+  beside the top's two `--release` runs), under the aim of 20 minutes.
 
 ### Open
 
-- Closure from one uninterrupted `make signoff` and release 1.0. The
-  second clean run gave SIGNOFF PASS on all four names and passing own
-  checks, but its top ECO was stopped at round 3 and went on from round 4
-  with the ECO change of afb8dfc (Second Make Signoff From an Empty Build,
-  section 3). The partitions ran at 1512acb. One `make signoff` at
-  afb8dfc or later, from an empty build, is the next thing to run, early
-  in a session: the second run reached the top's sign-off 4 h 2 min after
-  its start, a few minutes of it spent on the stop and the restart, and
-  with sign-off, own checks and hand-off views the whole run takes about
-  5 hours.
-- The far clock pin: the top's clock tree put A0's
-  `analog_beam_data[26]` register on a leaf 87 um away, and two of B0's
-  spine skid registers on a leaf that left them at 117.4 ps. The ECO now
-  mends such pins with a buffer of their own, but why the tree clusters a
-  register so far from its leaf was not read.
+- The far clock pins: the top's clock tree puts a few registers on a leaf
+  far from them (A0: `analog_beam_data[26]`, 91.1 um, with a leaf of the
+  same tap 6.1 um away; B0: two spine skid registers at 150 um and four
+  reset registers at 75 um, with leaves 2.9 to 5.5 um away; both: the
+  four aclk synchronizer stages at 75 to 78 um, with no nearer aclk leaf).
+  The cause is the tree builder's sink clustering (Release 1.0: One Make
+  Signoff From an Empty Build, section 7). The ECO mends the slew with a clock buffer of its own for each such
+  net. Moving such pins to the nearest leaf of their tap after the tree
+  was tried at the tree stage only, with no change in slack there; the
+  flow does not have that step.
+- The top's clock-tree stage does not repeat exactly between runs with the
+  same inputs and thread count: the release run's databases equal the
+  second clean run's up to placement and differ from `5_cts.odb` on (A0
+  setup +19.3 ps against +23.8 ps). What varies was not read.
+- The lane's hold margin at FF is +1.1 ps (`cfg_lambda[31]` into
+  `lambda_q[31]`), met but thin; its ECO edits hold only below 0 ps.
 - The test_mode port drives one INVx1 211 um away with no input buffer:
   at 300 ps on the port that pin reads 492.6 ps, so the block's hand-off
   views limit its own inputs to 100 ps. An input buffer at the port is the
