@@ -259,6 +259,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | `make lane-place`, `make analog-finish` | one level through a stage (`flow/flow.mk`) |
 | `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
 | `bash scripts/flat_timing.sh` | flat timing of the top with each level's netlist and parasitics |
+| `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 THREADS=1 SCRIPT=scripts/clock_sinks.tcl script` | each register clock pin's distance from its leaf buffer at the tree stage (a report; `CLOCK_SINKS_TRIAL=1` also tries moving far pins to the nearest leaf) |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=B0 place` | the top in a revision |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision, in `build/handoff/A0`, read back |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
