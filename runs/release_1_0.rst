@@ -128,6 +128,18 @@ B0         SIGNOFF PASS   +29.3 ps     +9.1 ps      VDD 1.28%      132.3 mW
                                                     (VSS 1.02%)
 ========== ============== ============ ============ ============== ========
 
+The worst slack of func mode at SS and at FF, from the same runs, is
+listed below.
+
+========== ============ ============ ============ ============
+level      setup SS     hold SS      setup FF     hold FF
+========== ============ ============ ============ ============
+lane       +15.0 ps     +23.6 ps     +146.5 ps    +1.1 ps
+analog     +13.1 ps     +28.6 ps     +173.2 ps    +10.0 ps
+A0         +19.3 ps     +16.2 ps     +170.0 ps    +10.5 ps
+B0         +29.3 ps     +19.0 ps     +194.3 ps    +9.1 ps
+========== ============ ============ ============ ============
+
 The runs' last lines were::
 
     SIGNOFF PASS inversion_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
