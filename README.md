@@ -45,8 +45,8 @@ empty.
   netlists, SPEF, SDC of each mode, pin order), and B0's views against
   A0's pass 22 of 22.
 
-What is not signed off, and what stays open with its figure and cause, is
-under Open. The acceptance of the B0 abstract by the north neighbor's
+No level or target is left unsigned. What stays open, with its figure
+and cause, is under Open. The acceptance of the B0 abstract by the north neighbor's
 owner is outside this repository.
 
 Figures name their run. "Release run" is the run above. Sign-off figures
@@ -114,7 +114,6 @@ bench of its own (`tests/unit/top/counter.sh`).
   register's distance from its leaf buffer at the tree stage and, as a
   trial, moves far pins to the nearest leaf of their tap (Release 1.0:
   One Make Signoff From an Empty Build, section 7).
-
 - Specification, interface and review table (`doc/`), bit-accurate reference
   model (`model/`), full RTL of every level at full size, all 12 SRAMs behind
   wrappers; the self-checking top-level bench with 12 runs, all passing.
