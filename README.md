@@ -181,8 +181,9 @@ bench of its own (`tests/unit/top/counter.sh`).
 - CI runs its checks in three chains side by side: 12 of 12 passed on
   clean clones of 557ae04 (9 min 42 s, on an idle machine), of afb8dfc
   (16 min 15 s, beside the top's ECO and sign-off runs), of 3cba3a9
-  (13 min 4 s, beside two sign-off runs) and of 8f7e5a7 (13 min 26 s,
-  beside the top's two `--release` runs), under the aim of 20 minutes.
+  (13 min 4 s, beside two sign-off runs), of 8f7e5a7 (13 min 26 s,
+  beside the top's two `--release` runs) and of fe821b6 (9 min 59 s, on
+  an idle machine), under the aim of 20 minutes.
 
 ### Open
 
