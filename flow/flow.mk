@@ -159,16 +159,19 @@ $(RESULTS)/4_2_scan.odb: $(RESULTS)/4_1_global.odb $(SCRIPTS)/scan_stitch.py $(R
 	$(PYROAD) -log $(LOGS)/4_2_scan_stitch.log $(SCRIPTS)/scan_stitch.py
 
 $(RESULTS)/4_place.odb: $(RESULTS)/4_2_scan.odb $(SDC) $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl \
-                        $(SCRIPTS)/report.tcl
+                        $(SCRIPTS)/mirror.tcl $(SCRIPTS)/report.tcl
 	$(OPENROAD) -log $(LOGS)/4_3_place.log $(SCRIPTS)/place.tcl
+	MIRROR_STAGE=4_place $(OPENROAD) -log $(LOGS)/4_4_mirror.log $(SCRIPTS)/mirror.tcl
 
 $(RESULTS)/%.png: $(RESULTS)/%.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
 	STAGE=$* $(OPENROAD) -log $(LOGS)/$*_image.log $(SCRIPTS)/image.tcl
 	STAGE=$* klayout -zz -r $(SCRIPTS)/image.py
 	rm -f $(RESULTS)/$*.boxes
 
-$(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk.tcl
+$(RESULTS)/5_cts.odb: $(RESULTS)/4_place.odb $(SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk.tcl \
+                      $(SCRIPTS)/mirror.tcl $(SCRIPTS)/report.tcl
 	$(OPENROAD) -log $(LOGS)/5_cts.log $(SCRIPTS)/cts.tcl
+	MIRROR_STAGE=5_cts $(OPENROAD) -log $(LOGS)/5_2_mirror.log $(SCRIPTS)/mirror.tcl
 
 $(RESULTS)/6_0_global_route.odb: $(RESULTS)/5_cts.odb $(SDC) $(SCRIPTS)/route.tcl $(RESULTS)/.route.settings
 	$(OPENROAD) -log $(LOGS)/6_route.log $(SCRIPTS)/route.tcl

@@ -6,7 +6,6 @@
 set ::env(STAGE_IN)     4_place.odb
 set ::env(LOAD_CORNERS) "ss ff"
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/report.tcl
 
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on M5
 set_wire_rc -clock -layer M5
@@ -105,19 +104,8 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
-estimate_parasitics -placement
 
-write_db $::env(RESULTS)/5_cts.odb
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-set reports $::env(REPORTS)
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/5_cts_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_cts_hold.txt
-report_clock_skew -digits 1 > $reports/5_cts_skew.txt
-report_figures 5_cts
+# Mirroring, the stage database and its reports follow in a session of
+# their own (mirror.tcl): in this one, the mirroring did not repeat
+write_db $::env(RESULTS)/5_1_legal.odb
