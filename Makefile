@@ -49,3 +49,25 @@ scan-flush-%:
 # The same run with chain 1 tied to 0, which must end in SCAN FLUSH FAIL
 scan-broken-%:
 	bash scripts/scan_flush.sh $(SCAN_FLUSH_FLAGS) --break 1 $*
+
+# -----------------------------------------------------------------------------
+# Late change on the released top
+# -----------------------------------------------------------------------------
+
+# make eco-A0, make eco-B0: input buffers at the ports of the frozen final
+# database, in build/bfw_top_eco[/B0] (eco/input_buffers.sh)
+eco-%:
+	bash eco/input_buffers.sh $*
+
+# make handoff-eco-A0, handoff-eco-B0: the hand-off views of the ECO
+# database in build/handoff/A0 and B0, with input slew tables of 5 to 300 ps
+# and a 300 ps limit on every input, as the partitions' views have
+handoff-eco-%:
+	$(FLOW) LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=$* VARIANT=eco THREADS=4 \
+	  HANDOFF=build/handoff/$* HANDOFF_INPUT_SLEWS="5 40 80 160 300" \
+	  -o build/bfw_top_eco$(if $(filter B0,$*),/B0)/6_final.gds handoff
+
+# make input-slew-A0, input-slew-B0 (frozen) and input-slew-eco-A0,
+# input-slew-eco-B0: 300 ps at every data input, no pin over its limit
+input-slew-%:
+	bash scripts/input_slew.sh $*

@@ -27,6 +27,8 @@ top_chain() {
   check counter bash tests/unit/top/counter.sh
   check signoff_bfw_top signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage \
     -j 4 --out "$out/signoff_bfw_top"
+  # the late change's configuration: the top's locked limits, read and compared
+  check signoff_bfw_top_eco signoff run signoff/bfw_top_eco.toml --only lock --out "$out/signoff_bfw_top_eco"
 }
 
 partition_chain() {

@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# bfw_top_eco.toml : sign-off configuration of the top's late change, A0 and B0
+# -----------------------------------------------------------------------------
+# The input-buffer ECO (eco/input_buffers.sh) on the frozen final database of
+# each revision, with the top's locked limits and everything else of
+# bfw_top.toml. B0:
+#   signoff run signoff/bfw_top_eco.toml -D revision=B0 \
+#     -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0
+#
+# The ECO's own target, which no check here measures, is scripts/input_slew.tcl
+# (make input-slew-A0, input-slew-B0 and their -eco forms): with 300 ps at
+# every data input of the block, no pin inside is over its slew limit, so the
+# hand-off views of the ECO databases are written with input slew tables of
+# 5 to 300 ps and a 300 ps max_transition on every input, as the partitions'
+# views are (HANDOFF_INPUT_SLEWS in eco/input_buffers.sh's make targets).
+include  = ["signoff/bfw_top.limits.toml", "signoff/bfw_top.common.toml"]
+name     = "bfw_top_eco_$revision"
+
+[vars]
+revision = "A0"
+results  = "build/bfw_top_eco"
+frozen   = "build/bfw_top"
+
+[files]
+synth = "$frozen/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# The released database is the start; only the input buffers are new. The
+# new buffers (eco_input_*) break none of the kept items, and frozen fails an
+# except that matches no change (a run with except = ["eco_input_*"] on the
+# first trial database failed on that alone), so none is listed.
+[frozen]
+start  = "$frozen/6_final.odb"
+keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the late change adds an input buffer, with repeaters where its wire needs them, at each input port whose first pin inside was over its slew limit with 300 ps at the port (eco/input_buffers.tcl); every other cell, pin, wire of another net, clock tree cell and partition stays where the release put it"
