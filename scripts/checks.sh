@@ -16,6 +16,7 @@ check() {
     failed=$((failed + 1))
     echo "FAIL  $name ($((SECONDS - started)) s)"
     tail -15 "$out/$name.log"
+    return 1
   fi
 }
 

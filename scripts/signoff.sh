@@ -1,15 +1,21 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# signoff.sh : every level to GDS, then sign-off and own checks
+# signoff.sh : every level to GDS, the late change, sign-off and own checks
 # -----------------------------------------------------------------------------
 # Runs side by side where nothing waits on the other: the two partitions
-# (8 and 7 threads), then the two revisions of the top (6 threads each),
-# each followed by its late change (eco/input_buffers.sh), with the
-# partitions' sign-off runs and own checks beside them; then the frozen
-# top's sign-off runs, then the late change's sign-off runs, then the own
-# checks of the late change's databases and its hand-off views. Each line of
-# the results is in build/own_checks/chain_*.txt; the logs are in
-# build/own_checks.
+# (8 and 7 threads); then each revision of the top in a chain of its own
+# (6 threads): its frozen layout, its late change (eco/input_buffers.sh),
+# the late change's sign-off run and its own checks, with the partitions'
+# sign-off runs and own checks beside them; then B0's views against A0's.
+# Each line of the results is in build/own_checks/chain_*.txt; the logs are
+# in build/own_checks.
+#
+# The sign-off runs use SIGNOFF_BAR: --release (unless set), which judges
+# every check and compares the figures with runs/signoff.csv, so a run
+# whose databases differ from the recorded ones fails; --record writes the
+# figures instead, to be committed. The frozen top's configuration
+# (signoff/bfw_top.toml) is not run here: the late change's [frozen] table
+# compares its database with the frozen one.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,8 +23,9 @@ out=build/own_checks
 mkdir -p "$out"
 rm -f "$out"/chain_*.txt
 source scripts/checks.sh
+bar=${SIGNOFF_BAR:---release}
 
-echo "make signoff at $(git rev-parse --short HEAD), started $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
+echo "make signoff at $(git rev-parse --short HEAD) with $bar, started $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 
 top() {
   make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk "$@"
@@ -41,14 +48,13 @@ fi
 top THREADS=4 views > build/top_views.log 2>&1 || { echo "FAIL  partition views"; exit 1; }
 
 # -----------------------------------------------------------------------------
-# Top layout, with the partitions' sign-off beside it
+# Partitions' sign-off, beside the top
 # -----------------------------------------------------------------------------
-# Each sign-off run writes its figures to runs/signoff.csv (--record), to be
-# committed. The top's levels check reads the partitions' runs, which end
-# long before the top's layout.
+# The top's levels check reads the partitions' runs, which end long before
+# the late change's sign-off starts.
 partitions() {
-  check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 3 --record
-  check signoff_analog_weights signoff run signoff/analog_weights.toml -j 3 --record
+  check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 3 "$bar"
+  check signoff_analog_weights signoff run signoff/analog_weights.toml -j 3 "$bar"
   for level in inversion_lane analog_weights; do
     check "floorplan_$level" openroad -python -no_splash -exit scripts/check_floorplan.py build/$level/6_final.odb
     check "scan_flush_$level" bash scripts/scan_flush.sh $level
@@ -56,76 +62,47 @@ partitions() {
   refuse scan_flush_broken bash scripts/scan_flush.sh --break 1 analog_weights
 }
 chain partitions partitions
-# Each revision's frozen layout, then its late change on the final database
-layout() {
-  local revision=$1 log
-  log=build/top_$(tr 'A-Z' 'a-z' <<< "$revision")
-  top REVISION="$revision" THREADS=6 finish > "${log}_flow.log" 2>&1 || { echo "layout"; return 1; }
+
+# -----------------------------------------------------------------------------
+# Each revision: frozen layout, late change, its sign-off and own checks
+# -----------------------------------------------------------------------------
+# The input check must fail on the frozen database, whose test_mode input
+# reads over 490 ps at its first pin with 300 ps at the port, and pass on
+# the late change's.
+revision() {
+  local revision=$1 eco reference=""
+  eco=build/bfw_top_eco
+  if [ "$revision" = B0 ]; then
+    eco=build/bfw_top_eco/B0
+    reference="--reference build/bfw_top_eco/6_final.odb"
+  fi
+  # A0's late change is B0's floorplan reference: B0 waits for this flag
+  check "layout_$revision" top REVISION="$revision" THREADS=6 finish || { touch "$out/eco_$revision.ended"; return 1; }
   echo "top $revision layout ended $(date -u '+%H:%M:%S') UTC"
-  THREADS=6 bash eco/input_buffers.sh "$revision" > "${log}_eco.log" 2>&1 || { echo "ECO"; return 1; }
-  echo "top $revision ECO ended $(date -u '+%H:%M:%S') UTC"
+  check "eco_$revision" env THREADS=6 bash eco/input_buffers.sh "$revision"
+  local status=$?
+  touch "$out/eco_$revision.ended"
+  [ $status -eq 0 ] || return 1
+  echo "top $revision late change ended $(date -u '+%H:%M:%S') UTC"
+  check "signoff_bfw_top_eco_$revision" signoff run signoff/bfw_top_eco.toml -D revision="$revision" \
+    -D results="$eco" -D frozen="${eco/_eco/}" -j 7 "$bar"
+  refuse "input_slew_frozen_$revision" bash scripts/input_slew.sh "$revision"
+  check "input_slew_eco_$revision" bash scripts/input_slew.sh "eco-$revision"
+  if [ "$revision" = B0 ]; then
+    while [ ! -f "$out/eco_A0.ended" ]; do sleep 60; done
+  fi
+  # shellcheck disable=SC2086
+  check "floorplan_bfw_top_eco_$revision" openroad -python -no_splash -exit scripts/check_floorplan.py \
+    "$eco/6_final.odb" $reference
+  check "scan_flush_bfw_top_eco_$revision" bash scripts/scan_flush.sh --netlist "$eco/6_final.v" \
+    --out "build/scan_flush/bfw_top_eco_$revision" bfw_top
+  check "flat_timing_eco_$revision" env TOP_RESULTS="$eco" bash scripts/flat_timing.sh "build/flat_timing/eco_$revision"
+  check "handoff_eco_$revision" make "handoff-eco-$revision"
+  echo "top $revision ended $(date -u '+%H:%M:%S') UTC"
 }
-layout A0 > build/top_a0_status.txt &
-a0=$!
-layout B0 > build/top_b0_status.txt
-b0=$?
-wait $a0
-a0=$?
-cat build/top_a0_status.txt build/top_b0_status.txt
-echo "top layout and ECO ended $(date -u '+%H:%M:%S') UTC (A0 $a0, B0 $b0)"
-if [ $a0 -ne 0 ] || [ $b0 -ne 0 ]; then
-  collect
-  echo "FAIL  top layout or ECO (A0 $a0, B0 $b0)"
-  exit 1
-fi
-collect
-rm -f "$out"/chain_*.txt
-
-# -----------------------------------------------------------------------------
-# Top sign-off, both revisions side by side
-# -----------------------------------------------------------------------------
-chain top_a0 check signoff_bfw_top_A0 signoff run signoff/bfw_top.toml -j 7 --record
-chain top_b0 check signoff_bfw_top_B0 signoff run signoff/bfw_top.toml -D revision=B0 \
-  -D results=build/bfw_top/B0 -j 7 --record
-collect
-rm -f "$out"/chain_*.txt
-
-# -----------------------------------------------------------------------------
-# Sign-off of the late change, both revisions side by side
-# -----------------------------------------------------------------------------
-chain eco_a0 check signoff_bfw_top_eco_A0 signoff run signoff/bfw_top_eco.toml -j 7 --record
-chain eco_b0 check signoff_bfw_top_eco_B0 signoff run signoff/bfw_top_eco.toml -D revision=B0 \
-  -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0 -j 7 --record
-collect
-rm -f "$out"/chain_*.txt
-
-# -----------------------------------------------------------------------------
-# Top's own checks and hand-off views, on the late change's databases
-# -----------------------------------------------------------------------------
-# The input check must fail on the frozen databases, whose test_mode input
-# reads over 490 ps at its first pin with 300 ps at the port.
-top_a0() {
-  refuse input_slew_frozen_A0 bash scripts/input_slew.sh A0
-  check input_slew_eco_A0 bash scripts/input_slew.sh eco-A0
-  check floorplan_bfw_top_eco_A0 openroad -python -no_splash -exit scripts/check_floorplan.py \
-    build/bfw_top_eco/6_final.odb
-  check scan_flush_bfw_top_eco bash scripts/scan_flush.sh --netlist build/bfw_top_eco/6_final.v \
-    --out build/scan_flush/bfw_top_eco bfw_top
-  check flat_timing_eco_A0 env TOP_RESULTS=build/bfw_top_eco bash scripts/flat_timing.sh build/flat_timing/eco_A0
-  check handoff_eco_A0 make handoff-eco-A0
-}
-top_b0() {
-  refuse input_slew_frozen_B0 bash scripts/input_slew.sh B0
-  check input_slew_eco_B0 bash scripts/input_slew.sh eco-B0
-  check floorplan_bfw_top_eco_B0 openroad -python -no_splash -exit scripts/check_floorplan.py \
-    build/bfw_top_eco/B0/6_final.odb --reference build/bfw_top_eco/6_final.odb
-  check scan_flush_bfw_top_eco_B0 bash scripts/scan_flush.sh --netlist build/bfw_top_eco/B0/6_final.v \
-    --out build/scan_flush/bfw_top_eco_B0 bfw_top
-  check flat_timing_eco_B0 env TOP_RESULTS=build/bfw_top_eco/B0 bash scripts/flat_timing.sh build/flat_timing/eco_B0
-  check handoff_eco_B0 make handoff-eco-B0
-}
-chain top_a0 top_a0
-chain top_b0 top_b0
+rm -f "$out"/eco_*.ended
+chain top_a0 revision A0
+chain top_b0 revision B0
 chain four_state check four_state bash scripts/check_four_state.sh "$out/four_state"
 collect
 
