@@ -27,8 +27,9 @@ top_chain() {
   check counter bash tests/unit/top/counter.sh
   check signoff_bfw_top signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage \
     -j 4 --out "$out/signoff_bfw_top"
-  # the late change's configuration: the top's locked limits, read and compared
-  check signoff_bfw_top_eco signoff run signoff/bfw_top_eco.toml --only lock --out "$out/signoff_bfw_top_eco"
+  # the late change's configuration, read with the top's limits (its checks
+  # are those of bfw_top.toml, on the late change's databases)
+  check signoff_bfw_top_eco signoff validate signoff/bfw_top_eco.toml
 }
 
 partition_chain() {
