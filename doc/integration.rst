@@ -14,15 +14,18 @@ described in the Specification and the Interface documents.
 2 Hand-off Views
 ================
 
-``make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0
-handoff`` writes the views of a revision to ``build/handoff/A0`` (and B0
-likewise). The views are written from the final databases of the run
-recorded in ``runs/``. Those of release 1.0 come from the final
-databases of Release 1.0: One Make Signoff From an Empty Build, one
-``make signoff`` from an empty build at 380a10a, in which each level was
-signed off and both revisions' views were built and read back. The
-block's own inputs carry a 100 ps limit in its timing views, since its
-``test_mode`` input has no buffer at the port (Slew-Aware Partition Views, section 5).
+``make handoff-eco-A0`` writes the views of a revision to
+``build/handoff/A0`` (and B0 likewise) from the final database of its late
+change (section 2.1), with input slew tables of 5 to 300 ps and a 300 ps
+limit on every input. Those are the views to integrate. The views of the
+frozen database, ``make -f flow/flow.mk LEVEL=bfw_top
+LEVEL_MK=flow/top/top.mk REVISION=A0 handoff``, limit the block's own
+inputs to 100 ps, since there the ``test_mode`` input drives an INVx1
+211 um from its pin with no buffer (491.6 ps there with 300 ps at the
+pin). The figures of these notes name their run. Release 1.0 (380a10a)
+handed over the frozen views; the views of the late change come from the
+runs of Repeatable Stages and the Input-Buffer Late Change, in
+``runs/``, and are not yet part of a release.
 
 The views of each revision are listed below.
 
@@ -62,7 +65,8 @@ less its driving cells, so that the chip's clock buffers are not counted
 twice (``flow/top/views.tcl``; the partitions' views at the block's own
 level are written the same way). Each data input's setup, hold, recovery
 and removal values are tables over the input's transition at 5, 40, 80, 160
-and 300 ps (the block's own: 5 to 100 ps), written as one model at each
+and 300 ps (the block's own views of a frozen database: 5 to 100 ps),
+written as one model at each
 slew, and each input has the last slew as its ``max_transition``: at
 320 ps the wires behind some of a partition's inputs took the first cells
 over their own 320 ps limit, and the session stops on any such pin. ``write_timing_model`` leaves
@@ -90,6 +94,42 @@ Port                                          Reason
 ``s_axi_bresp[0]``, ``s_axi_rresp[0]``        tied to 0, since a response is OKAY or SLVERR
 ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  unused, since address bits [1:0] are ignored
 ============================================= ==============================================
+
+2.1 Input Buffers of the Late Change
+------------------------------------
+
+With 300 ps at every data input, three inputs of the frozen databases
+took their first pin inside over its 320 ps limit, in both revisions:
+``test_mode`` (an INVx1 211 um from the pin, 491.6 ps in A0),
+``pc_ready`` (its port buffer, placed 72 um from the pin, 332.3 ps) and
+``scan_in[22]`` (a hold buffer 69 um from the pin, 324.1 ps). The late
+change (``make eco-A0``, ``make eco-B0``; ``eco/input_buffers.sh``) puts a
+buffer next to each of their pins, with one repeater on ``test_mode``'s
+wire. No pin, partition, clock tree cell or other cell moves. Besides the
+change's own seven nets, the detailed router redrew the wires of 13 (A0)
+and 16 (B0) clock nets of the trunk taps (in the one read, at its pins);
+their cells and sinks are unchanged, and timing and sign-off pass with them (Repeatable
+Stages and the Input-Buffer Late Change, section 6). Its cells, from the
+runs of that record:
+
+=============== ================= ========== ========================== =======================
+Port            Cell              Master     A0 place (um)              B0 place (um)
+=============== ================= ========== ========================== =======================
+``pc_ready``    ``eco_input_0``   BUFx6f     (204.120, 333.450), 1.4    same
+                                             um from the pin
+``scan_in[22]`` ``eco_input_1``   BUFx2      (1.188, 39.420), 1.2 um    same
+``test_mode``   ``eco_input_2``   BUFx6f     (1.188, 28.350), 1.3 um    same
+``test_mode``   ``eco_input_2_1`` BUFx6f     (1.620, 133.110), halfway  (1.458, 132.300)
+                                             to the INVx1
+=============== ================= ========== ========================== =======================
+
+With the buffers, every data input accepts 300 ps: each buffer's input
+reads 300.1 to 300.3 ps, and no pin of the block is over its limit
+(``scripts/input_slew.tcl``). The closest are the delay cells behind
+``scan_in[21]`` in A0 (310.8 ps) and ``scan_in[20]`` in B0 (317.2 ps),
+against 320 ps. The views of the late change therefore carry 300 ps as the
+``max_transition`` of every input and check tables from 5 to 300 ps, as
+the partitions' views do.
 
 3 Pins, Outline and Layers
 ==========================

@@ -51,3 +51,9 @@ lane-11,inversion_lane,380a10a,release 1.0: one uninterrupted make signoff from 
 analog-15,analog_weights,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 1 h 06 min (0 violations); ECO rounds 1 and 2 edited (29 and 7 hold cells); round 3 clean; GDS at 15:19; signoff run --record and --release: SIGNOFF PASS; utilization 47.9%,+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),release_1_0.rst
 top-a0-13,bfw_top A0,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 19 min; ECO rounds 1 and 2 edited (395 and 22 cells); round 3 put a clock buffer on the far analog_beam_data[26] register; round 4 clean; GDS at 17:01; signoff run --record and --release: SIGNOFF PASS,+19.3 (signoff SS),0,+10.5 (signoff FF),0,0 (router); drc passes,2424.4 (signoff),release_1_0.rst
 top-b0-13,bfw_top B0,380a10a,release 1.0: one uninterrupted make signoff from an empty build: routed in 20 min; ECO rounds 1 to 3 edited (148 and 13 cells and clock buffers for the aclk synchronizer in round 2 and two spine skid registers in round 3); round 4 clean; GDS at 17:19; signoff run --record and --release: SIGNOFF PASS,+29.3 (signoff SS),0,+9.1 (signoff FF),0,0 (router); drc passes,2419.6 (signoff),release_1_0.rst
+top-a0-14,bfw_top A0,3997864,"clock tree to final database from release 1.0's 4_place.odb with mirroring in a session of its own, stage by stage: 5_cts.odb to 6_final.odb and 6_final.v equal to release 1.0's to the checksum (ECO rounds 1 to 3 edited, round 4 clean); GDS equal but for its time stamps; sign-off of top-a0-13 stands",+19.3 (release 1.0 signoff SS),0,+10.5 (release 1.0 signoff FF),0,0 (router); drc passes,2424.4 (signoff),late_change.rst
+top-b0-14,bfw_top B0,3997864,"clock tree to final database from release 1.0's 4_place.odb with mirroring in a session of its own: 5_cts.odb equal to the second clean run's (the trunk pair's other orientation); ECO round 1 routed again (no access point), rounds 1 to 3 edited, round 4 clean; synthesis netlist copied from release 1.0; signoff run --record: SIGNOFF PASS",+30.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2419.5 (signoff),late_change.rst
+top-a0-eco-1,bfw_top A0 late change,before ef79ce7,"input buffers on release 1.0's A0, sized by slew alone (BUFx2 at pc_ready): 4 cells at 3 ports; judged clean; signoff run stopped after frozen failed on an exception that matched no change",+5.7 (flow SS),0,+10.7 (flow),0,,2871.2 (flow),late_change.rst
+top-a0-eco-2,bfw_top A0 late change,ef79ce7,"input buffers on release 1.0's A0, sized by slew and setup slack: BUFx6f at pc_ready, BUFx2 at scan_in[22], two BUFx6f on test_mode; judged clean; signoff run --record: SIGNOFF PASS (frozen 7 of 7)",+19.4 (signoff SS),0,+10.6 (signoff),0,0 (router); drc passes,2424.9 (signoff),late_change.rst
+top-a0-eco-3,bfw_top A0 late change,ef79ce7,"input buffers on top-a0-14: the same 6_final.odb, .v and .spef as top-a0-eco-2, GDS equal but for its time stamps; sign-off of top-a0-eco-2 stands",+19.4 (signoff SS of top-a0-eco-2),0,+10.6,0,0 (router),2424.9,late_change.rst
+top-b0-eco-1,bfw_top B0 late change,ef79ce7,"input buffers on top-b0-14: the same four cells at the same three ports; judged clean; signoff run --record: SIGNOFF PASS (frozen 7 of 7)",+30.1 (signoff SS),0,+9.9 (signoff),0,0 (router); drc passes,2420.0 (signoff),late_change.rst

@@ -18,6 +18,47 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
+**Head is not a release.** Since release 1.0 it makes the flow's stages
+repeat (3997864: cell mirroring in a session of its own) and adds a late
+change on the released top: an input buffer at each input whose first pin
+inside went over its slew limit with 300 ps at the port (`eco/`, with its
+own sign-off configuration `signoff/bfw_top_eco.toml`). Release 1.1, one
+uninterrupted `make signoff` with the late change in it, has not been
+run. Until it is, the figures of head come from the stage-by-stage runs of
+Repeatable Stages and the Input-Buffer Late Change (in `runs/`), made from
+release 1.0's build folder:
+
+- With head's flow, the stages that release 1.0 did not repeat now repeat
+  to the checksum (A0's clock tree in 5 of 5 runs, B0's in 4 of 4, the
+  lane's in 3 of 3), and the lane, analog and A0 stages tried give release 1.0's
+  databases. A0's final database and netlist are release 1.0's to the
+  checksum, and its GDS differs only in its time stamps. B0 differs from
+  its clock tree on: the tie that the mirroring broke either way now
+  always goes the other way.
+- B0 at head (frozen): **SIGNOFF PASS** (`bfw_top_B0`, 29 checks): setup
+  +30.1 ps, hold +10.0 ps, IR drop 1.28% (VDD; VSS 1.02%), 132.3 mW, die
+  125,188.7 um2.
+- Late change, A0: **SIGNOFF PASS** (`bfw_top_eco_A0`, 30 checks, the
+  `[frozen]` table included): setup +19.4 ps, hold +10.6 ps, IR drop
+  1.28%, 132.2 mW. Four cells added at three ports (`test_mode` with one
+  repeater, `pc_ready`, `scan_in[22]`), seven nets routed again.
+- Late change, B0: **SIGNOFF PASS** (`bfw_top_eco_B0`, 30 checks): setup
+  +30.1 ps, hold +9.9 ps, IR drop 1.28%, 132.3 mW. The same four cells at
+  the same three ports.
+- With 300 ps at every data input, no pin of either revision's late change
+  is over its limit (`scripts/input_slew.tcl`: INPUT SLEW PASS), where the
+  frozen databases fail on three inputs (`test_mode` at 491.6 ps in A0).
+  The late change's hand-off views take 300 ps at every input, as the
+  partitions' do, and were read back; B0's against A0's pass 22 of 22.
+  On the late change's databases: floorplan 12 of 12 (A0) and 13 of 13
+  (B0), scan flush 24 of 24 chains in each, flat timing A0 +19.4 ps setup
+  and +16.0 ps hold at SS, +8.4 ps hold at FF, B0 +30.1 / +8.1 / +8.4 ps.
+- The sign-off's `[frozen]` table passes in both revisions: no port,
+  pin, cell place, clock tree cell or sink changed, and only the four
+  buffers were added. Its figure `nets_rerouted` is 20 in A0 and 23 in
+  B0: seven are the change's own, and the rest are clock nets of the
+  trunk taps whose wires the detailed router redrew (see Open).
+
 **Release 1.0 is commit 380a10a.** It was made by one uninterrupted `make
 signoff` on a clean clone of that commit, with an empty build folder and
 nothing set on the command line, followed by `signoff run --release` on
@@ -71,6 +112,7 @@ are those of its `signoff run --record`, in `runs/signoff.csv`.
 | DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | same |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, release run |
 | Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff`, release run |
+| Inputs at 300 ps (late change) | no pin inside over its limit | A0 and B0 pass, closest 310.8 ps (A0) and 317.2 ps (B0) against 320 ps; frozen databases fail on 3 inputs | `scripts/input_slew.tcl`, Repeatable Stages and the Input-Buffer Late Change |
 | Flat timing (all levels linked) | 0 ps | A0 +19.3 ps setup / +16.2 ps hold at SS, +8.4 ps hold at FF; B0 +29.3 / +8.2 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh`, release run |
 | Power | none stated | lane 24.7 mW, analog 25.7 mW, A0 132.2 mW and B0 132.3 mW with their partitions | release run, `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | release run, `signoff run` |
@@ -102,6 +144,19 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Closed
 
+- Repeatable stages (3997864): `optimize_mirroring` gave one of two
+  results in the session that had built the clock tree (two trunk buffers
+  of the top, one lane flop), which is why clean runs of one commit
+  differed. It now runs in a session of its own on the database of the
+  last legal placement (`flow/scripts/mirror.tcl`), where it repeats
+  (Repeatable Stages and the Input-Buffer Late Change, sections 1 and 2).
+- The late change on the released top (`eco/`): input buffers at the
+  three ports whose first pin was over its limit with 300 ps at the port,
+  judged after its route as the closure ECO judges, with a sign-off
+  configuration of its own and the input check that fails on the frozen
+  databases (sections 3 to 5 of the same record). Two runs of it on the
+  same A0 database gave the same database, netlist and GDS (but for its
+  time stamps).
 - Release 1.0 (380a10a): one uninterrupted `make signoff` from an empty
   build gave SIGNOFF PASS on all four names and passing own checks, and
   `signoff run --release` passes on each level (Release 1.0: One Make
@@ -183,7 +238,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   (16 min 15 s, beside the top's ECO and sign-off runs), of 3cba3a9
   (13 min 4 s, beside two sign-off runs), of 8f7e5a7 (13 min 26 s,
   beside the top's two `--release` runs) and of fe821b6 (9 min 59 s, on
-  an idle machine), under the aim of 20 minutes.
+  an idle machine), under the aim of 20 minutes. With the late change's
+  configuration read as well, 13 of 13 passed on a clean clone of
+  3cbc51f (19 min 27 s, beside two sign-off runs).
 
 ### Open
 
@@ -197,16 +254,40 @@ bench of its own (`tests/unit/top/counter.sh`).
   net. Moving such pins to the nearest leaf of their tap after the tree
   was tried at the tree stage only, with no change in slack there; the
   flow does not have that step.
-- The top's clock-tree stage does not repeat exactly between runs with the
-  same inputs and thread count: the release run's databases equal the
-  second clean run's up to placement and differ from `5_cts.odb` on (A0
-  setup +19.3 ps against +23.8 ps). What varies was not read.
+- Release 1.1 has not been run: one uninterrupted `make signoff` on a clean
+  clone at head, with the late change and its sign-off after the frozen
+  tops, then `signoff run --release` on the partitions and on the late
+  change of each revision. `make signoff` now does all of it
+  (`scripts/signoff.sh`); from the parts run here it should take about 5
+  h 15 min.
+- The late change redraws wires it did not aim at: besides its own seven
+  nets, the detailed router rerouted 13 (A0) and 16 (B0) clock nets of
+  the trunk taps, all on the nondefault rule `CTS_NDR_3` (the middle,
+  upper and spine taps' buffers stand about 100 um from any new cell); in the one read, `trunk_clk_tap_west_net`, the ends at
+  the pins moved by 36 nm and 180 nm. The clock tree's cells and sinks are
+  unchanged and the routed judgement and sign-off pass, but the change
+  does not yet meet "no wire of another net moves". Restoring or locking
+  those wires before the route was not tried.
+- B0's frozen database at head is not release 1.0's (its clock tree takes
+  the other side of the mirroring tie); its figures above come from one
+  stage-by-stage run, not from a `make signoff`.
+- The causes of the three inputs over their limit stay in the frozen flow,
+  written down in Repeatable Stages and the Input-Buffer Late Change,
+  section 3: `buffer_ports` leaves out inputs held constant (`test_mode`),
+  global placement moves port buffers away from their pins (`pc_ready`),
+  and scan stitching puts scan-in buffers at the chain's first flop
+  (`scan_in[22]`). The late change mends the result; a re-implementation
+  would fix the cause.
+- Inputs close to their limit at 300 ps after the late change: the delay
+  cell behind `scan_in[20]` in B0 reads 317.2 ps against 320 ps, and the
+  one behind `scan_in[21]` in A0 310.8 ps. They pass; the late change
+  buffers only ports whose first pin is over its limit.
+- The late change sizes its buffers by setup slack on the placement
+  estimate of every net, which reads far below the routed figures (-42.9
+  ps for the chosen BUFx6f at `pc_ready`); it serves only to compare
+  sizes, and the routed judgement then reads +19.9 ps.
 - The lane's hold margin at FF is +1.1 ps (`cfg_lambda[31]` into
   `lambda_q[31]`), met but thin; its ECO edits hold only below 0 ps.
-- The test_mode port drives one INVx1 211 um away with no input buffer:
-  at 300 ps on the port that pin reads 492.6 ps, so the block's hand-off
-  views limit its own inputs to 100 ps. An input buffer at the port is the
-  fix; not built.
 - Four mutants survive the top's bench in both revisions' sign-off runs
   (the check passes on its count): the `count_event[1]` condition of the
   counters' low-half flag (`rtl/top/top_regs.sv`, line 172), and in the
@@ -255,13 +336,17 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command): `signoff run --only lock,design,bench,mutants,coverage` on every level, the four-state reset check, the counters' unit bench, `signoff run --early` on every level, the lane through global placement with its floorplan check |
-| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks; hours |
+| `make signoff` | every level from RTL to GDS, the late change on each revision of the top, `signoff run --release` on the partitions and on each late change (`SIGNOFF_BAR=--record` to record instead), and the project's own checks; hours |
 | `make lane-place`, `make analog-finish` | one level through a stage (`flow/flow.mk`) |
 | `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
 | `bash scripts/flat_timing.sh` | flat timing of the top with each level's netlist and parasitics |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 THREADS=1 SCRIPT=scripts/clock_sinks.tcl script` | each register clock pin's distance from its leaf buffer at the tree stage (a report; `CLOCK_SINKS_TRIAL=1` also tries moving far pins to the nearest leaf) |
 | `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=B0 place` | the top in a revision |
-| `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision, in `build/handoff/A0`, read back |
+| `make -f flow/flow.mk LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0 handoff` | the hand-off views of a revision's frozen database, in `build/handoff/A0`, read back, inputs limited to 100 ps |
+| `make eco-A0`, `make eco-B0` | the late change: input buffers at the ports of the frozen final database, in `build/bfw_top_eco[/B0]`, judged after its route (`eco/input_buffers.sh`) |
+| `make handoff-eco-A0`, `make handoff-eco-B0` | the hand-off views of the late change's database, in `build/handoff/A0` and `B0`, with input slew tables of 5 to 300 ps and a 300 ps limit on every input, read back |
+| `make input-slew-A0`, `make input-slew-eco-B0` | 300 ps at every data input of a frozen (`A0`, `B0`) or changed (`eco-A0`, `eco-B0`) database: each port's first pin against its limit, and `INPUT SLEW PASS` only with no pin over its limit (`scripts/input_slew.tcl`) |
+| `signoff run signoff/bfw_top_eco.toml [-D revision=B0 -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0]` | the late change's sign-off, with the top's locked limits and a `[frozen]` table against the frozen final database |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
 | `bash tests/unit/top/counter.sh` | the register file's counters against plain 32-bit counts (`--break` must fail) |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
