@@ -245,7 +245,7 @@ notes, section 2.1.
 -----------
 
 ``signoff run --record`` of the late change's configuration
-(``signoff/bfw_top_eco.toml``) and of head's frozen B0, each in a folder of
+(``signoff/eco/bfw_top.toml``) and of head's frozen B0, each in a folder of
 its own. A0's late change was signed off on the run on release 1.0's A0,
 whose databases and GDS (but for its time stamps) the run on head's A0
 repeats. The frozen A0 is release 1.0's database, signed off in Release
@@ -266,9 +266,14 @@ bfw_top_eco_B0    SIGNOFF PASS,  +30.1 ps  +9.9 ps  1.28%   132.3 mW 7 of 7
 Checks not applicable in these runs: lock (the folder has no locked
 limits beside it, so nothing was compared), antenna (the kit has none),
 rebuilt (no view listed) and record (figures written, not compared);
-frozen for the frozen B0, which has no start. The lock check passes in the
-repository (``signoff run signoff/bfw_top_eco.toml --only lock``, run by
-CI).
+frozen for the frozen B0, which has no start. In the repository, ``signoff
+run signoff/eco/bfw_top.toml --only lock`` passes 2 of 2 items, the second
+being that the configuration includes the locked ``bfw_top.limits.toml``.
+That item is judged only for a configuration file that bears the limits'
+name: under its first name, ``signoff/bfw_top_eco.toml``, the check had
+the files item alone, so the file was moved to ``signoff/eco/bfw_top.toml``
+after the runs above, which read it, with the same content, under its first
+name. CI reads it with ``signoff validate``.
 
 The ``[frozen]`` table's figures: 4 cells added, 0 removed, 0 resized, 0
 moved, in both revisions, and ``nets_rerouted`` 20 (A0) and 23 (B0). The

@@ -29,7 +29,7 @@ top_chain() {
     -j 4 --out "$out/signoff_bfw_top"
   # the late change's configuration, read with the top's limits (its checks
   # are those of bfw_top.toml, on the late change's databases)
-  check signoff_bfw_top_eco signoff validate signoff/bfw_top_eco.toml
+  check signoff_bfw_top_eco signoff validate signoff/eco/bfw_top.toml
 }
 
 partition_chain() {

@@ -84,7 +84,7 @@ revision() {
   touch "$out/eco_$revision.ended"
   [ $status -eq 0 ] || return 1
   echo "top $revision late change ended $(date -u '+%H:%M:%S') UTC"
-  check "signoff_bfw_top_eco_$revision" signoff run signoff/bfw_top_eco.toml -D revision="$revision" \
+  check "signoff_bfw_top_eco_$revision" signoff run signoff/eco/bfw_top.toml -D revision="$revision" \
     -D results="$eco" -D frozen="${eco/_eco/}" -j 7 "$bar"
   refuse "input_slew_frozen_$revision" bash scripts/input_slew.sh "$revision"
   check "input_slew_eco_$revision" bash scripts/input_slew.sh "eco-$revision"

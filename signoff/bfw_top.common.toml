@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # bfw_top.common.toml : what the top's configurations share
 # -----------------------------------------------------------------------------
-# Included by bfw_top.toml (the frozen top, A0 and B0) and bfw_top_eco.toml
+# Included by bfw_top.toml (the frozen top, A0 and B0) and eco/bfw_top.toml
 # (its late change, A0 and B0), each with the locked bfw_top.limits.toml.
 design   = "designs/bfw_top.json"
 patience = 4

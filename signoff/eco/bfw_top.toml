@@ -1,10 +1,12 @@
 # -----------------------------------------------------------------------------
-# bfw_top_eco.toml : sign-off configuration of the top's late change, A0 and B0
+# eco/bfw_top.toml : sign-off configuration of the top's late change, A0 and B0
 # -----------------------------------------------------------------------------
 # The input-buffer ECO (eco/input_buffers.sh) on the frozen final database of
 # each revision, with the top's locked limits and everything else of
-# bfw_top.toml. B0:
-#   signoff run signoff/bfw_top_eco.toml -D revision=B0 \
+# bfw_top.toml. The file bears the top's name in a folder of its own, so
+# that the lock check holds it to the locked bfw_top.limits.toml: under
+# another file name the check had no limits item to judge. B0:
+#   signoff run signoff/eco/bfw_top.toml -D revision=B0 \
 #     -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0
 #
 # The ECO's own target, which no check here measures, is scripts/input_slew.tcl
@@ -12,7 +14,7 @@
 # every data input of the block, no pin inside is over its slew limit, so the
 # hand-off views of the ECO databases are written with input slew tables of
 # 5 to 300 ps and a 300 ps max_transition on every input, as the partitions'
-# views are (HANDOFF_INPUT_SLEWS in eco/input_buffers.sh's make targets).
+# views are (HANDOFF_INPUT_SLEWS of make handoff-eco-A0 and handoff-eco-B0).
 include  = ["signoff/bfw_top.limits.toml", "signoff/bfw_top.common.toml"]
 name     = "bfw_top_eco_$revision"
 

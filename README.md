@@ -22,7 +22,7 @@ keep-out (red) at the south-west corner, and the pins by interface.
 repeat (3997864: cell mirroring in a session of its own) and adds a late
 change on the released top: an input buffer at each input whose first pin
 inside went over its slew limit with 300 ps at the port (`eco/`, with its
-own sign-off configuration `signoff/bfw_top_eco.toml`). Release 1.1, one
+own sign-off configuration `signoff/eco/bfw_top.toml`). Release 1.1, one
 uninterrupted `make signoff` with the late change in it, has not been
 run. Until it is, the figures of head come from the stage-by-stage runs of
 Repeatable Stages and the Input-Buffer Late Change (in `runs/`), made from
@@ -346,7 +346,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | `make eco-A0`, `make eco-B0` | the late change: input buffers at the ports of the frozen final database, in `build/bfw_top_eco[/B0]`, judged after its route (`eco/input_buffers.sh`) |
 | `make handoff-eco-A0`, `make handoff-eco-B0` | the hand-off views of the late change's database, in `build/handoff/A0` and `B0`, with input slew tables of 5 to 300 ps and a 300 ps limit on every input, read back |
 | `make input-slew-A0`, `make input-slew-eco-B0` | 300 ps at every data input of a frozen (`A0`, `B0`) or changed (`eco-A0`, `eco-B0`) database: each port's first pin against its limit, and `INPUT SLEW PASS` only with no pin over its limit (`scripts/input_slew.tcl`) |
-| `signoff run signoff/bfw_top_eco.toml [-D revision=B0 -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0]` | the late change's sign-off, with the top's locked limits and a `[frozen]` table against the frozen final database |
+| `signoff run signoff/eco/bfw_top.toml [-D revision=B0 -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0]` | the late change's sign-off, with the top's locked limits and a `[frozen]` table against the frozen final database |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
 | `bash tests/unit/top/counter.sh` | the register file's counters against plain 32-bit counts (`--break` must fail) |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
