@@ -286,8 +286,13 @@ upper and spine taps stand about 100 um from any new cell.
 In ``trunk_clk_tap_west_net`` of B0, the one read, the M3 segment at the
 buffer's pin moved from x = 9.333 to 9.369 um and the other end from
 y = 255.735 to 255.915 um, with the taper shapes redrawn. The detailed
-router, run over the whole die for the changed nets, redrew them; why it
-took these nets and no others was not read. Their cells, places and sinks
+router, run over the whole die for the changed nets, redrew them. It does
+the same in the frozen flow's own ECO rounds: between release 1.0's A0
+``6_eco_2.odb`` and ``6_eco_3.odb`` (round 3 added one clock buffer and
+nothing else), 28 nets' wires differ, and the same 13 trunk-tap nets are
+among them. So the redraw comes with every incremental detailed route on
+these nets, not from the input buffers; why the router takes them was not
+read. Their cells, places and sinks
 are unchanged (``clock_tree``: 0 changes), and the routed judgement and
 the sign-off's clock and timing checks pass on the result, but the change
 does not meet "no wire of another net moves". Restoring or locking those

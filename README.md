@@ -239,8 +239,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   (13 min 4 s, beside two sign-off runs), of 8f7e5a7 (13 min 26 s,
   beside the top's two `--release` runs) and of fe821b6 (9 min 59 s, on
   an idle machine), under the aim of 20 minutes. With the late change's
-  configuration read as well, 13 of 13 passed on a clean clone of
-  3cbc51f (19 min 27 s, beside two sign-off runs).
+  configuration read as well, 13 of 13 passed on clean clones of
+  3cbc51f (19 min 27 s, beside two sign-off runs) and of 17f4913 (10 min
+  38 s, beside one layout run).
 
 ### Open
 
@@ -266,8 +267,10 @@ bench of its own (`tests/unit/top/counter.sh`).
   upper and spine taps' buffers stand about 100 um from any new cell); in the one read, `trunk_clk_tap_west_net`, the ends at
   the pins moved by 36 nm and 180 nm. The clock tree's cells and sinks are
   unchanged and the routed judgement and sign-off pass, but the change
-  does not yet meet "no wire of another net moves". Restoring or locking
-  those wires before the route was not tried.
+  does not yet meet "no wire of another net moves". The frozen flow's own
+  ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
+  one clock buffer). Restoring or locking those wires around the route was
+  not tried.
 - B0's frozen database at head is not release 1.0's (its clock tree takes
   the other side of the mirroring tie); its figures above come from one
   stage-by-stage run, not from a `make signoff`.
