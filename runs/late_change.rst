@@ -292,7 +292,13 @@ the same in the frozen flow's own ECO rounds: between release 1.0's A0
 nothing else), 28 nets' wires differ, and the same 13 trunk-tap nets are
 among them. So the redraw comes with every incremental detailed route on
 these nets, not from the input buffers; why the router takes them was not
-read. Their cells, places and sinks
+read. One trial of the late change on release 1.0's A0 marked every other
+routed net (17,424) as fixed (``setWireType FIXED``) and do-not-touch
+before the detailed route: the same 13 nets were redrawn all the same,
+and the route took longer (55 violations after its first pass against 31,
+and stubborn-tile passes to reach 0). The trial is not in the script.
+What rewrites these nets, the router or a step around it, is the next
+thing to read. Their cells, places and sinks
 are unchanged (``clock_tree``: 0 changes), and the routed judgement and
 the sign-off's clock and timing checks pass on the result, but the change
 does not meet "no wire of another net moves". Restoring or locking those

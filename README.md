@@ -269,8 +269,8 @@ bench of its own (`tests/unit/top/counter.sh`).
   unchanged and the routed judgement and sign-off pass, but the change
   does not yet meet "no wire of another net moves". The frozen flow's own
   ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
-  one clock buffer). Restoring or locking those wires around the route was
-  not tried.
+  one clock buffer). Marking every other net fixed and do-not-touch before
+  the route did not keep them (one trial); restoring them was not tried.
 - B0's frozen database at head is not release 1.0's (its clock tree takes
   the other side of the mirroring tie); its figures above come from one
   stage-by-stage run, not from a `make signoff`.
