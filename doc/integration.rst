@@ -22,10 +22,10 @@ frozen database, ``make -f flow/flow.mk LEVEL=bfw_top
 LEVEL_MK=flow/top/top.mk REVISION=A0 handoff``, limit the block's own
 inputs to 100 ps, since there the ``test_mode`` input drives an INVx1
 211 um from its pin with no buffer (491.6 ps there with 300 ps at the
-pin). The figures of these notes name their run. Release 1.0 (380a10a)
-handed over the frozen views; the views of the late change come from the
-runs of Repeatable Stages and the Input-Buffer Late Change, in
-``runs/``, and are not yet part of a release.
+pin). The figures of these notes name their run. Release 1.1 (5ba1224)
+hands over the views of the late change, built in its release run
+(Release 1.1: The Input-Buffer Late Change From an Empty Build, in
+``runs/``); release 1.0 (380a10a) handed over the frozen views.
 
 The views of each revision are listed below.
 
@@ -110,7 +110,7 @@ change's own seven nets, the detailed router redrew the wires of 13 (A0)
 and 16 (B0) clock nets of the trunk taps (in the one read, at its pins);
 their cells and sinks are unchanged, and timing and sign-off pass with them (Repeatable
 Stages and the Input-Buffer Late Change, section 6). Its cells, from the
-runs of that record:
+release 1.1 run (the same as in the runs of that record):
 
 =============== ================= ========== ========================== =======================
 Port            Cell              Master     A0 place (um)              B0 place (um)
@@ -653,7 +653,10 @@ Block               1         132.2 (A0), 132.3 (B0)
 
 The figures come from the sign-off runs of Release 1.0: One Make Signoff
 From an Empty Build, section 4 (the top's power with its partitions, less the
-partitions' own runs, gives the top logic's). Power and IR drop are
+partitions' own runs, gives the top logic's). The sign-off runs of the
+release 1.1 run (Release 1.1: The Input-Buffer Late Change From an Empty
+Build, section 5) read the same figures for the partitions and for both
+late changes. Power and IR drop are
 estimates, as stated in section 9.
 
 9 Estimates

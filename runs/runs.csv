@@ -57,3 +57,9 @@ top-a0-eco-1,bfw_top A0 late change,before ef79ce7,"input buffers on release 1.0
 top-a0-eco-2,bfw_top A0 late change,ef79ce7,"input buffers on release 1.0's A0, sized by slew and setup slack: BUFx6f at pc_ready, BUFx2 at scan_in[22], two BUFx6f on test_mode; judged clean; signoff run --record: SIGNOFF PASS (frozen 7 of 7)",+19.4 (signoff SS),0,+10.6 (signoff),0,0 (router); drc passes,2424.9 (signoff),late_change.rst
 top-a0-eco-3,bfw_top A0 late change,ef79ce7,"input buffers on top-a0-14: the same 6_final.odb, .v and .spef as top-a0-eco-2, GDS equal but for its time stamps; sign-off of top-a0-eco-2 stands",+19.4 (signoff SS of top-a0-eco-2),0,+10.6,0,0 (router),2424.9,late_change.rst
 top-b0-eco-1,bfw_top B0 late change,ef79ce7,"input buffers on top-b0-14: the same four cells at the same three ports; judged clean; signoff run --record: SIGNOFF PASS (frozen 7 of 7)",+30.1 (signoff SS),0,+9.9 (signoff),0,0 (router); drc passes,2420.0 (signoff),late_change.rst
+lane-12,inversion_lane,5ba1224,"release 1.1: one uninterrupted make signoff from an empty build: every stage database equal to lane-11's (release 1.0) to the checksum; routed in 1 h 37 min (0 violations); ECO round 1 clean; signoff run --release: SIGNOFF PASS, figures equal to lane-11's",+15.0 (signoff SS),0,+1.1 (signoff FF),0,0 (router); drc passes,8071.1 (signoff),release_1_1.rst
+analog-16,analog_weights,5ba1224,"release 1.1: one uninterrupted make signoff from an empty build: every stage database equal to analog-15's (release 1.0) to the checksum; routed in 1 h 27 min (0 violations); ECO rounds 1 and 2 edited (29 and 7 hold buffers), round 3 clean; signoff run --release: SIGNOFF PASS, figures equal to analog-15's",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),release_1_1.rst
+top-a0-15,bfw_top A0,5ba1224,"release 1.1, frozen top: every stage database to 6_final.odb and 6_final.v equal to top-a0-13's (release 1.0) to the checksum, GDS but for its time stamps; routed in 23 min; ECO rounds 1 to 3 edited, round 4 clean; not signed off by itself (the late change's frozen table compares with it)",+19.7 (flow SS),0,+10.5 (flow),0,0 (router),,release_1_1.rst
+top-b0-15,bfw_top B0,5ba1224,"release 1.1, frozen top: every stage database to 6_final.odb and 6_final.v equal to top-b0-14's to the checksum, GDS but for its time stamps; routed in 24 min; ECO rounds 1 to 3 edited, round 4 clean; not signed off by itself (the late change's frozen table compares with it)",+30.1 (flow SS),0,+10.3 (flow),0,0 (router),,release_1_1.rst
+top-a0-eco-4,bfw_top A0 late change,5ba1224,"release 1.1: input buffers on top-a0-15 in the run: BUFx6f at pc_ready, BUFx2 at scan_in[22], two BUFx6f on test_mode, 7 nets routed again (nets_rerouted 20); judged clean; 6_final.odb and .v equal to top-a0-eco-2's; signoff run --release: SIGNOFF PASS (31 checks, frozen 7 of 7)",+19.4 (signoff SS),0,+10.6 (signoff FF),0,0 (router); drc passes,2424.9 (signoff),release_1_1.rst
+top-b0-eco-2,bfw_top B0 late change,5ba1224,"release 1.1: input buffers on top-b0-15 in the run: the same four cells at the same three ports, 7 nets routed again (nets_rerouted 23); judged clean; 6_final.odb and .v equal to top-b0-eco-1's; signoff run --release: SIGNOFF PASS (31 checks, frozen 7 of 7)",+30.1 (signoff SS),0,+9.9 (signoff FF),0,0 (router); drc passes,2420.0 (signoff),release_1_1.rst

@@ -18,80 +18,61 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-**Head is not a release.** Since release 1.0 it makes the flow's stages
-repeat (3997864: cell mirroring in a session of its own) and adds a late
-change on the released top: an input buffer at each input whose first pin
-inside went over its slew limit with 300 ps at the port (`eco/`, with its
-own sign-off configuration `signoff/eco/bfw_top.toml`). Release 1.1, one
-uninterrupted `make signoff` with the late change in it, has not been
-run. Until it is, the figures of head come from the stage-by-stage runs of
-Repeatable Stages and the Input-Buffer Late Change (in `runs/`), made from
-release 1.0's build folder:
-
-- With head's flow, the stages that release 1.0 did not repeat now repeat
-  to the checksum (A0's clock tree in 5 of 5 runs, B0's in 4 of 4, the
-  lane's in 3 of 3), and the lane, analog and A0 stages tried give release 1.0's
-  databases. A0's final database and netlist are release 1.0's to the
-  checksum, and its GDS differs only in its time stamps. B0 differs from
-  its clock tree on: the tie that the mirroring broke either way now
-  always goes the other way.
-- B0 at head (frozen): **SIGNOFF PASS** (`bfw_top_B0`, 29 checks): setup
-  +30.1 ps, hold +10.0 ps, IR drop 1.28% (VDD; VSS 1.02%), 132.3 mW, die
-  125,188.7 um2.
-- Late change, A0: **SIGNOFF PASS** (`bfw_top_eco_A0`, 30 checks, the
-  `[frozen]` table included): setup +19.4 ps, hold +10.6 ps, IR drop
-  1.28%, 132.2 mW. Four cells added at three ports (`test_mode` with one
-  repeater, `pc_ready`, `scan_in[22]`), seven nets routed again.
-- Late change, B0: **SIGNOFF PASS** (`bfw_top_eco_B0`, 30 checks): setup
-  +30.1 ps, hold +9.9 ps, IR drop 1.28%, 132.3 mW. The same four cells at
-  the same three ports.
-- With 300 ps at every data input, no pin of either revision's late change
-  is over its limit (`scripts/input_slew.tcl`: INPUT SLEW PASS), where the
-  frozen databases fail on three inputs (`test_mode` at 491.6 ps in A0).
-  The late change's hand-off views take 300 ps at every input, as the
-  partitions' do, and were read back; B0's against A0's pass 22 of 22.
-  On the late change's databases: floorplan 12 of 12 (A0) and 13 of 13
-  (B0), scan flush 24 of 24 chains in each, flat timing A0 +19.4 ps setup
-  and +16.0 ps hold at SS, +8.4 ps hold at FF, B0 +30.1 / +8.1 / +8.4 ps.
-- The sign-off's `[frozen]` table passes in both revisions: no port,
-  pin, cell place, clock tree cell or sink changed, and only the four
-  buffers were added. Its figure `nets_rerouted` is 20 in A0 and 23 in
-  B0: seven are the change's own, and the rest are clock nets of the
-  trunk taps whose wires the detailed router redrew (see Open).
-
-**Release 1.0 is commit 380a10a.** It was made by one uninterrupted `make
+**Release 1.1 is commit 5ba1224.** It was made by one uninterrupted `make
 signoff` on a clean clone of that commit, with an empty build folder and
-nothing set on the command line, followed by `signoff run --release` on
-each level (Release 1.0: One Make Signoff From an Empty Build, in
-`runs/`). The run started at 13:37 UTC and ended at 18:09 UTC (4 h 32
-min), with 19 steps passed and 0 failed. Every level has SIGNOFF PASS from
-`signoff run --record` in the run and from `signoff run --release` on the
-same databases, and every own check passes on them. `signoff/pending` is
-empty.
+nothing set on the command line (Release 1.1: The Input-Buffer Late Change
+From an Empty Build, in `runs/`). The run started at 05:26 UTC and ended
+at 11:24 UTC (5 h 58 min), with 27 steps passed and 0 failed. It laid
+out every level, made the late change on each revision's frozen top (an
+input buffer at each input whose first pin inside went over its limit with
+300 ps at the port, `eco/`), and ran every sign-off with `signoff run
+--release`, which judges every check and compares each figure with
+`runs/signoff.csv`. `signoff/pending` is empty.
 
-- Inversion lane: **SIGNOFF PASS**: setup +15.0 ps (SS), hold +1.1 ps
-  (FF), IR drop 0.37% (VDD), 24.7 mW. Floorplan 7 of 7, scan flush 4 of 4
-  chains.
-- Analog partition: **SIGNOFF PASS**: setup +13.1 ps, hold +10.0 ps, IR
-  drop 0.62% (VSS), 25.7 mW. Floorplan 7 of 7 (utilization 47.9%), scan
-  flush 4 of 4 chains.
-- Top A0: **SIGNOFF PASS**: setup +19.3 ps, hold +10.5 ps, IR drop 1.28%
-  (VDD; VSS 1.02%), 132.2 mW, die 131,777.7 um2. Flat timing passes,
-  floorplan 12 of 12, scan flush 24 of 24 chains.
-- Top B0: **SIGNOFF PASS**: setup +29.3 ps, hold +9.1 ps, IR drop 1.28%
-  (VDD; VSS 1.02%), 132.3 mW, die 125,188.7 um2. Flat timing passes,
-  floorplan against A0 13 of 13, scan flush 24 of 24 chains.
-- Hand-off views of both revisions were built in the run from these
-  databases and read back (GDS, LEF abstract, Liberty at SS, TT and FF,
-  netlists, SPEF, SDC of each mode, pin order), and B0's views against
-  A0's pass 22 of 22.
+- Inversion lane: **SIGNOFF PASS** (27 checks): setup +15.0 ps (SS), hold
+  +1.1 ps (FF), IR drop 0.37% (VDD), 24.7 mW. Floorplan 7 of 7, scan flush
+  4 of 4 chains.
+- Analog partition: **SIGNOFF PASS** (27 checks): setup +13.1 ps, hold
+  +10.0 ps, IR drop 0.62% (VSS), 25.7 mW. Floorplan 7 of 7 (utilization
+  47.9%), scan flush 4 of 4 chains.
+- Top A0 with the late change (`bfw_top_eco_A0`): **SIGNOFF PASS** (31
+  checks, the `[frozen]` table against the frozen top included): setup
+  +19.4 ps, hold +10.6 ps, IR drop 1.28% (VDD; VSS 1.02%), 132.2 mW, die
+  131,777.7 um2. Flat timing passes, floorplan 12 of 12, scan flush 24 of
+  24 chains.
+- Top B0 with the late change (`bfw_top_eco_B0`): **SIGNOFF PASS** (31
+  checks): setup +30.1 ps, hold +9.9 ps, IR drop 1.28% (VDD; VSS 1.02%),
+  132.3 mW, die 125,188.7 um2. Flat timing passes, floorplan against A0 13
+  of 13, scan flush 24 of 24 chains.
+- Inputs: every input of either revision takes 300 ps at its port with no
+  pin inside over its limit (`scripts/input_slew.tcl`: INPUT SLEW PASS;
+  closest 310.8 ps in A0 (`scan_in[21]`) and 317.2 ps in B0 (`scan_in[20]`), against 320 ps).
+  The late change buffered the three inputs that failed on the frozen
+  tops: `test_mode` (a BUFx6f at the pin and a BUFx6f repeater), `pc_ready`
+  (BUFx6f) and `scan_in[22]` (BUFx2), four cells in each revision, seven
+  nets routed again besides the clock nets under Open.
+- Hand-off views of both revisions come from the late change's databases
+  and limit every input to 300 ps, with check tables over 5 to 300 ps, as
+  the partitions' do (before: 100 ps). They were built in the run and read
+  back (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC of
+  each mode, pin order), and B0's views against A0's pass 22 of 22.
+- Every level repeats: the partitions' and A0's frozen databases are
+  release 1.0's to the checksum (GDS but for its time stamps), B0's and
+  both late changes' those of the stage-by-stage runs that their
+  sign-off figures were recorded from.
+
+**Release 1.0 is commit 380a10a** (Release 1.0: One Make Signoff From an
+Empty Build): the same partitions and A0 frozen top, B0 with the other
+side of a mirroring tie in its clock tree (setup +29.3 ps, hold +9.1 ps),
+and hand-off views that limit every input to 100 ps.
 
 No level or target is left unsigned. What stays open, with its figure
-and cause, is under Open. The acceptance of the B0 abstract by the north neighbor's
-owner is outside this repository.
+and cause, is under Open. The acceptance of the B0 abstract by the north
+neighbor's owner is outside this repository.
 
-Figures name their run. "Release run" is the run above. Sign-off figures
-are those of its `signoff run --record`, in `runs/signoff.csv`.
+Figures name their run. "Release run" is the release 1.1 run above.
+Sign-off figures are its `signoff run --release` runs', which equal the
+recorded ones in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,9 +80,9 @@ are those of its `signoff run --record`, in `runs/signoff.csv`.
 | Beam request to first element word | 11 cycles | 9 | same |
 | Setup / hold, lane | 0 ps | +15.0 ps (SS) / +1.1 ps (FF) | release run, SIGNOFF PASS |
 | Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | same |
-| Setup / hold, top A0 | 0 ps | +19.3 ps (SS) / +10.5 ps (FF) | same |
-| Setup / hold, top B0 | 0 ps | +29.3 ps (SS) / +9.1 ps (FF) | same |
-| Clock slew at TT | 60 ps | lane 44.5 ps, analog 40.8 ps, A0 40.4 ps, B0 37.1 ps | same, clocks |
+| Setup / hold, top A0 (late change) | 0 ps | +19.4 ps (SS) / +10.6 ps (FF) | same (`bfw_top_eco_A0`) |
+| Setup / hold, top B0 (late change) | 0 ps | +30.1 ps (SS) / +9.9 ps (FF) | same (`bfw_top_eco_B0`) |
+| Clock slew at TT | 60 ps | lane 44.5 ps, analog 40.8 ps, A0 40.4 ps, B0 37.3 ps | same, clocks |
 | Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | same, goals |
 | Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, release run |
 | SLVT share | at most 32% | lane 6.6%, analog 7.5%, A0 7.6%, B0 7.4% | same |
@@ -111,9 +92,9 @@ are those of its `signoff run --record`, in `runs/signoff.csv`.
 | Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.62%, A0 and B0 1.28% (VDD; VSS 1.02%) | release run, `signoff run` |
 | DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | same |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, release run |
-| Hand-off views | read back without a missing pin or arc | A0 pass, B0 pass | `make ... handoff`, release run |
-| Inputs at 300 ps (late change) | no pin inside over its limit | A0 and B0 pass, closest 310.8 ps (A0) and 317.2 ps (B0) against 320 ps; frozen databases fail on 3 inputs | `scripts/input_slew.tcl`, Repeatable Stages and the Input-Buffer Late Change |
-| Flat timing (all levels linked) | 0 ps | A0 +19.3 ps setup / +16.2 ps hold at SS, +8.4 ps hold at FF; B0 +29.3 / +8.2 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh`, release run |
+| Hand-off views | read back without a missing pin or arc; every input at 300 ps | A0 pass, B0 pass, 300 ps on every input | `make handoff-eco-A0`, `-B0`, release run |
+| Inputs at 300 ps | no pin inside over its limit | A0 and B0 pass, closest 310.8 ps (A0) and 317.2 ps (B0) against 320 ps; the frozen tops fail on 3 inputs (`test_mode` 491.6 ps in A0) | `scripts/input_slew.tcl`, release run |
+| Flat timing (all levels linked) | 0 ps | A0 +19.4 ps setup / +16.0 ps hold at SS, +8.4 ps hold at FF; B0 +30.1 ps / +8.1 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh` on the late change, release run |
 | Power | none stated | lane 24.7 mW, analog 25.7 mW, A0 132.2 mW and B0 132.3 mW with their partitions | release run, `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | release run, `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
@@ -124,8 +105,12 @@ a 10% derate and are estimates.
 ![lane](doc/images/inversion_lane_final.png) ![analog](doc/images/analog_weights_final.png)
 
 The final lane (80 x 229.5 um) and analog partition (119.3 x 94.5 um),
-and below the final A0 and B0, all from the release run's `6_final.odb`,
-top cells blue, partitions outlined.
+and below the final A0 and B0, top cells blue, partitions outlined. The
+partitions' pictures were drawn from release 1.0's `6_final.odb`, which
+the release 1.1 run rebuilt to the checksum; A0's and B0's, drawn again
+from the late change's `6_final.odb` of the release 1.1 run
+(`flow/scripts/image.tcl` and `image.py`), came out the same, byte for
+byte, as release 1.0's: four buffers do not show at this scale.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
@@ -144,6 +129,19 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Closed
 
+- Release 1.1 (5ba1224): one uninterrupted `make signoff` from an empty
+  build, with the late change on each revision after the frozen tops and
+  every sign-off run with `--release`, passed all its steps: SIGNOFF PASS
+  on the lane, the analog partition and both late changes, the input check
+  refused on the frozen tops and passed on the late changes, and the
+  hand-off views come from the late changes' databases with 300 ps on
+  every input (Release 1.1: The Input-Buffer Late Change From an Empty
+  Build). Every stage database of the run has the checksum of its
+  reference: release 1.0's for the partitions and A0's frozen top, and
+  for B0 and both late changes those of the runs whose sign-off figures
+  were recorded. So the lane's detailed route and ECO, not run again at
+  head before, repeat too, and B0's figures now come from a `make
+  signoff`.
 - Repeatable stages (3997864): `optimize_mirroring` gave one of two
   results in the session that had built the clock tree (two trunk buffers
   of the top, one lane flop), which is why clean runs of one commit
@@ -255,12 +253,6 @@ bench of its own (`tests/unit/top/counter.sh`).
   net. Moving such pins to the nearest leaf of their tap after the tree
   was tried at the tree stage only, with no change in slack there; the
   flow does not have that step.
-- Release 1.1 has not been run: one uninterrupted `make signoff` on a clean
-  clone at head, with the late change and its sign-off after the frozen
-  tops, then `signoff run --release` on the partitions and on the late
-  change of each revision. `make signoff` now does all of it
-  (`scripts/signoff.sh`); from the parts run here it should take about 5
-  h 15 min.
 - The late change redraws wires it did not aim at: besides its own seven
   nets, the detailed router rerouted 13 (A0) and 16 (B0) clock nets of
   the trunk taps, all on the nondefault rule `CTS_NDR_3` (the middle,
@@ -271,9 +263,6 @@ bench of its own (`tests/unit/top/counter.sh`).
   ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
   one clock buffer). Marking every other net fixed and do-not-touch before
   the route did not keep them (one trial); restoring them was not tried.
-- B0's frozen database at head is not release 1.0's (its clock tree takes
-  the other side of the mirroring tie); its figures above come from one
-  stage-by-stage run, not from a `make signoff`.
 - The causes of the three inputs over their limit stay in the frozen flow,
   written down in Repeatable Stages and the Input-Buffer Late Change,
   section 3: `buffer_ports` leaves out inputs held constant (`test_mode`),
