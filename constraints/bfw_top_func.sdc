@@ -17,6 +17,16 @@ create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_port
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The chip's tree may bring aclk to its pin up to 50 ps before or after clk
+# (Integration Notes, section 4). Paths between the two clocks take that
+# offset on top of their uncertainty, in both directions and for both checks.
+set aclk_offset 50
+
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $aclk_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold  [expr {8 + $aclk_offset}]
+}
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------

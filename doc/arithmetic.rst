@@ -149,7 +149,7 @@ The pivot d(j) = l(j,j)² is taken from the accumulator as X = acc 2\ :sup:`30` 
 
    m = T - round(S f / 2\ :sup:`10`),   e = z + 1,
 
-so that 1/sqrt(d) = m 2\ :sup:`e-15`. T is 2\ :sup:`14`/sqrt(x) at the start of the segment, lowered by half the largest chord error, and S is the drop of 2\ :sup:`14`/sqrt(x) over the segment (at most 500). The table is ``rtl/lane/lane_rsqrt_table.sv``, written by ``python3 -m bfw_model.rsqrt`` from model/. The largest relative error is 9.0 x 10\ :sup:`-5` (about 1.5 LSB of m), checked for every X below 5,000 and 200,000 random X.
+so that 1/sqrt(d) = m 2\ :sup:`e-15`. T is 2\ :sup:`14`/sqrt(x) at the start of the segment, lowered by half the largest chord error, and S is the drop of 2\ :sup:`14`/sqrt(x) over the segment (at most 500). Both are rounded to the nearest integer, and T is at most 2\ :sup:`15` - 1. The table is ``rtl/lane/lane_rsqrt_table.sv``, written by ``python3 -m bfw_model.rsqrt`` from model/. The largest relative error is 9.0 x 10\ :sup:`-5` (about 1.5 LSB of m), checked for every X below 5,000 and 200,000 random X.
 
 The unit has six stages, each one register: clamp, normalize (pair leading-zero count and shift), table, two 10 x 5 partial products of S f, their sum rounded to the correction, subtract. The pivot registers (eight mantissas and exponents) take the result six clock edges after the accumulator takes the pivot. The largest exponent is kept in a register as the pivots arrive, and pivot 0 restarts it, so F is ready one cycle after the last pivot is written.
 
@@ -216,7 +216,7 @@ At an RMS of 2\ :sup:`9` the precoder exceeds the ±8 output range and saturates
 
 Every lane port is registered at the port. The lane asserts ``est_ready`` only while the fill bank has room for the beat that may be taken in the current cycle and one more, because the lane sees the outcome one cycle later. A subband is 32 beats. ``est_abort`` discards the partial subband being written and increments ``sts_drops`` (a pulse with no partial subband is ignored). A beat that arrives with the abort starts the next subband.
 
-The two banks swap when the compute bank has been read for the last time, the fill bank holds at least one complete subband and the writer is between subbands. The compute bank counts as read when the last estimate read of its last subband is issued, which is 256 cycles before that subband's precoder phase ends. λ is taken from ``cfg_lambda`` when a subband's Gram phase starts.
+The two banks swap when the compute bank has been read for the last time and the fill bank holds at least one complete subband. If the writer is within a subband at that point, it is held until no beat is in flight, and its n beats are copied to slot 0 of the new fill bank, each read from the old bank and written three cycles later. ``est_ready`` rises again n + 5 cycles after the swap, and the sequencer can start n + 1 cycles after it. The compute bank counts as read when the last estimate read of its last subband is issued, which is 256 cycles before that subband's precoder phase ends. λ is taken from ``cfg_lambda`` when a subband's Gram phase starts.
 
 The precoder buffer holds one whole precoder of 32 beats. A precoder is sent only when all its beats are in the buffer, one beat a cycle through a register slice at the port, so with ``pc_ready`` held high it leaves in 32 cycles. The buffer gives the sequencer one credit per precoder entry (128 after reset) and returns four with every beat sent, and the sequencer holds back the precoder phase while no credit is left.
 

@@ -38,8 +38,9 @@ the result names the run that passed. The findings are listed below.
        subband over both banks or wrote into the bank being read. A stream
        cut short after 20 beats shifted every later subband of the lane.
      - high
-     - Banks swap only between subbands. A tag change before beat 32 drops
-       the partial subband and counts it.
+     - A subband still open at a swap is copied whole to the new fill bank
+       (F3). A tag change before beat 32 drops the partial subband and
+       counts it.
      - ``bank_swap``
      - passes, bench at 840612d
    * - R3
@@ -177,7 +178,8 @@ through it. Each is listed below with its fix.
 ================
 
 Runs of the full design found two more faults in the implementation of the
-plan. They are listed below in the same form.
+plan, and cases worked later against the released design found three more.
+They are listed below in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,31 @@ plan. They are listed below in the same form.
        held for its four beats.
      - ``beam_rewrite``
      - passes, bench at 840612d
+   * - F3
+     - Two whole subbands of tag 0x9B, then 10 beats of a third of the same
+       tag, and the source pauses. The banks swapped only with the writer
+       between subbands, so the second precoder waited behind the open
+       subband, and at the end of the sustained workload 7 of 64 precoders
+       waited behind a 65th subband cut short.
+     - high
+     - At a swap the open subband is copied to slot 0 of the new fill bank,
+       and the writer continues it there.
+     - ``bank_swap``
+     - passes, bench at the commit that makes the copy
+   * - F4
+     - ``aclk`` earlier than ``clk`` at the pins by more than the hold slack
+       of the hand-off toggle stopped every register access, and nothing
+       budgeted that offset.
+     - medium
+     - The chip keeps the two pins within 50 ps, and the func SDC adds that
+       to every path between the clocks.
+     - flat timing, sign-off
+     - see the run record
+   * - F5
+     - Reserved beam bits [31:22] filled 60 flops down the central channel
+       into analog inputs that nothing reads.
+     - low
+     - The beam port register drops them, and the analog inputs are tied
+       to 0.
+     - ``reserved_bits.sh``
+     - passes on the same commit

@@ -85,14 +85,16 @@ cover a signal pin on its layer or lie in the keep-out below M6. OpenSTA
 reads each timing view with the cell and partition views of its corner.
 Its pins must match the netlist's ports, and the func SDC is read both
 against an instance of the block and against the netlist. Every port has a
-timing arc except the seven listed below.
+timing arc except the 17 listed below.
 
 ============================================= ==============================================
 Port                                          Reason
 ============================================= ==============================================
 ``test_mode``                                 held at 0 in func
-``s_axi_bresp[0]``, ``s_axi_rresp[0]``        tied to 0, since a response is OKAY or SLVERR
+``s_axi_bresp[0]``, ``s_axi_rresp[0]``        0 in every response, since a response is OKAY
+                                              or SLVERR, and tied to 0 by synthesis
 ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  unused, since address bits [1:0] are ignored
+``beam_data[31:22]``                          unused, since the reserved bits are ignored
 ============================================= ==============================================
 
 2.1 Input Buffers of the Late Change
@@ -177,16 +179,19 @@ Source           the chip                 ``clk`` divided by two outside
                                           the block, synchronously
 Phase at the pin reference for ``aclk``   rises with every second rising
                                           edge of ``clk``
+Offset at the    reference                within 50 ps of ``clk``, early
+pin                                       or late
 Uncertainty      30 ps setup, 8 ps hold   30 ps setup, 8 ps hold
 Derate           5% early and late        5% early and late
 ================ ======================== ==================================
 
 The SDC declares ``aclk`` as a divide-by-two generated clock of the ``clk``
-pin, with no offset between the two pins. Any offset that the chip's clock
-tree adds between them is not budgeted and is taken directly from the
-paths between the domains, which are timed over one ``clk`` period. The
-timing views give the insertion delay behind each clock pin, so the chip's
-tree can be balanced to it.
+pin. The chip's clock tree must hold the offset between the two pins to the
+figure in the table. The func SDC adds it to the uncertainty of every path
+between the two clocks (80 ps setup and 58 ps hold), in both directions,
+and the block is signed off and timed flat with it. The timing
+views give the insertion delay behind each clock pin, so the chip's tree
+can be balanced to it.
 
 5 Resets
 ========

@@ -16,8 +16,8 @@ Port                 Dir   Width Clock              Edge   Budget
 ==================== ===== ===== ================== ====== =========
 ``clk``              in    1                        west
 ``aclk``             in    1                        west
-``rst_n``            in    1     ``clk``, async     west   410
-``aresetn``          in    1     ``aclk``, async    west   410
+``rst_n``            in    1     ``clk``, async     west   1,017.25
+``aresetn``          in    1     ``aclk``, async    west   1,017.25
 ``scan_en``          in    1     static             west   410
 ``test_mode``        in    1     static             west   410
 ``scan_in``          in    24    ``clk``, [23]      west   410
@@ -58,10 +58,13 @@ Port                 Dir   Width Clock              Edge   Budget
 
 A budget is the external delay that the SDC sets in func, as input delay or
 maximum output delay, counted from the mean clock arrival at the registers
-of the port's clock. The AXI4-Lite budget is part of the 2,034.5 ps
-``aclk`` period. The minimum external delay is 0 on every port. Inputs are
-driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. In shift every port
-gets an external delay of 2 ns of the 10 ns period. The slave has no AxPROT
+of the port's clock. The reset pins have no external delay, and their
+budget is the maximum delay from the pin to its synchronizer, one ``clk``
+period. The AXI4-Lite budget is part of the 2,034.5 ps ``aclk`` period.
+The minimum external delay is 0 on every port. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. In shift the reset pins,
+``scan_en`` and ``test_mode`` are held constant, and every other port gets
+an external delay of 2 ns of the 10 ns period. The slave has no AxPROT
 ports. The scan bit allocation is given in Specification, section 5.
 
 2 Transfers
@@ -165,7 +168,7 @@ Address             Name          Access  Reset         Content
 0x0008              STATUS        RO      0             [3:0] lane busy, [4] analog busy
 0x0010 to 0x001C    DROPS0 to 3   RO      0             [15:0] partial subbands dropped by
                                                         lane 0 to 3, wrapping
-0x0020              SUBBANDS      RO      0             subbands opened at ``est_*``
+0x0020              SUBBANDS      RO      0             subbands opened
 0x0024              PRECODERS     RO      0             precoders sent at ``pc_*``
 0x0028              BEAMS         RO      0             beam requests accepted at ``beam_*``
 0x4000 to 0x7FFF    CODEBOOK      RW                    codebook window, section 5
@@ -179,15 +182,39 @@ in the ``clk`` domain and is reset by ``rst_n`` alone. A read returns the
 value that the next Gram phase to start will latch. Lane busy bit k is 1
 while lane k stores, computes or sends any subband. Analog busy is 1 while a
 beam request has been accepted and its fourth element beat has not been
-sent. SUBBANDS counts every subband opened, including those later aborted.
-PRECODERS counts at the transfer of the 32nd beat. SUBBANDS, PRECODERS and
-BEAMS wrap at 32 bits. All counters and status bits live in the ``clk``
-domain, and each register access is carried into the ``clk`` domain and
-answered from there. The ``clk`` side answers a register access four ``clk``
+sent. SUBBANDS counts every subband at its opening (Specification, section
+8), including those later aborted. PRECODERS counts at the transfer of the
+32nd beat. SUBBANDS, PRECODERS and BEAMS wrap at 32 bits. All counters and
+status bits live in the ``clk`` domain, and each register access is carried
+into the ``clk`` domain and answered from there. The ``clk`` side answers a register access four ``clk``
 cycles after it takes the request: decode, execute, and one cycle in which
 the read multiplexer's output is registered, since its sources lie across
 the die. A memory window read is answered once the analog partition returns
 the word. The AXI port leaves read and write latency free.
+
+A register shows an event at the pins within the delays below, in ``clk``
+cycles after the edge of the event. A read whose value (section 7) is taken
+later includes the event.
+
+=================== ============================================== ==================
+Register            Event                                          Delay
+=================== ============================================== ==================
+BEAMS               transfer of a request at ``beam_*``            at most 6
+PRECODERS           transfer of the 32nd beat of a precoder at     at most 6
+                    ``pc_*``
+SUBBANDS            opening of a subband (Specification, section   at most 6
+                    8)
+DROPS0 to 3         the top's taking in of the aborting beat       at most 6
+Lane busy k, rise   the top's taking in of the first beat of a     at most 8
+                    subband for lane k
+Lane busy k, fall   the last precoder of lane k at ``pc_*``        from its 30th beat
+                                                                   to 9 cycles after
+                                                                   its 32nd
+Analog busy, rise   transfer of a request at ``beam_*``            at most 8
+Analog busy, fall   the last request's element words at ``elem_*`` from the first
+                                                                   beat to 9 cycles
+                                                                   after the fourth
+=================== ============================================== ==================
 
 Accesses follow these rules:
 
@@ -200,7 +227,7 @@ Accesses follow these rules:
 6. The slave serves one access at a time. It accepts AW and W, in either
    order or together, or it accepts AR. It accepts nothing more until the
    response has been taken.
-7. When the slave is idle and AR is requested in the same cycle as AW or W,
+7. When the slave is idle and AR and a write (AW or W) are both requested,
    the write is served first.
 
 5 Memory Windows
@@ -347,7 +374,7 @@ must accept any of its outcomes.
        of the lane that received it, and the new beat opens a subband.
    * - Precoders of different lanes
      - The order is free. Precoders are never interleaved.
-   * - AR requested in the same cycle as AW or W
+   * - AR and a write (AW or W) both requested while the slave is idle
      - The write is served first.
    * - AW before W, W before AW, or both together
      - All three are accepted. The write takes place once both are in.

@@ -270,10 +270,16 @@ partition's staging registers.
 A lane has two estimate banks of 256 words of 128 bits. Each bank holds
 eight subbands of 32 words. The estimate writer writes the beats of a
 subband into a free slot of the fill bank while the sequencer computes from
-the other bank. The banks swap when the compute bank is empty, the fill bank
-holds at least one complete subband and the writer is between subbands.
-A subband therefore never spans two banks, and no bank is read and written
-in one cycle. A pulse on ``est_abort`` discards the partial subband
+the other bank. The banks swap when the compute bank is empty and the fill
+bank holds at least one complete subband. A subband that is still open in
+the fill bank then moves to slot 0 of the new fill bank: the lane holds
+``est_ready`` low until no beat is in flight, swaps, and copies the open
+subband's beats one a cycle, each read from the old bank and written to the
+new one three cycles later. The writer continues the subband there after
+the copy's last write, and the sequencer starts on the new compute bank
+after its last read. A complete subband is therefore computed whatever a
+later partial subband does, a subband never spans two banks, and no bank is
+read and written in one cycle. A pulse on ``est_abort`` discards the partial subband
 being written and increments the drop counter ``sts_drops``.
 
 The operand fetch reads 128 bits (four complex samples) a cycle from the
@@ -333,7 +339,8 @@ Stage   Action
 2       codebook and calibration addresses registered, memory access merged
 3       macros read
 4       read data registered
-5       phase sum and gain product registered at the ``elem_*`` port
+5       phase sum and gain product registered
+6       offset added, element word registered at the ``elem_*`` port
 ======= =====================================================================
 
 The top loads the codebook and the calibration table through the memory
@@ -349,13 +356,19 @@ sections 5 and 6.
 8 Estimate Distribution and Precoder Merge
 ==========================================
 
-The tag is any 8-bit value, so the top does not route by tag. A subband
-opens with its first beat when none is open, or when ``est_tag`` differs
-from the tag of the open subband, and it closes after its 32nd beat. At each
-opening the top chooses a lane as follows:
+The tag is any 8-bit value, so the top does not route by tag. A beat begins
+a subband when none is open, or when ``est_tag`` differs from the tag of the
+open subband, and the subband closes after its 32nd beat. Each beat passes
+the ``est_*`` port register and an input stage, which compares its tag with
+the pending tags, and goes from there through a spine register to its lane.
 
-1. If the tag is still pending in a lane (sent to it, and its precoder not
-   yet completely sent), the subband goes to that lane.
+A subband opens when its first beat leaves the input stage for a lane. It is
+outstanding in that lane, and its tag is pending there, from its opening
+until one cycle after the 32nd beat of its precoder is transferred at
+``pc_*``. At each opening the top chooses a lane from the state of that
+cycle, as follows:
+
+1. If the tag is pending in a lane, the subband goes to that lane.
 2. Otherwise it goes to the lane with the most free slots, where a lane has
    16 slots less its outstanding subbands.
 3. Ties are broken by a rotation that starts at lane 0 after reset. The
@@ -363,14 +376,19 @@ opening the top chooses a lane as follows:
    then moves to the lane after the chosen one.
 
 Equal tags therefore leave in order, and distinct tags are spread evenly
-over the lanes whatever their values. A tag change before beat 32 aborts the open subband. The top
-pulses ``est_abort`` for one cycle on the lane that received the partial
-subband, before any beat of the next subband reaches that lane, whichever
-lane the next subband goes to. A subband that stops short without a tag
-change stays open, and later beats with its tag continue it.
+over the lanes whatever their values. A lane that is not ready holds up the
+estimate port, and the subbands behind it wait even if they would go to
+another lane. An opening therefore waits while the beats ahead of it wait
+for their lane. It also waits while the lane of rule 1 has 16 outstanding
+subbands, or, where rule 1 does not apply, while every lane has 16.
 
-A lane that is not ready holds up the estimate port, and the subbands behind
-it wait even if they would go to another lane.
+A tag change before beat 32 aborts the open subband. The top pulses
+``est_abort`` for one cycle on the lane that received the partial subband,
+before any beat of the next subband reaches that lane, whichever lane the
+next subband goes to. The aborted
+subband leaves its lane's outstanding count and pending tags before the
+choice for the subband that aborted it. A subband that stops short without
+a tag change stays open, and later beats with its tag continue it.
 
 The merge forwards whole precoders of 32 beats and arbitrates round-robin
 between the lanes that have one ready. The order across lanes is free, and
@@ -403,17 +421,18 @@ cycles, even when counted from cycle 2,047.
 ----------------
 
 The beam latency is counted from the ``clk`` edge at which a request is
-transferred at ``beam_*`` to the first edge at which ``elem_valid`` is high
-at the pins, with ``elem_ready`` high, no memory access and no earlier
-request in progress. It must be at most 11 cycles. The workload run prints
+transferred at ``beam_*`` to the edge at which ``elem_valid`` rises at the
+pins, with ``elem_ready`` high, no memory access and no earlier request in
+progress. It must be at most 11 cycles. The workload run prints
 it as ``FIGURE beam_latency_cycles``.
 
 The budget is split between the levels. The analog partition may use at most
-5 register stages from its ``beam_*`` port to its ``elem_*`` port, and uses
-the five of section 7. The top may use at most 5, which comprise the
-``beam_*`` port register at the north edge, the pipeline flops down the
-central channel and the ``elem_*`` port register at the south edge. At most
-10 stages give a latency of at most 10 cycles, one below the limit. B0 comes
+6 register stages from its ``beam_*`` port to its ``elem_*`` port, and uses
+the six of section 7. The top may use at most 4, which are the ``beam_*``
+port register at the north edge, two pipeline flops down the central channel
+and the ``elem_*`` port register at the south edge. The first stage takes
+the request at the edge of its transfer, so at most 10 stages give a latency
+of at most 9 cycles, two below the limit. B0 comes
 from the same RTL and has the same number of stages.
 
 10 Floorplan
@@ -558,7 +577,7 @@ vertical, so east-west buses stay in the spine. M8 and M9 carry only power,
 as a mesh over the whole die fed at bump points on M9. Each feed is modelled
 over a pad-sized area of the straps, because a single-point feed exaggerates
 the local drop. The top reaches each partition's M6 straps through vias from
-M8.
+its M7 straps.
 
 The static IR-drop limit of 3% a rail is divided between the levels, because
 their drops add. Each partition may drop at most 1% and the top at most 2%.
@@ -567,11 +586,17 @@ Each SRAM is taken as 3 mW.
 12 Partition Port Budgets
 =========================
 
-Every partition input and output is registered inside the partition at the
-port, with no logic between port and flop. The top drives each partition
-input from its own flop and captures each partition output in its own flop.
-A path between the levels therefore consists of a flop in one level, the
-wire and repeaters of the top, and a flop in the other level.
+Every functional partition input and output is registered inside the
+partition at the port. No logic lies between port and flop, except behind
+two inputs that must act on their partition's port registers in the cycle
+in which they arrive. In the analog partition ``elem_ready`` drives a 2:1
+select into the enables of the clock gates of the element word register and
+of the six-word backlog behind it, and into the valid, pointer and count
+registers. In the lane ``pc_ready`` passes one gate to the load enable of
+the 136 port flops and of their skid register. The top drives each
+partition input from its own flop and captures each partition output in its
+own flop. A path between the levels therefore consists of a flop in one
+level, the wire and repeaters of the top, and a flop in the other level.
 
 Each partition input gets an external input delay of 60% of the period, and
 each output an external output delay of 60%. The arithmetic for ``clk`` in
@@ -586,11 +611,18 @@ Setup uncertainty, section 13                               30
 Left inside the partition, port to flop or flop to port     377
 =========================================================== ============
 
-Inside the partition the path holds only a buffer and the flop, which needs
-well under 377 ps. The top keeps its part within the 610 ps, namely the
-clock-to-output delay of its flop and the wire with its repeaters for an
-input, or the wire, repeaters and its flop's setup for an output. The
-uncertainty is counted once, in the partition's check. In shift every
+Inside the partition every other path holds only a buffer and the flop,
+which needs well under 377 ps. ``elem_ready`` and ``pc_ready`` have the same
+budget and meet it with their logic. The analog partition computes every
+value that depends on ``elem_ready`` twice from registered state, once for
+each value of ``elem_ready``, so that only the select follows the port. Its
+ECO also puts a buffer on the clock pin of each backlog clock gate, which
+gives the gate's enable path about 20 to 30 ps more. In the lane,
+``pc_ready`` needs only its gate and the buffers of its fanout. The top
+keeps its part within the 610 ps, namely the clock-to-output delay of its
+flop and the wire with its repeaters for an input, or the wire, repeaters
+and its flop's setup for an output. The uncertainty is counted once, in the
+partition's check. In shift every
 partition port gets 2 ns of the 10 ns period, as the top's scan ports do.
 
 13 Timing Targets

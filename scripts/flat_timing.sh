@@ -24,6 +24,8 @@ partition_dir=${PARTITION_DIR:-build}
 out=${1:-build/flat_timing}
 
 path_count=${PATHS:-5}
+# offset between the clk and aclk pins (Integration Notes, section 4)
+clock_offset=${CLOCK_OFFSET:-50}
 jobs=${JOBS:-2}
 limit=${FLAT_TIMEOUT:-7200}
 
@@ -86,6 +88,7 @@ run_session() {
   rm -rf "$reports"
   mkdir -p "$reports"
   FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_TOP=$top FLAT_REPORTS=$reports FLAT_PATHS=$path_count \
+  FLAT_CLOCK_OFFSET=$clock_offset \
   FLAT_NETLISTS="$netlists" FLAT_TOP_SPEF=$top_spef FLAT_BLOCK_SPEFS="$block_spefs" FLAT_SDC=$sdc \
   FLAT_LIBS="$libs" FLAT_SRAM_LIBS="$sram_libs" FLAT_CELL_LEFS="$cell_lefs" \
     timeout "$limit" sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$reports/sta.log" 2>&1
@@ -126,6 +129,14 @@ failed=0
       fi
       [ "$code" = 124 ] && echo "    FLAT FAIL: time-out after $limit s"
     fi
+  done
+  # Worst paths between clk and aclk, from each func session
+  echo
+  echo "Paths between clk and aclk with the $clock_offset ps pin offset, worst slack in ps:"
+  printf "%-6s %-6s %-6s %-8s %10s  %s\n" corner launch capture check slack endpoint
+  for session in $sessions; do
+    reports=$out/${session%:*}_${session#*:}
+    [ -s "$reports/crossings.txt" ] && cat "$reports/crossings.txt"
   done
   # Clock insertion and skew by level, from each session
   for session in $sessions; do

@@ -315,6 +315,44 @@ report_tns         -min -digits 2 >> $figures_file
 set setup_file $reports/unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $setup_file
 
+# Paths between clk and aclk must carry the pin offset that the chip's tree
+# may add, on top of the clocks' own uncertainty (Integration Notes,
+# section 4), so the worst path of each direction and check is read for its
+# inter-clock uncertainty.
+set crossing_file $reports/crossings.txt
+file delete $crossing_file
+if {$mode eq "func"} {
+  set offset $::env(FLAT_CLOCK_OFFSET)
+  set target [open $crossing_file w]
+  foreach {launch capture} {clk aclk aclk clk} {
+    foreach {check delay least} [list setup max [expr {30 + $offset}] hold min [expr {8 + $offset}]] {
+      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay]
+      if {![llength $paths]} {
+        give_up "no $check path from $launch to $capture"
+      }
+      set path [lindex $paths 0]
+      set slack [format %.2f [sta::time_sta_ui [$path slack]]]
+      set endpoint [get_full_name [$path pin]]
+      set report $reports/crossing_${launch}_${capture}_$check.rpt
+      report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -format full_clock \
+        -digits 1 > $report
+      set source [open $report]
+      set text [read $source]
+      close $source
+      set lines [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+inter-clock uncertainty$} $text]
+      if {[llength $lines] != 2} {
+        problem "$check path from $launch to $capture has no inter-clock uncertainty ($report)"
+      } elseif {abs([lindex $lines 1]) < $least} {
+        problem "$check path from $launch to $capture has [lindex $lines 1] ps of uncertainty, less than $least ps\
+                 with the $offset ps pin offset ($report)"
+      }
+      if {$slack < 0} { problem "$check slack $slack ps from $launch to $capture at $endpoint" }
+      puts $target [format "%-6s %-6s %-6s %-8s %10s  %s" $corner $launch $capture $check $slack $endpoint]
+    }
+  }
+  close $target
+}
+
 # -----------------------------------------------------------------------------
 # Figures
 # -----------------------------------------------------------------------------

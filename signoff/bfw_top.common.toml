@@ -77,6 +77,12 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
 reason = "address bits [1:0] of the register port are ignored by the specification"
 
 [[allow]]
+what   = "unread_input"
+names  = ["beam_data[22]", "beam_data[23]", "beam_data[24]", "beam_data[25]", "beam_data[26]",
+          "beam_data[27]", "beam_data[28]", "beam_data[29]", "beam_data[30]", "beam_data[31]"]
+reason = "reserved bits of the beam request, ignored by the specification and not registered"
+
+[[allow]]
 what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "every response is OKAY or SLVERR, whose bit 0 is 0"

@@ -29,6 +29,11 @@ module bfw_tb;
   localparam int ARESET_CYCLES     = 8;
   localparam int RESET_REACH       = 12;
   localparam int ERROR_LIMIT       = 20;
+  localparam int HELD_PRECODERS    = 32'h7FFF_FFFF;
+
+  // A lane sends a precoder about every 2,100 cycles (Specification,
+  // section 9.1), so its next one is due within 2,400 cycles of the last.
+  localparam int PRECODER_GAP_MAX  = 2400;
 
   localparam logic [31:0] ID_VALUE     = 32'h4246_5701;
   localparam logic [31:0] LAMBDA_RESET = 32'h0001_0000;
@@ -652,9 +657,28 @@ module bfw_tb;
     estimate_jobs.push_back(job);
   endtask
 
+  // held at the beat until release_held
+  task automatic send_held(int tag, int channel, int beat);
+    send_paused(tag, channel, beat, HELD_PRECODERS, 0);
+  endtask
+
+  task automatic release_held();
+    foreach (estimate_jobs[i]) begin
+      if (estimate_jobs[i].pause_precoders == HELD_PRECODERS) begin
+        estimate_jobs[i].pause_precoders = 0;
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Beam source
   // ---------------------------------------------------------------------------
+  // Every request carries bits [31:22], which the design must ignore, from a
+  // hash of its index, so that the other random streams stay as they are.
+  function automatic logic [9:0] reserved_bits(int request);
+    return 10'((request + 1) * 32'h9E37_79B1 >> 22);
+  endfunction
+
   int     beam_jobs [$];
   int     beam_request;
   bit     beam_fire;
@@ -689,6 +713,7 @@ module bfw_tb;
         beam_request = beam_jobs[0];
         beam_valid   = 1'b1;
         beam_data    = beam_table[beam_request * RECORD][31:0];
+        beam_data[31:22] = reserved_bits(beam_request);
       end
     end
   end
@@ -966,6 +991,23 @@ module bfw_tb;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Reserved beam bits inside the design
+  // ---------------------------------------------------------------------------
+  // A sign-off bench may not reach inside the design, so this probe is built
+  // only with +define+BFW_TB_ANALOG_PROBE (tests/unit/top/reserved_bits.sh).
+`ifdef BFW_TB_ANALOG_PROBE
+  bit analog_reserved_reported;
+
+  always @(negedge clk) begin
+    if (checking && !analog_reserved_reported && dut.u_analog.beam_data[31:22] !== 10'd0) begin
+      fail($sformatf("beam_data[31:22] at the analog partition is %h, expected 0 (beam_data[31:22] at the port %h)",
+                     dut.u_analog.beam_data[31:22], beam_data[31:22]));
+      analog_reserved_reported = 1'b1;
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // AXI monitor
@@ -1835,6 +1877,10 @@ module bfw_tb;
     wait_idle(15000, "after case 1");
     precoder_deadline = 0;
     check_counters();
+
+    // complete subbands beside one left open at a swap
+    partial_pause();
+    partial_turnaround();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2486,23 +2532,145 @@ module bfw_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // partial_pause
+  // ---------------------------------------------------------------------------
+  task automatic wait_departure(int count, longint deadline, output longint departure, output bit late);
+    late = 1'b0;
+    departure = -1;
+    while (precoders_started < count) begin
+      if (cycle >= deadline) begin
+        late = 1'b1;
+        return;
+      end
+      tick();
+    end
+    departure = precoder_first;
+  endtask
+
+  // Subbands A, B and C share one tag, so one lane takes all three. C stops
+  // after 10 beats with no tag change and stays open.
+  task automatic partial_pause();
+    int     started;
+    int     finished;
+    longint last_beat;
+    longint departure_a;
+    longint departure_b;
+    bit     late;
+    started  = precoders_started;
+    finished = jobs_finished;
+
+    send_subband(8'h9B, 3);
+    send_subband(8'h9B, 4);
+    send_held(8'h9B, 5, 10);
+
+    // A's precoder
+    while (jobs_finished == finished) begin
+      tick();
+    end
+    last_beat = last_offer_cycle;
+    wait_departure(started + 1, last_beat + TURNAROUND_LIMIT, departure_a, late);
+    if (late) begin
+      fail($sformatf("partial_pause: precoder of subband A not sent within %0d cycles of its last estimate beat",
+                     TURNAROUND_LIMIT));
+    end else begin
+      $display("partial_pause: precoder A left %0d cycles after its last estimate beat", departure_a - last_beat);
+
+      // B's precoder while C waits at beat 10
+      wait_departure(started + 2, departure_a + PRECODER_GAP_MAX, departure_b, late);
+      if (late) begin
+        fail($sformatf("partial_pause: precoder of subband B not sent within %0d cycles of A's, while subband C waits at beat 10",
+                       PRECODER_GAP_MAX));
+      end else begin
+        $display("partial_pause: precoder B left %0d cycles after A's", departure_b - departure_a);
+      end
+    end
+
+    // rest of C
+    release_held();
+    wait_idle(3 * TURNAROUND_LIMIT, "partial_pause");
+    check_counters();
+    check_status(5'b0);
+  endtask
+
+  task automatic test_partial_pause();
+    start_up(0);
+    partial_pause();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // partial_turnaround
+  // ---------------------------------------------------------------------------
+  // The 65th subband stops after 10 beats right behind the 64th, with a new
+  // tag, and stays open while the turnaround of the 64 is measured.
+  task automatic partial_turnaround();
+    int     finished;
+    int     waited;
+    longint turnaround;
+    finished = precoders_finished;
+
+    for (int i = 0; i < SUBBANDS; i++) begin
+      send_subband(i, i);
+    end
+    send_held(SUBBANDS, 0, 10);
+
+    // 64 subbands in
+    waited = 0;
+    while (estimate_jobs.size() > 1) begin
+      tick();
+      waited++;
+      if (waited > TURNAROUND_LIMIT) begin
+        fail("partial_turnaround: the 64 subbands were not taken");
+        finish_run();
+      end
+    end
+
+    // 64 precoders out
+    while (precoders_finished - finished < SUBBANDS && cycle - last_offer_cycle < TURNAROUND_LIMIT) begin
+      tick();
+    end
+    if (precoders_finished - finished < SUBBANDS) begin
+      fail($sformatf("partial_turnaround: %0d of %0d precoders not sent %0d cycles after the last estimate beat of the 64th subband, while the 65th waits at beat 10",
+                     SUBBANDS - (precoders_finished - finished), SUBBANDS, TURNAROUND_LIMIT));
+    end else begin
+      turnaround = last_precoder_cycle - last_offer_cycle;
+      $display("FIGURE partial_turnaround_cycles %0d", turnaround);
+      if (turnaround > TURNAROUND_LIMIT) begin
+        fail($sformatf("partial_turnaround: turnaround %0d is over %0d", turnaround, TURNAROUND_LIMIT));
+      end
+    end
+
+    // rest of the 65th
+    release_held();
+    wait_idle(TURNAROUND_LIMIT, "partial_turnaround");
+    check_counters();
+    check_status(5'b0);
+  endtask
+
+  task automatic test_partial_turnaround();
+    start_up(0);
+    partial_turnaround();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
   task automatic run_test();
     case (test_name)
-      "workload"      : test_workload();
-      "skew_tags"     : test_skew_tags();
-      "bank_swap"     : test_bank_swap();
-      "axi_memory"    : test_axi_memory();
-      "beam_rewrite"  : test_beam_rewrite();
-      "axi_parity"    : test_axi_parity();
-      "reset_clk"     : test_reset_clk();
-      "reset_aclk"    : test_reset_aclk();
-      "reset_min"     : test_reset_min();
-      "lambda_change" : test_lambda_change();
-      "backpressure"  : test_backpressure();
-      "mixed"         : test_mixed();
-      default         : fail($sformatf("unknown test %s", test_name));
+      "workload"           : test_workload();
+      "skew_tags"          : test_skew_tags();
+      "bank_swap"          : test_bank_swap();
+      "axi_memory"         : test_axi_memory();
+      "beam_rewrite"       : test_beam_rewrite();
+      "axi_parity"         : test_axi_parity();
+      "reset_clk"          : test_reset_clk();
+      "reset_aclk"         : test_reset_aclk();
+      "reset_min"          : test_reset_min();
+      "lambda_change"      : test_lambda_change();
+      "backpressure"       : test_backpressure();
+      "mixed"              : test_mixed();
+      "partial_pause"      : test_partial_pause();
+      "partial_turnaround" : test_partial_turnaround();
+      default              : fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 

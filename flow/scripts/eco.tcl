@@ -206,11 +206,11 @@ dict for {name master} $drivers {
 }
 
 # A pin over the limit at TT whose driver has no larger size hangs at the
-# end of a long wire, where a larger driver no longer helps: A0's
-# analog_beam_data[26] register sat 87 um from its leaf buffer and still
-# read 106.4 ps at TT after two upsizes to a BUFx16f. The pins of such a
-# net that are over the limit get a clock buffer of their own, halfway
-# between the driver and their centre, which splits the wire in two.
+# end of a long wire, where a larger driver no longer helps (a register
+# 87 um from its leaf buffer can read over 100 ps at TT behind a BUFx16f).
+# The pins of such a net that are over the limit get a clock buffer of
+# their own, halfway between the driver and their centre, which splits the
+# wire in two.
 set far {}
 set source [open $clock_file]
 gets $source

@@ -50,6 +50,9 @@ module inversion_lane (
   logic         write_complete;
   logic [7:0]   write_tag;
   logic         writer_idle;
+  logic         writer_quiet;
+  logic [4:0]   writer_count;
+  logic         writer_hold;
   logic [3:0]   fill_free_next;
   logic         writer_busy;
 
@@ -67,6 +70,9 @@ module inversion_lane (
     .write_complete (write_complete),
     .write_tag      (write_tag),
     .writer_idle    (writer_idle),
+    .writer_quiet   (writer_quiet),
+    .writer_count   (writer_count),
+    .writer_hold    (writer_hold),
     .fill_free_next (fill_free_next),
     .drops          (sts_drops),
     .busy           (writer_busy)
@@ -96,6 +102,9 @@ module inversion_lane (
     .write_complete (write_complete),
     .write_tag      (write_tag),
     .writer_idle    (writer_idle),
+    .writer_quiet   (writer_quiet),
+    .writer_count   (writer_count),
+    .writer_hold    (writer_hold),
     .fill_free_next (fill_free_next),
     .available      (available),
     .start_slot     (start_slot),

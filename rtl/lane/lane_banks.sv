@@ -13,6 +13,9 @@ module lane_banks (
   input  logic         write_complete,
   input  logic [7:0]   write_tag,
   input  logic         writer_idle,
+  input  logic         writer_quiet,
+  input  logic [4:0]   writer_count,
+  output logic         writer_hold,
   output logic [3:0]   fill_free_next,
 
   // subbands for the sequencer
@@ -39,10 +42,27 @@ module lane_banks (
   logic [3:0] compute_count;
   logic [3:0] compute_started;
   logic [3:0] compute_done;
+  logic       swap_due;
   logic       swap;
+  logic       copy_start;
 
-  // The writer must be between subbands, so a subband never spans two banks.
-  assign swap = compute_done == compute_count && filled != 4'd0 && writer_idle;
+  logic       copy_active;
+  logic       copy_reading;
+  logic [2:0] copy_slot;
+  logic [4:0] copy_last;
+  logic [4:0] copy_read_beat;
+  logic [4:0] copy_write_beat;
+  logic [2:0] copy_pipe;
+  logic       copy_write;
+
+  // A subband still open in the fill bank is copied to slot 0 of the new
+  // fill bank at the swap, so it never holds back the complete subbands
+  // beside it. The writer is held from the swap request until the copy's
+  // last write, and it must have no beat in flight when the swap is made.
+  assign swap_due    = compute_done == compute_count && filled != 4'd0 && !copy_active;
+  assign swap        = swap_due && (writer_idle || writer_quiet);
+  assign copy_start  = swap && !writer_idle;
+  assign writer_hold = (swap_due && !writer_idle) || copy_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,9 +86,54 @@ module lane_banks (
 
   assign fill_free_next = swap ? 4'd8 : 4'd8 - filled - {3'd0, write_complete};
 
-  assign available  = compute_started < compute_count;
+  assign available  = compute_started < compute_count && !copy_reading;
   assign start_slot = compute_started[2:0];
-  assign busy       = filled != 4'd0 || compute_done != compute_count;
+  assign busy       = filled != 4'd0 || compute_done != compute_count || copy_active;
+
+  // ---------------------------------------------------------------------------
+  // Open subband copy
+  // ---------------------------------------------------------------------------
+
+  // Beat i is read from the compute bank in one cycle and written to the
+  // fill bank three cycles later, when the read capture holds it.
+  assign copy_write = copy_pipe[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_active  <= 1'b0;
+      copy_reading <= 1'b0;
+      copy_pipe    <= 3'd0;
+    end else begin
+      copy_pipe <= {copy_pipe[1:0], copy_reading};
+      if (copy_start) begin
+        copy_active  <= 1'b1;
+        copy_reading <= 1'b1;
+      end else begin
+        if (copy_reading && copy_read_beat == copy_last) begin
+          copy_reading <= 1'b0;
+        end
+        if (copy_write && copy_write_beat == copy_last) begin
+          copy_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_start) begin
+      copy_slot       <= filled[2:0];
+      copy_last       <= writer_count - 5'd1;
+      copy_read_beat  <= 5'd0;
+      copy_write_beat <= 5'd0;
+    end else begin
+      if (copy_reading) begin
+        copy_read_beat <= copy_read_beat + 5'd1;
+      end
+      if (copy_write) begin
+        copy_write_beat <= copy_write_beat + 5'd1;
+      end
+    end
+  end
 
   // tags of complete subbands
   logic [7:0] tags [2][8];
@@ -87,9 +152,15 @@ module lane_banks (
 
   logic       write_bank;
   logic [2:0] write_slot;
+  logic       bank_write;
+  logic [4:0] bank_write_beat;
+  logic       bank_read;
 
-  assign write_bank = swap ? !fill_bank : fill_bank;
-  assign write_slot = swap ? 3'd0 : filled[2:0];
+  assign write_bank      = swap ? !fill_bank : fill_bank;
+  assign write_slot      = swap ? 3'd0 : filled[2:0];
+  assign bank_write      = write_valid || copy_write;
+  assign bank_write_beat = copy_write ? copy_write_beat : write_beat;
+  assign bank_read       = read_valid || copy_reading;
 
   logic [1:0] ce;
   logic [1:0] we;
@@ -103,10 +174,10 @@ module lane_banks (
       capture_enable <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (write_valid && write_bank == 1'(b)) begin
+        if (bank_write && write_bank == 1'(b)) begin
           ce[b] <= 1'b1;
           we[b] <= 1'b1;
-        end else if (read_valid && fill_bank != 1'(b)) begin
+        end else if (bank_read && fill_bank != 1'(b)) begin
           ce[b] <= 1'b1;
           we[b] <= 1'b0;
         end else begin
@@ -120,10 +191,12 @@ module lane_banks (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (write_valid && write_bank == 1'(b)) begin
-        addr[b] <= {write_slot, write_beat};
+      if (bank_write && write_bank == 1'(b)) begin
+        addr[b] <= {write_slot, bank_write_beat};
       end else if (read_valid) begin
         addr[b] <= read_addr;
+      end else if (copy_reading) begin
+        addr[b] <= {copy_slot, copy_read_beat};
       end
     end
   end
@@ -133,13 +206,13 @@ module lane_banks (
 
   clock_gate u_wdata_gate (
     .clk     (clk),
-    .enable  (write_valid),
+    .enable  (bank_write),
     .scan_en (scan_en),
     .gclk    (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    wdata <= write_data;
+    wdata <= copy_write ? read_data : write_data;
   end
 
   // ---------------------------------------------------------------------------

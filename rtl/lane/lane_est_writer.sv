@@ -19,6 +19,9 @@ module lane_est_writer (
   output logic         write_complete,
   output logic [7:0]   write_tag,
   output logic         writer_idle,
+  output logic         writer_quiet,
+  output logic [4:0]   writer_count,
+  input  logic         writer_hold,
   input  logic [3:0]   fill_free_next,
 
   output logic [15:0]  drops,
@@ -95,6 +98,10 @@ module lane_est_writer (
   assign write_complete = beat && !abort_q && count == 6'd31;
   assign write_tag      = tag_q;
   assign writer_idle    = count == 6'd0;
+  assign writer_count   = count[4:0];
+
+  // no beat taken now, and none in flight
+  assign writer_quiet = !est_ready && !ready_q;
 
   // ---------------------------------------------------------------------------
   // Ready
@@ -111,7 +118,7 @@ module lane_est_writer (
     if (!rst_n) begin
       est_ready <= 1'b0;
     end else begin
-      est_ready <= space_next > {8'd0, est_ready};
+      est_ready <= !writer_hold && space_next > {8'd0, est_ready};
     end
   end
 

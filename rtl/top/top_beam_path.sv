@@ -8,7 +8,9 @@ module top_beam_path (
 
   input  logic         beam_valid,
   output logic         beam_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  beam_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         elem_valid,
   input  logic         elem_ready,
   output logic [159:0] elem_data,
@@ -26,26 +28,27 @@ module top_beam_path (
 
   logic         port_valid;
   logic         port_ready;
-  logic [31:0]  port_data;
+  logic [21:0]  port_data;
   logic         channel_valid;
   logic         channel_ready;
-  logic [31:0]  channel_data;
+  logic [21:0]  channel_data;
+  logic [21:0]  request_data;
 
   logic         elem_ready_last;
   logic         elem_valid_last;
   logic         word_sent;
   logic [7:0]   words_due;
 
-  // beam request port
+  // beam request port, without the reserved bits [31:22]
   top_slice #(
-    .WIDTH (32)
+    .WIDTH (22)
   ) u_beam_port (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (enable),
     .in_valid  (beam_valid),
     .in_ready  (beam_ready),
-    .in_data   (beam_data),
+    .in_data   (beam_data[21:0]),
     .out_valid (port_valid),
     .out_ready (port_ready),
     .out_data  (port_data)
@@ -61,7 +64,7 @@ module top_beam_path (
 
   // central channel
   pipe_stage #(
-    .WIDTH (32)
+    .WIDTH (22)
   ) u_slice_north (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -74,7 +77,7 @@ module top_beam_path (
   );
 
   pipe_stage #(
-    .WIDTH (32)
+    .WIDTH (22)
   ) u_slice_south (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -83,8 +86,10 @@ module top_beam_path (
     .in_data   (channel_data),
     .out_valid (analog_beam_valid),
     .out_ready (analog_beam_ready),
-    .out_data  (analog_beam_data)
+    .out_data  (request_data)
   );
+
+  assign analog_beam_data = {10'd0, request_data};
 
   // element word port
   top_slice #(

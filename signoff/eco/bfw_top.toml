@@ -35,4 +35,4 @@ gds   = "$results/6_final.gds"
 [frozen]
 start  = "$frozen/6_final.odb"
 keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the late change adds an input buffer, with repeaters where its wire needs them, at each input port whose first pin inside was over its slew limit with 300 ps at the port (eco/input_buffers.tcl); every other cell, pin, wire of another net, clock tree cell and partition stays where the release put it"
+reason = "the late change adds an input buffer, with repeaters where its wire needs them, at each input port whose first pin inside was over its slew limit with 300 ps at the port, and routes those ports' nets again (eco/input_buffers.tcl). Its incremental detailed route also redraws some clock nets of the trunk taps. Every other cell, pin, clock tree cell and partition stays where the release put it."

@@ -193,8 +193,12 @@ bench of its own (`tests/unit/top/counter.sh`).
   Layouts, sections 4 and 5).
 - The counter carries: no counter path stands among the ten worst of
   either revision at any stage since 20603df.
-- Every timing session of the flow reads parasitics before constraints, so
-  the port reference register is picked as sign-off picks it.
+- The ECO rounds, the final stage and the timing views of the partitions
+  and of the hand-off (`flow/top/views.tcl`) read the constraints after
+  their parasitics, so there the port reference register is picked as
+  sign-off picks it. `flow/scripts/load.tcl` reads the constraints before
+  any parasitics, and so do the later reads in `cts.tcl` and `route.tcl`,
+  which come before the parasitics are estimated.
 - Flat timing measures the port budgets from the top's own registers, as
   the top's sign-off does.
 - Hand-off views and the B0 comparison scripts (`make ... handoff`,
@@ -209,7 +213,8 @@ bench of its own (`tests/unit/top/counter.sh`).
   -9.4 ps against -6.8 ps flat on the databases before), and no partition
   input pin of either revision is over 300 ps (the lanes' scan inputs had
   read up to 1,476.9 ps). Paths from partition outputs keep a hold margin
-  in the ECO for the view's single arc (45 ps; B0 30 ps, see Open).
+  in the ECO for the view's single arc (45 ps; B0 30 ps, for the reason in
+  Slew-Aware Partition Views, section 3).
 - The ECO's slew repair splits the loads of a net whose driver has no
   larger drive into groups of at most eight, each behind its own buffer.
 - The lane's global route derates M2 and M3 further and repairs with 15%
@@ -258,9 +263,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   the trunk taps, all on the nondefault rule `CTS_NDR_3` (the middle,
   upper and spine taps' buffers stand about 100 um from any new cell); in the one read, `trunk_clk_tap_west_net`, the ends at
   the pins moved by 36 nm and 180 nm. The clock tree's cells and sinks are
-  unchanged and the routed judgement and sign-off pass, but the change
-  does not yet meet "no wire of another net moves". The frozen flow's own
-  ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
+  unchanged and the routed judgement and sign-off pass, and the reason of
+  the `[frozen]` table in `signoff/eco/bfw_top.toml` names the redraw. The
+  frozen flow's own ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
   one clock buffer). Marking every other net fixed and do-not-touch before
   the route did not keep them (one trial); restoring them was not tried.
 - The causes of the three inputs over their limit stay in the frozen flow,
@@ -327,7 +332,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command): `signoff run --only lock,design,bench,mutants,coverage` on every level, the four-state reset check, the counters' unit bench, `signoff run --early` on every level, the lane through global placement with its floorplan check |
+| `make ci` | the checks of every landing (the test command): `signoff run --only lock,design,bench,mutants,coverage` on every level, the four-state reset check, the counters' unit bench, the reserved beam bits' probe, `signoff run --early` on every level, the lane through global placement with its floorplan check |
 | `make signoff` | every level from RTL to GDS, the late change on each revision of the top, `signoff run --release` on the partitions and on each late change (`SIGNOFF_BAR=--record` to record instead), and the project's own checks; hours |
 | `make lane-place`, `make analog-finish` | one level through a stage (`flow/flow.mk`) |
 | `make scan-flush-analog_weights`, `make scan-broken-analog_weights` | the scan shift simulation of a level, and the same run on a broken chain, which must fail |
@@ -341,6 +346,7 @@ which is the project's sign-off; only its SIGNOFF PASS counts.
 | `signoff run signoff/eco/bfw_top.toml [-D revision=B0 -D results=build/bfw_top_eco/B0 -D frozen=build/bfw_top/B0]` | the late change's sign-off, with the top's locked limits and a `[frozen]` table against the frozen final database |
 | `bash tests/unit/lane/run.sh` | the lane's unit bench against the model |
 | `bash tests/unit/top/counter.sh` | the register file's counters against plain 32-bit counts (`--break` must fail) |
+| `bash tests/unit/top/reserved_bits.sh [RTL_ROOT]` | the testbench's beam_rewrite run with a probe on the analog partition's beam inputs [31:22], which must stay 0 (in CI) |
 | `python3 tests/cases/generate.py` | regenerates the bench vectors from the model |
 
 ## Layout
