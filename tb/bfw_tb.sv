@@ -35,6 +35,11 @@ module bfw_tb;
   // section 9.1), so its next one is due within 2,400 cycles of the last.
   localparam int PRECODER_GAP_MAX  = 2400;
 
+  // A lane reads out its only subband about 1,880 cycles after that
+  // subband's last beat, 256 cycles before its precoder phase ends
+  // (Inversion Lane Arithmetic, section 8).
+  localparam int READ_OUT_CYCLES   = 1880;
+
   localparam logic [31:0] ID_VALUE     = 32'h4246_5701;
   localparam logic [31:0] LAMBDA_RESET = 32'h0001_0000;
 
@@ -1881,6 +1886,7 @@ module bfw_tb;
     // complete subbands beside one left open at a swap
     partial_pause();
     partial_turnaround();
+    partial_resume();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2652,6 +2658,41 @@ module bfw_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // partial_resume
+  // ---------------------------------------------------------------------------
+  // A third subband of one tag trickles in over the cycles in which the lane
+  // reads out the first, so the swap finds it open while the source still
+  // offers beats, and the copy must end before the next beat is written.
+  task automatic partial_resume();
+    int     finished;
+    longint last_beat;
+    finished = jobs_finished;
+
+    send_subband(8'h5A, 6);
+    send_subband(8'h5A, 7);
+    while (jobs_finished == finished) begin
+      tick();
+    end
+    last_beat = last_offer_cycle;
+
+    while (cycle < last_beat + READ_OUT_CYCLES - 120) begin
+      tick();
+    end
+    estimate_gap_percent = 85;
+    send_subband(8'h5A, 8);
+    wait_estimates_taken(2000, "partial_resume");
+    estimate_gap_percent = 0;
+    wait_idle(3 * TURNAROUND_LIMIT, "partial_resume");
+    check_counters();
+    check_status(5'b0);
+  endtask
+
+  task automatic test_partial_resume();
+    start_up(0);
+    partial_resume();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
   task automatic run_test();
@@ -2670,6 +2711,7 @@ module bfw_tb;
       "mixed"              : test_mixed();
       "partial_pause"      : test_partial_pause();
       "partial_turnaround" : test_partial_turnaround();
+      "partial_resume"     : test_partial_resume();
       default              : fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
