@@ -220,7 +220,7 @@ They are listed below in the same form.
      - At a swap the open subband is copied to slot 0 of the new fill bank,
        and the writer continues it there.
      - ``bank_swap``
-     - passes, bench at the commit that makes the copy
+     - passes, bench at b847855
    * - F4
      - ``aclk`` earlier than ``clk`` at the pins by more than the hold slack
        of the hand-off toggle stopped every register access, and nothing
@@ -237,4 +237,4 @@ They are listed below in the same form.
      - The beam port register drops them, and the analog inputs are tied
        to 0.
      - ``reserved_bits.sh``
-     - passes on the same commit
+     - passes at 2061a62

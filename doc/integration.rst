@@ -25,7 +25,12 @@ inputs to 100 ps, since there the ``test_mode`` input drives an INVx1
 pin). The figures of these notes name their run. Release 1.1 (5ba1224)
 hands over the views of the late change, built in its release run
 (Release 1.1: The Input-Buffer Late Change From an Empty Build, in
-``runs/``); release 1.0 (380a10a) handed over the frozen views.
+``runs/``); release 1.0 (380a10a) handed over the frozen views. The
+design described here is head's, whose lane, beam port and func SDC
+differ from release 1.1's (Open-Subband Copy, Clock-Pin Offset and
+Reserved Beam Bits, in ``runs/``). Head's views have not been built yet,
+so the figures from the release run, and the SDC in its views, are of the
+design before those changes, without the clock-pin offset of section 4.
 
 The views of each revision are listed below.
 

@@ -18,6 +18,34 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
+**Head is not signed off.** It mends three faults of release 1.1 (Open-Subband
+Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
+
+- A subband left open in a lane's fill bank no longer holds back the
+  complete subbands beside it: at a bank swap the lane copies the open
+  beats to the new fill bank (Specification, section 6.1). The bench runs
+  the cases that failed before, and the 64-subband turnaround stays at
+  31,208 cycles with a 65th subband paused behind it.
+- The offset between the `clk` and `aclk` pins is budgeted at 50 ps,
+  early or late, on every path between the clocks, in the func SDC that
+  the flow, sign-off and flat timing read (Integration Notes, section 4).
+- The reserved beam bits [31:22] are dropped at the top's beam port; the
+  pins stay as unread inputs.
+
+The layout of head was started on a new machine with an empty build folder
+(section 4 of that record). The analog partition, whose RTL and scripts
+are unchanged, was laid out again to its ECO rounds, with a detailed route
+of 2 h 49 min in 22 passes against 1 h 27 min in 19 in release 1.1, and
+was not signed off again. The lane's detailed route took over three and a
+half hours there without ending, so head's lane and both revisions of its
+top are not laid out, and head has no sign-off at those levels.
+
+Until the layout of head is signed off, release 1.1 below is the last
+signed-off design. Its figures, pictures and hand-off views are of the RTL
+and constraints before these mends.
+
+### Release 1.1
+
 **Release 1.1 is commit 5ba1224.** It was made by one uninterrupted `make
 signoff` on a clean clone of that commit, with an empty build folder and
 nothing set on the command line (Release 1.1: The Input-Buffer Late Change
@@ -129,6 +157,25 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Closed
 
+- A subband left open in a fill bank no longer holds back the complete
+  subbands beside it (2061a62, b847855): the banks swap as soon as the
+  compute bank is read out, and the open beats are copied to the new fill
+  bank. `bank_swap` runs the three cases of Open-Subband Copy, Clock-Pin
+  Offset and Reserved Beam Bits (section 1), which fail on the RTL of
+  release 1.1 and pass now (B's precoder 2,120 cycles after A's; all 64
+  within 31,208 cycles with a 65th subband paused behind them). The
+  lane mutant that survived the first two, made by hand in a copy of the
+  RTL, fails the third.
+- The offset between the clock pins has a budget of 50 ps, early or
+  late, in the func SDC and the integration notes.
+- The reserved beam bits no longer fill 60 flops of the top:
+  `tests/unit/top/reserved_bits.sh` fails on the RTL of release 1.1 and
+  passes now (in CI).
+- The specification, interface, arithmetic and integration documents say
+  when a subband opens, how late a register shows an event, how the
+  reciprocal square root table rounds, how the beam latency is counted,
+  which of a waiting read and write is served first, and six statements
+  that disagreed with the design now agree with it.
 - Release 1.1 (5ba1224): one uninterrupted `make signoff` from an empty
   build, with the late change on each revision after the frozen tops and
   every sign-off run with `--release`, passed all its steps: SIGNOFF PASS
@@ -244,10 +291,34 @@ bench of its own (`tests/unit/top/counter.sh`).
   an idle machine), under the aim of 20 minutes. With the late change's
   configuration read as well, 13 of 13 passed on clean clones of
   3cbc51f (19 min 27 s, beside two sign-off runs) and of 17f4913 (10 min
-  38 s, beside one layout run).
+  38 s, beside one layout run). With the reserved bits' probe, 14 of 14
+  passed on a clean clone of b847855 (27 min 56 s, beside the lane's and
+  the analog partition's layouts, on the machine of Open-Subband Copy,
+  Clock-Pin Offset and Reserved Beam Bits, section 4).
 
 ### Open
 
+- Head's layout is not signed off. Its lane's detailed route had not
+  ended after 3 h 40 min on the machine of this session, which routes
+  about half as fast as release 1.1's; the tops were laid out only in a
+  trial of A0 to global route on estimated partition views. Next is one
+  `SIGNOFF_BAR=--record make signoff` on a clean clone of head, which on
+  that machine takes longer than six hours, and then a release run with
+  `--release`. The crossing check of flat timing has not yet run on a
+  routed design, nor been seen to fail on a bad input.
+- `runs/signoff.csv` holds release 1.1's figures for the lane and both
+  late changes. The lane's and the tops' figures change with head's RTL
+  and constraints, so the first `make signoff` at head must run with
+  `SIGNOFF_BAR=--record`, and its figures then be committed.
+- The hand-off views, the pictures, the port and buffer tables and the
+  power table of the integration notes are release 1.1's, of the design
+  before these mends.
+- The paths between the clocks with the 50 ps offset have been timed only
+  in the trial to global route (Open-Subband Copy, Clock-Pin Offset and
+  Reserved Beam Bits, section 2): ten hold endpoints below 0, worst
+  -48.4 ps at FF, before the closure ECO, which repairs hold.
+- The reserved bits' probe reaches inside the design, which the sign-off's
+  bench may not, so it runs in CI only; no sign-off check shows the tie.
 - The far clock pins: the top's clock tree puts a few registers on a leaf
   far from them (A0: `analog_beam_data[26]`, 91.1 um, with a leaf of the
   same tap 6.1 um away; B0: two spine skid registers at 150 um and four
