@@ -124,29 +124,54 @@ databases and logs.
 stage                        lane (8 threads)          analog (7 threads)
 ============================ ========================= =========================
 synthesis to global route    17:56 to 18:31            17:53 to 18:01
-detailed route               from 18:31, pass 0 to     18:01 to 20:50, 22
-                             17,383 violations, pass   passes to 0 violations
-                             1 to 1,909, pass 2 still
-                             running at 22:10
-ECO                          not reached               round 1 edited (29 hold
-                                                       buffers), round 2 read
-                                                       -7.3 ps hold
-final database               not reached               not reached
+detailed route               18:31 to 22:26, passes    18:01 to 20:50, 22
+                             to 0 violations (17,383   passes to 0 violations
+                             after pass 0, 1,909
+                             after pass 1)
+ECO                          round 1 editing when the  rounds 1 and 2 edited
+                             runs stopped              (29 and 7 hold buffers),
+                                                       round 3 clean
+final database               not reached               22:27
 ============================ ========================= =========================
 
-Detailed routing on this machine took about twice as long as in release
-1.1 (lane 1 h 37 min there, analog 1 h 27 min in 19 passes). The lane's
+Detailed routing took about twice as long on this machine as in release
+1.1: the lane's 3 h 55 min against 1 h 37 min, and the analog
+partition's 2 h 49 min in 22 passes against 1 h 27 min in 19. The lane's
 pin access alone took 6 min 36 s and its first pass 48 min 30 s, at
 about 7.4 cores busy of 8. Release 1.1's stage databases were not at
-hand, so whether the analog partition repeats them was judged only by
-its sign-off figures against the recorded ones (below).
+hand, so whether the analog partition repeats them was judged by its
+sign-off figures against the recorded ones. ``signoff run
+signoff/analog_weights.toml --release`` on the final database passed 27
+checks and failed one, ``record``, on a figure that no row had yet::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_partial_turnaround_cycles
+    SIGNOFF FAIL analog_weights (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The new figure comes from the top's bench, through which the analog
+partition is tested. Every other figure equals release 1.1's row: setup
++13.1 ps at SS, hold +10.0 ps at FF, 2,368.8 um2 of cells, 96,571 um of
+wire and 25.7 mW. Its ECO edited the same 29 and 7 hold buffers as in
+release 1.1. The floorplan check passed 7 of 7 (utilization 47.9%) and
+the scan flush 4 of 4 chains.
+
+``signoff run signoff/analog_weights.toml --record`` on the same
+database then wrote that one figure (31,208 cycles) beside the others,
+which it left as they were, and ended::
+
+    SIGNOFF PASS analog_weights: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its mutant check caught 29 of 30 and 20 of 20, with survivor 26 as
+before.
 
 5. What Was Not Run
 -------------------
 
-The lane's detailed route did not end before the session's runs had to
-stop, so head's lane, its views and both revisions of the top were not
-laid out, and head has no sign-off at the lane or the top, no flat
+The lane's detailed route ended at 22:26 with 0 violations. Its ECO's
+first round found 43 slew violations and 12 clock pins over 60 ps at TT
+(worst 72.0 ps; release 1.1's lane had none), added two buffers and was
+routing them when the session's runs had to stop. So head's lane, its
+views and both revisions of the top were not laid out, and head has no sign-off at the lane or the top, no flat
 timing, no hand-off views and no input check. The crossing check of flat
 timing (section 2) has therefore not run on a design, and has not yet
 been seen to fail on a bad input. The tops' paths between the clocks are

@@ -63,5 +63,6 @@ top-a0-15,bfw_top A0,5ba1224,"release 1.1, frozen top: every stage database to 6
 top-b0-15,bfw_top B0,5ba1224,"release 1.1, frozen top: every stage database to 6_final.odb and 6_final.v equal to top-b0-14's to the checksum, GDS but for its time stamps; routed in 24 min; ECO rounds 1 to 3 edited, round 4 clean; not signed off by itself (the late change's frozen table compares with it)",+30.1 (flow SS),0,+10.3 (flow),0,0 (router),,release_1_1.rst
 top-a0-eco-4,bfw_top A0 late change,5ba1224,"release 1.1: input buffers on top-a0-15 in the run: BUFx6f at pc_ready, BUFx2 at scan_in[22], two BUFx6f on test_mode, 7 nets routed again (nets_rerouted 20); judged clean; 6_final.odb and .v equal to top-a0-eco-2's; signoff run --release: SIGNOFF PASS (31 checks, frozen 7 of 7)",+19.4 (signoff SS),0,+10.6 (signoff FF),0,0 (router); drc passes,2424.9 (signoff),release_1_1.rst
 top-b0-eco-2,bfw_top B0 late change,5ba1224,"release 1.1: input buffers on top-b0-15 in the run: the same four cells at the same three ports, 7 nets routed again (nets_rerouted 23); judged clean; 6_final.odb and .v equal to top-b0-eco-1's; signoff run --release: SIGNOFF PASS (31 checks, frozen 7 of 7)",+30.1 (signoff SS),0,+9.9 (signoff FF),0,0 (router); drc passes,2420.0 (signoff),release_1_1.rst
-lane-13,inversion_lane,2061a62,"detailed route not ended: new machine, empty build; the open-subband copy in the RTL; global route with 0 overflow at 54.9% utilization; detailed route passes 0 and 1 to 17,383 and 1,909 violations, pass 2 still running after 3 h 40 min when the runs stopped",+6.3 (flow SS at global route),0,+15.0 (flow at global route),0,,8213.4 (global route),open_subband.rst
+lane-13,inversion_lane,2061a62,"detailed route, ECO not ended: new machine, empty build; the open-subband copy in the RTL; global route with 0 overflow at 54.9% utilization; detailed route 3 h 55 min to 0 violations (17,383 after pass 0, 1,909 after pass 1); ECO round 1: 43 slew violations, 12 clock pins over 60 ps at TT (worst 72.0 ps), still routing its edits when the runs stopped",+6.3 (flow SS at global route),0,+15.0 (flow at global route),0,0 (router),8213.4 (global route),open_subband.rst
 top-a0-trial-1,bfw_top A0,2061a62,"trial to global route in a folder of its own, on partition views estimated from each partition's global route, with the 50 ps clock-pin offset in the func SDC; 0 overflow; paths between the clocks with global-route parasitics: hold -48.4 ps (clk to aclk, 9 endpoints) and -22.4 ps (aclk to clk, 1) at FF before the ECO, setup +88.8 and +53.5 ps",-5.7 (flow SS at global route),-11.0,+14.5 (flow at global route),0,,2833.7 (global route),open_subband.rst
+analog-17,analog_weights,2061a62,"new machine, empty build, RTL and scripts as release 1.1: detailed route 2 h 49 min, 22 passes to 0 violations; ECO rounds 1 and 2 edited (29 and 7 hold buffers), round 3 clean; signoff run --release: 27 passed, record failed on one new bench figure only, every other figure equal to analog-16's; then --record: SIGNOFF PASS (27 checks); floorplan 7 of 7, scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst

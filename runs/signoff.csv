@@ -2,6 +2,7 @@ name,figure,value
 analog_weights,bench_beam_latency_cycles,9
 analog_weights,bench_cycles,36985
 analog_weights,bench_lane_interval_cycles,2120
+analog_weights,bench_partial_turnaround_cycles,31208
 analog_weights,bench_turnaround_cycles,31208
 analog_weights,bench_turnaround_grouped_cycles,31208
 analog_weights,bench_turnaround_stride2_cycles,31208

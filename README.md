@@ -34,11 +34,13 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
 
 The layout of head was started on a new machine with an empty build folder
 (section 4 of that record). The analog partition, whose RTL and scripts
-are unchanged, was laid out again to its ECO rounds, with a detailed route
-of 2 h 49 min in 22 passes against 1 h 27 min in 19 in release 1.1, and
-was not signed off again. The lane's detailed route took over three and a
-half hours there without ending, so head's lane and both revisions of its
-top are not laid out, and head has no sign-off at those levels.
+are unchanged, was laid out again (its detailed route took 2 h 49 min
+there, against 1 h 27 min in release 1.1) and is **SIGNOFF PASS** at head
+(27 checks, `--record`): every figure equals release 1.1's, and one new
+bench figure was recorded. Floorplan 7 of 7, scan flush 4 of 4 chains. The lane's detailed route took 3 h 55 min there
+to 0 violations, and its ECO had not ended when the session's runs
+stopped, so head's lane and both revisions of its top are not laid out,
+and head has no sign-off at those levels.
 
 Until the layout of head is signed off, release 1.1 below is the last
 signed-off design. Its figures, pictures and hand-off views are of the RTL
@@ -298,9 +300,11 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- Head's layout is not signed off. Its lane's detailed route had not
-  ended after 3 h 40 min on the machine of this session, which routes
-  about half as fast as release 1.1's; the tops were laid out only in a
+- Head's layout is not signed off. Its lane was routed to 0 violations
+  in 3 h 55 min on the machine of this session, which routes about half
+  as fast as release 1.1's, and its ECO's first round was editing (43
+  slew violations, 12 clock pins over 60 ps at TT, worst 72.0 ps) when
+  the runs stopped; the tops were laid out only in a
   trial of A0 to global route on estimated partition views. Next is one
   `SIGNOFF_BAR=--record make signoff` on a clean clone of head, which on
   that machine takes longer than six hours, and then a release run with
