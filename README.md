@@ -37,10 +37,11 @@ The layout of head was started on a new machine with an empty build folder
 are unchanged, was laid out again (its detailed route took 2 h 49 min
 there, against 1 h 27 min in release 1.1) and is **SIGNOFF PASS** at head
 (27 checks, `--record`): every figure equals release 1.1's, and one new
-bench figure was recorded. Floorplan 7 of 7, scan flush 4 of 4 chains. The lane's detailed route took 3 h 55 min there
-to 0 violations, and its ECO had not ended when the session's runs
-stopped, so head's lane and both revisions of its top are not laid out,
-and head has no sign-off at those levels.
+bench figure was recorded. Floorplan 7 of 7, scan flush 4 of 4 chains.
+The lane's detailed route took 3 h 55 min there to 0 violations, and its
+ECO had not ended when the runs stopped, so head's lane and both
+revisions of its top are not laid out, and head has no sign-off at those
+levels.
 
 Until the layout of head is signed off, release 1.1 below is the last
 signed-off design. Its figures, pictures and hand-off views are of the RTL
@@ -301,11 +302,12 @@ bench of its own (`tests/unit/top/counter.sh`).
 ### Open
 
 - Head's layout is not signed off. Its lane was routed to 0 violations
-  in 3 h 55 min on the machine of this session, which routes about half
-  as fast as release 1.1's, and its ECO's first round was editing (43
-  slew violations, 12 clock pins over 60 ps at TT, worst 72.0 ps) when
-  the runs stopped; the tops were laid out only in a
-  trial of A0 to global route on estimated partition views. Next is one
+  in 3 h 55 min on the machine of Open-Subband Copy, Clock-Pin Offset and
+  Reserved Beam Bits, which routes about half as fast as release 1.1's,
+  and its ECO's first round was editing (43 slew violations, 12 clock
+  pins over 60 ps at TT, worst 72.0 ps) when the runs stopped. The tops
+  were laid out only in a trial of A0 to global route on estimated
+  partition views. Next is one
   `SIGNOFF_BAR=--record make signoff` on a clean clone of head, which on
   that machine takes longer than six hours, and then a release run with
   `--release`. The crossing check of flat timing has not yet run on a
