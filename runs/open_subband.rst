@@ -169,10 +169,11 @@ before.
 
 The lane's detailed route ended at 22:26 with 0 violations. Its ECO's
 first round found 43 slew violations and 12 clock pins over 60 ps at TT
-(worst 72.0 ps; release 1.1's lane had none), added two buffers and was
-routing them when the runs had to stop. So head's lane, its
-views and both revisions of the top were not laid out, and head has no sign-off at the lane or the top, no flat
-timing, no hand-off views and no input check. The crossing check of flat
+(worst 72.0 ps; release 1.1's lane had none), made its edits and was
+routing them when the runs had to stop. So head's lane, its views and
+both revisions of the top were not laid out, and head has no sign-off at
+the lane or the top, no flat timing, no hand-off views and no input
+check. The crossing check of flat
 timing (section 2) has therefore not run on a design, and has not yet
 been seen to fail on a bad input. The tops' paths between the clocks are
 known only from the trial of section 2, before the ECO.
