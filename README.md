@@ -295,9 +295,10 @@ bench of its own (`tests/unit/top/counter.sh`).
   configuration read as well, 13 of 13 passed on clean clones of
   3cbc51f (19 min 27 s, beside two sign-off runs) and of 17f4913 (10 min
   38 s, beside one layout run). With the reserved bits' probe, 14 of 14
-  passed on a clean clone of b847855 (27 min 56 s, beside the lane's and
+  passed on clean clones of b847855 (27 min 56 s, beside the lane's and
   the analog partition's layouts, on the machine of Open-Subband Copy,
-  Clock-Pin Offset and Reserved Beam Bits, section 4).
+  Clock-Pin Offset and Reserved Beam Bits, section 4) and of bde4529 (21
+  min 39 s, beside the lane's ECO).
 
 ### Open
 
