@@ -63,6 +63,10 @@ top-a0-15,bfw_top A0,5ba1224,"release 1.1, frozen top: every stage database to 6
 top-b0-15,bfw_top B0,5ba1224,"release 1.1, frozen top: every stage database to 6_final.odb and 6_final.v equal to top-b0-14's to the checksum, GDS but for its time stamps; routed in 24 min; ECO rounds 1 to 3 edited, round 4 clean; not signed off by itself (the late change's frozen table compares with it)",+30.1 (flow SS),0,+10.3 (flow),0,0 (router),,release_1_1.rst
 top-a0-eco-4,bfw_top A0 late change,5ba1224,"release 1.1: input buffers on top-a0-15 in the run: BUFx6f at pc_ready, BUFx2 at scan_in[22], two BUFx6f on test_mode, 7 nets routed again (nets_rerouted 20); judged clean; 6_final.odb and .v equal to top-a0-eco-2's; signoff run --release: SIGNOFF PASS (31 checks, frozen 7 of 7)",+19.4 (signoff SS),0,+10.6 (signoff FF),0,0 (router); drc passes,2424.9 (signoff),release_1_1.rst
 top-b0-eco-2,bfw_top B0 late change,5ba1224,"release 1.1: input buffers on top-b0-15 in the run: the same four cells at the same three ports, 7 nets routed again (nets_rerouted 23); judged clean; 6_final.odb and .v equal to top-b0-eco-1's; signoff run --release: SIGNOFF PASS (31 checks, frozen 7 of 7)",+30.1 (signoff SS),0,+9.9 (signoff FF),0,0 (router); drc passes,2420.0 (signoff),release_1_1.rst
-lane-13,inversion_lane,2061a62,"detailed route, ECO not ended: new machine, empty build; the open-subband copy in the RTL; global route with 0 overflow at 54.9% utilization; detailed route 3 h 55 min to 0 violations (17,383 after pass 0, 1,909 after pass 1); ECO round 1: 43 slew violations, 12 clock pins over 60 ps at TT (worst 72.0 ps), still routing its edits when the runs stopped",+6.3 (flow SS at global route),0,+15.0 (flow at global route),0,0 (router),8213.4 (global route),open_subband.rst
+lane-13,inversion_lane,2061a62,"detailed route, ECO not ended: new machine, empty build; the open-subband copy in the RTL; global route with 0 overflow at 54.9% utilization; detailed route 3 h 55 min to 0 violations (17,383 after pass 0, 1,909 after pass 1); ECO round 1: 43 slew violations, 12 clock pins over 60 ps at TT (worst 72.0 ps); 2 repair buffers, 4 clock drivers resized; its route stopped after about 1 h 20 min on DRT-1231 at u_output.beat_store[3085] SI, a net the edits had not touched, and was run again with that net; still routing when the machine stopped",+6.3 (flow SS at global route),0,+15.0 (flow at global route),0,0 (router),8213.4 (global route),open_subband.rst
 top-a0-trial-1,bfw_top A0,2061a62,"trial to global route in a folder of its own, on partition views estimated from each partition's global route, with the 50 ps clock-pin offset in the func SDC; 0 overflow; paths between the clocks with global-route parasitics: hold -48.4 ps (clk to aclk, 9 endpoints) and -22.4 ps (aclk to clk, 1) at FF before the ECO, setup +88.8 and +53.5 ps",-5.7 (flow SS at global route),-11.0,+14.5 (flow at global route),0,,2833.7 (global route),open_subband.rst
-analog-17,analog_weights,2061a62,"new machine, empty build, RTL and scripts as release 1.1: detailed route 2 h 49 min, 22 passes to 0 violations; ECO rounds 1 and 2 edited (29 and 7 hold buffers), round 3 clean; signoff run --release: 27 passed, record failed on one new bench figure only, every other figure equal to analog-16's; then --record: SIGNOFF PASS (27 checks); floorplan 7 of 7, scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
+analog-17,analog_weights,2061a62,"new machine, empty build, RTL and scripts as release 1.1: detailed route 2 h 49 min, 22 passes to 0 violations; ECO rounds 1 and 2 edited (29 and 7 hold buffers), round 3 clean; signoff run --release: 27 passed, record failed on one new bench figure only, every other figure equal to analog-16's; then --record: SIGNOFF PASS (27 checks); floorplan 7 of 7, scan flush 4 of 4; signoff run --release at b5451e9: SIGNOFF PASS (28 checks, record 22 of 22)",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
+top-a0-trial-2,bfw_top A0,b5451e9,"trial on partition views from lane-13's routed database before its ECO (its slew stop made a note in a copy of views.tcl outside the repository) and analog-17's final one; frozen flow, 6 threads; routed in about 65 min; ECO round 1 read 135 boundary hold endpoints below 45 ps and 8 slew violations; its ECO stopped by hand for memory beside the lane's ECO route",-83.7 (flow at ECO round 1 input),,-26.7 (flow at ECO round 1 input),0,,,open_subband.rst
+top-b0-trial-1,bfw_top B0,b5451e9,"trial on the same views as top-a0-trial-2; routed in about 65 min; ECO round 1: worst setup from the LAMBDA register to u_lane1/cfg_lambda[13] over a long wire, 16 boundary hold endpoints below 30 ps, 15 slew violations; 125 cells new or resized (44 hold delay cells); ECO still running when the machine stopped",-79.7 (flow at ECO round 1 input),,-38.0 (flow at ECO round 1 input),0,,,open_subband.rst
+lane-14,inversion_lane,b5451e9,"third machine, empty build, RTL as lane-13: global route 02:51 to 03:24; detailed route 3 h 23 min to 0 violations (17,383 after pass 0, 1,909 after pass 1, as lane-13); ECO round 1 read and edited as lane-13's (6 cells), started with lane-13's stranded pin named, at 12 threads; its route stopped after 1 h 7 min on DRT-1231 at u_output.beat_store[625] SE, and the attempt with both nets routed anew was still routing when the runs stopped",,,,0,0 (router),,open_subband.rst
+analog-18,analog_weights,b5451e9,"third machine, empty build: detailed route 2 h 38 min, 22 passes to 0 violations; ECO rounds 1 and 2 edited (38 and 8 cells new or resized), round 3 clean; signoff run --release: SIGNOFF PASS (28 checks, record 22 of 22); floorplan 7 of 7 (47.9%), scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst

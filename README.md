@@ -32,16 +32,27 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
 - The reserved beam bits [31:22] are dropped at the top's beam port; the
   pins stay as unread inputs.
 
-The layout of head was started on a new machine with an empty build folder
-(section 4 of that record). The analog partition, whose RTL and scripts
-are unchanged, was laid out again (its detailed route took 2 h 49 min
-there, against 1 h 27 min in release 1.1) and is **SIGNOFF PASS** at head
-(27 checks, `--record`): every figure equals release 1.1's, and one new
-bench figure was recorded. Floorplan 7 of 7, scan flush 4 of 4 chains.
-The lane's detailed route took 3 h 55 min there to 0 violations, and its
-ECO had not ended when the runs stopped, so head's lane and both
-revisions of its top are not laid out, and head has no sign-off at those
-levels.
+The layout of head has been started twice, each time from an empty build
+folder on a machine new since release 1.1's, here called the second and
+the third (sections 4 to 6 of that record). On
+these machines detailed routing takes about twice as long as in release
+1.1, and no machine kept its build folder long enough for the whole chain
+of `make signoff`. The analog partition, whose RTL and scripts are
+unchanged, is **SIGNOFF PASS** at head: `signoff run --release` passed 28
+checks at b5451e9 on the second machine's database and again on the
+third's, every figure equal to the recorded ones (setup +13.1 ps at SS,
+hold +10.0 ps at FF); floorplan 7 of 7 (utilization 47.9%), scan flush 4
+of 4 chains. The lane was routed to 0 violations on the second machine
+(3 h 55 min) and again on the third (3 h 23 min, the same violation count
+after each of the first passes). Its ECO's first round made the same six
+edits on both machines, and its route stopped each time on a pin without
+an access point on a net that the round had not touched (DRT-1231), after
+1 h 7 min to 1 h 20 min; a further attempt, with such nets routed anew,
+was still routing when the runs stopped. So the lane has no final
+database at head. Both revisions of the top were
+laid out only in trials, on partition views estimated from global route
+or written from the lane's routed database before its ECO. So head has no
+sign-off at the lane or the top.
 
 Until the layout of head is signed off, release 1.1 below is the last
 signed-off design. Its figures, pictures and hand-off views are of the RTL
@@ -302,17 +313,21 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- Head's layout is not signed off. Its lane was routed to 0 violations
-  in 3 h 55 min on the machine of Open-Subband Copy, Clock-Pin Offset and
-  Reserved Beam Bits, which routes about half as fast as release 1.1's,
-  and its ECO's first round was editing (43 slew violations, 12 clock
-  pins over 60 ps at TT, worst 72.0 ps) when the runs stopped. The tops
-  were laid out only in a trial of A0 to global route on estimated
-  partition views. Next is one
-  `SIGNOFF_BAR=--record make signoff` on a clean clone of head, which on
-  that machine takes longer than six hours, and then a release run with
-  `--release`. The crossing check of flat timing has not yet run on a
-  routed design, nor been seen to fail on a bad input.
+- Head's layout is not signed off at the lane or the top. The lane's
+  first ECO round has not ended: its route stopped on a scan pin without
+  an access point on an untouched net (`u_output.beat_store[3085]` SI on
+  the second machine; with that net routed anew, `beat_store[625]` SE on
+  the third), about an hour into each attempt, and why was not found.
+  Next are the lane's views and its sign-off, then each revision's chain
+  of `make signoff` (frozen layout, late change, its sign-off, own
+  checks), all with `--record`, on a build folder that keeps the
+  partitions' databases. On these machines detailed routing took about
+  twice as long as in release 1.1's run (lane 3 h 23 min and 3 h 55 min
+  against 1 h 37 min, analog 2 h 38 min and 2 h 49 min against 1 h 27 min),
+  whose whole `make signoff` took 5 h 58 min; no run of it from an empty
+  build has been made on them. The crossing check of flat timing
+  has not yet run on a routed design, nor been seen to fail on a bad
+  input.
 - `runs/signoff.csv` holds release 1.1's figures for the lane and both
   late changes. The lane's and the tops' figures change with head's RTL
   and constraints, so the first `make signoff` at head must run with
