@@ -204,9 +204,11 @@ PRECODERS           transfer of the 32nd beat of a precoder at     at most 6
                     ``pc_*``
 SUBBANDS            opening of a subband (Specification, section   at most 6
                     8)
-DROPS0 to 3         the top's taking in of the aborting beat       at most 6
-Lane busy k, rise   the top's taking in of the first beat of a     at most 8
-                    subband for lane k
+DROPS0 to 3         the opening of the subband whose first beat    at most 6
+                    aborts the partial one (Specification,
+                    section 8)
+Lane busy k, rise   the opening of a subband for lane k            at most 8
+                    (Specification, section 8)
 Lane busy k, fall   the last precoder of lane k at ``pc_*``        from its 30th beat
                                                                    to 9 cycles after
                                                                    its 32nd
@@ -227,8 +229,11 @@ Accesses follow these rules:
 6. The slave serves one access at a time. It accepts AW and W, in either
    order or together, or it accepts AR. It accepts nothing more until the
    response has been taken.
-7. When the slave is idle and AR and a write (AW or W) are both requested,
-   the write is served first.
+7. When AR and a write (AW or W) both wait for the slave, the write is
+   served first, unless AR was requested at an earlier ``aclk`` edge than the
+   write while the slave was idle. In that case either can be served first.
+   The slave is idle from the edge at which its last response is taken, or at
+   which it leaves reset, until it raises a ready.
 
 5 Memory Windows
 ================
@@ -374,8 +379,9 @@ must accept any of its outcomes.
        of the lane that received it, and the new beat opens a subband.
    * - Precoders of different lanes
      - The order is free. Precoders are never interleaved.
-   * - AR and a write (AW or W) both requested while the slave is idle
-     - The write is served first.
+   * - AR and a write (AW or W) both waiting for the slave
+     - The write is served first, unless AR was requested at an earlier edge
+       while the slave was idle. In that case the order is free.
    * - AW before W, W before AW, or both together
      - All three are accepted. The write takes place once both are in.
    * - Counter or status read while it changes
