@@ -188,8 +188,10 @@ bench of its own (`tests/unit/top/counter.sh`).
 - The specification, interface, arithmetic and integration documents say
   when a subband opens, how late a register shows an event, how the
   reciprocal square root table rounds, how the beam latency is counted,
-  which of a waiting read and write is served first, and six statements
-  that disagreed with the design now agree with it.
+  which of a waiting read and write is served first (the write, unless AR
+  came at an earlier edge to an idle slave, when the order is free), from
+  which subband opening the drop counters and lane busy bits are timed,
+  and six statements that disagreed with the design now agree with it.
 - Release 1.1 (5ba1224): one uninterrupted `make signoff` from an empty
   build, with the late change on each revision after the frozen tops and
   every sign-off run with `--release`, passed all its steps: SIGNOFF PASS
