@@ -285,11 +285,47 @@ pins are scan pins of output-buffer flops; why the router finds no access
 point at pins whose cells and nets the round did not change was not
 found.
 
-7. What Was Not Run
+7. The Lane's ECO on the Third Machine, Second Start
+----------------------------------------------------
+
+The machine stayed up until the next session, and its build folder with
+it, while the checkout was laid anew. ``flow/flow.mk`` judges stages by
+date, and every tracked file then had the new date, so the first start of
+the ECO went back to synthesis and was stopped at once, before it wrote
+anything. The inputs of every stage at head equal those of b5451e9, from
+which the databases were built (between the two commits only the README,
+the interface document and this record differ), so the tracked files were
+dated back before the build's files, after which make took up at the ECO.
+
+The lane's first ECO round then ran at 12 threads from 14:17 UTC, with
+both stranded pins of section 6 named in ``ECO_STRANDED_PINS``::
+
+    ECO_STRANDED_PINS='u_output.beat_store\[3085\]$_DFF_P_/SI u_output.beat_store\[625\]$_DFF_P_/SE'
+
+It read and edited as before (six cells) and removed the wires of 12 nets
+besides those that the resizer had changed. This time no pin was found
+without an access point. The router's passes left 712, 603, 604, 18, 2,
+2 and 0 violations, in 1 h 33 min, and the round took 6,282 s in all. The
+flow's figures on the edited database (6_eco_1) were setup WNS +2.9 ps,
+hold WNS +10.7 ps and utilization 54.9% less macros.
+
+The second round judged the edited database on its own extraction and
+found nothing to fix (135 s), so it became 6_eco.odb. The final stage
+wrote 6_final.odb, its netlist, extraction and GDS by 16:08; its flow
+figures on the final extraction were setup WNS +6.0 ps and hold WNS
++3.4 ps. The floorplan check passed 7 of 7 (utilization 54.9%, 8,214 um2
+over 14,953 um2; SLVT 7.6% of 53,478 cells) and the scan flush 4 of 4
+chains (9,284 flops, 9,796 cycles). Both named nets were routed anew from
+the start, so whether a later round or another thread count would strand
+a third pin is not known; the cause of the stranded pins was not found.
+``signoff run signoff/inversion_lane.toml -j 3 --record`` and the
+partition views for the top started on the final database at 16:08.
+
+8. What Was Not Run
 -------------------
 
-The lane's ECO did not end on either machine, so the lane has no final
-database, views or sign-off at head. Both revisions of the top were not laid out on the third
+The lane's sign-off and views had not ended when this record was
+written. Both revisions of the top were not laid out on the third
 machine, so head has no sign-off at the lane or the top, no flat timing,
 no hand-off views and no input check. The crossing check of flat timing
 (section 2) has therefore not run on a routed design, and has not yet

@@ -70,3 +70,4 @@ top-a0-trial-2,bfw_top A0,b5451e9,"trial on partition views from lane-13's route
 top-b0-trial-1,bfw_top B0,b5451e9,"trial on the same views as top-a0-trial-2; routed in about 65 min; ECO round 1: worst setup from the LAMBDA register to u_lane1/cfg_lambda[13] over a long wire, 16 boundary hold endpoints below 30 ps, 15 slew violations; 125 cells new or resized (44 hold delay cells); ECO still running when the machine stopped",-79.7 (flow at ECO round 1 input),,-38.0 (flow at ECO round 1 input),0,,,open_subband.rst
 lane-14,inversion_lane,b5451e9,"third machine, empty build, RTL as lane-13: global route 02:51 to 03:24; detailed route 3 h 23 min to 0 violations (17,383 after pass 0, 1,909 after pass 1, as lane-13); ECO round 1 read and edited as lane-13's (6 cells), started with lane-13's stranded pin named, at 12 threads; its route stopped after 1 h 7 min on DRT-1231 at u_output.beat_store[625] SE, and the attempt with both nets routed anew was still routing when the runs stopped",,,,0,0 (router),,open_subband.rst
 analog-18,analog_weights,b5451e9,"third machine, empty build: detailed route 2 h 38 min, 22 passes to 0 violations; ECO rounds 1 and 2 edited (38 and 8 cells new or resized), round 3 clean; signoff run --release: SIGNOFF PASS (28 checks, record 22 of 22); floorplan 7 of 7 (47.9%), scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
+lane-15,inversion_lane,b5451e9,"third machine, next session, on lane-14's routed database (inputs equal at head): ECO round 1 at 12 threads with both stranded nets routed anew from the start, same six edits, route 1 h 33 min to 0 violations (712, 603, 604, 18, 2, 2, 0 after its passes), round 6,282 s; round 2 clean; final database 16:08 UTC; floorplan 7 of 7 (54.9%), scan flush 4 of 4; sign-off and views started then",+6.0 (flow at final),0.0 (flow at final),+3.4 (flow at final),0,0 (router),8214.2 (flow),open_subband.rst

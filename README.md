@@ -45,11 +45,14 @@ hold +10.0 ps at FF); floorplan 7 of 7 (utilization 47.9%), scan flush 4
 of 4 chains. The lane was routed to 0 violations on the second machine
 (3 h 55 min) and again on the third (3 h 23 min, the same violation count
 after each of the first passes). Its ECO's first round made the same six
-edits on both machines, and its route stopped each time on a pin without
-an access point on a net that the round had not touched (DRT-1231), after
-1 h 7 min to 1 h 20 min; a further attempt, with such nets routed anew,
-was still routing when the runs stopped. So the lane has no final
-database at head. Both revisions of the top were
+edits on both machines, and its route stopped twice on a scan pin without
+an access point on a net that the round had not touched (DRT-1231). In a
+later session on the third machine, with both of those nets routed anew
+from the start, the round routed to 0 violations (1 h 33 min), the second
+round was clean, and the lane's final database was written at 16:08 UTC
+(flow figures setup +6.0 ps, hold +3.4 ps; floorplan 7 of 7 at 54.9%,
+scan flush 4 of 4 chains). Its sign-off and the partition views started
+on it then (section 7 of that record). Both revisions of the top were
 laid out only in trials, on partition views estimated from global route
 or written from the lane's routed database before its ECO. So head has no
 sign-off at the lane or the top.
@@ -316,11 +319,12 @@ bench of its own (`tests/unit/top/counter.sh`).
 ### Open
 
 - Head's layout is not signed off at the lane or the top. The lane's
-  first ECO round has not ended: its route stopped on a scan pin without
-  an access point on an untouched net (`u_output.beat_store[3085]` SI on
-  the second machine; with that net routed anew, `beat_store[625]` SE on
-  the third), about an hour into each attempt, and why was not found.
-  Next are the lane's views and its sign-off, then each revision's chain
+  first ECO round stopped twice on a scan pin without an access point on
+  an untouched net (`u_output.beat_store[3085]` SI on the second machine,
+  `beat_store[625]` SE on the third), about an hour into each attempt,
+  and ended once both nets were routed anew from the start; why the
+  router strands such pins was not found, so a later ECO may meet it again.
+  Next are the lane's sign-off on its final database, then each revision's chain
   of `make signoff` (frozen layout, late change, its sign-off, own
   checks), all with `--record`, on a build folder that keeps the
   partitions' databases. On these machines detailed routing took about
