@@ -324,8 +324,12 @@ partition views for the top started on the final database at 16:08.
 8. What Was Not Run
 -------------------
 
-The lane's sign-off and views had not ended when this record was
-written. Both revisions of the top were not laid out on the third
+The partition views for the top were written by 16:17. The lane's
+sign-off had not ended when this record was written: at 16:43 its first
+20 checks had passed and none had failed (among them slack, 36 of 36;
+electrical, 13 of 13; bench, 15 of 15; power and ir), and the rest were
+still running, so the lane has no verdict at head. Both revisions of the
+top were started on the new views at 16:17 (``finish``, 6 threads each). Both revisions of the top were not laid out on the third
 machine, so head has no sign-off at the lane or the top, no flat timing,
 no hand-off views and no input check. The crossing check of flat timing
 (section 2) has therefore not run on a routed design, and has not yet

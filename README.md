@@ -51,8 +51,9 @@ later session on the third machine, with both of those nets routed anew
 from the start, the round routed to 0 violations (1 h 33 min), the second
 round was clean, and the lane's final database was written at 16:08 UTC
 (flow figures setup +6.0 ps, hold +3.4 ps; floorplan 7 of 7 at 54.9%,
-scan flush 4 of 4 chains). Its sign-off and the partition views started
-on it then (section 7 of that record). Both revisions of the top were
+scan flush 4 of 4 chains), and the partition views were written from it.
+Its sign-off had passed 20 checks with none failed when this was written,
+and had no verdict yet (section 7 of that record). Both revisions of the top were
 laid out only in trials, on partition views estimated from global route
 or written from the lane's routed database before its ECO. So head has no
 sign-off at the lane or the top.
