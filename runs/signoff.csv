@@ -102,19 +102,20 @@ bfw_top_eco_B0,wire_length_um,190697
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
 inversion_lane,bench_lane_interval_cycles,2120
+inversion_lane,bench_partial_turnaround_cycles,31208
 inversion_lane,bench_turnaround_cycles,31208
 inversion_lane,bench_turnaround_grouped_cycles,31208
 inversion_lane,bench_turnaround_stride2_cycles,31208
 inversion_lane,bench_turnaround_stride4_cycles,31208
-inversion_lane,cell_area_um2,8071.14
-inversion_lane,core_area_um2,17678
-inversion_lane,die_area_um2,18341.6
+inversion_lane,cell_area_um2,8090.88
+inversion_lane,core_area_um2,17761.9
+inversion_lane,die_area_um2,18428
 inversion_lane,excepted_endpoints,0
 inversion_lane,exceptions,2
-inversion_lane,hold_slack_ns,0.001098
+inversion_lane,hold_slack_ns,0.00344
 inversion_lane,period_ns,1.01725
-inversion_lane,power_mw,24.737
-inversion_lane,setup_slack_ns,0.01503
-inversion_lane,synth_cells,44627
-inversion_lane,timed_endpoints,38072
-inversion_lane,wire_length_um,331082
+inversion_lane,power_mw,24.871
+inversion_lane,setup_slack_ns,0.003428
+inversion_lane,synth_cells,44838
+inversion_lane,timed_endpoints,38164
+inversion_lane,wire_length_um,328681
