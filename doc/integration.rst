@@ -28,9 +28,13 @@ hands over the views of the late change, built in its release run
 ``runs/``); release 1.0 (380a10a) handed over the frozen views. The
 design described here is head's, whose lane, beam port and func SDC
 differ from release 1.1's (Open-Subband Copy, Clock-Pin Offset and
-Reserved Beam Bits, in ``runs/``). Head's views have not been built yet,
-so the figures from the release run, and the SDC in its views, are of the
-design before those changes, without the clock-pin offset of section 4.
+Reserved Beam Bits, in ``runs/``). Head's A0 views were built from its
+late change and read back, with the clock-pin offset of section 4 in their
+SDC; head's A0 die exceeds the frozen outline (section 9 of that record
+gives the cause), and B0's views at head were not built. The port table
+of section 6.2 comes from head's A0 views; the buffer table of section 2.1
+and the power table of section 8 are still the release run's, of the
+design before those changes.
 
 The views of each revision are listed below.
 
@@ -244,10 +248,11 @@ modes. Every minimum external delay is 0. Each SDC sources the sign-off
 command's helper ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival``
 counts the budgets from the mean clock arrival at the port's registers.
 Against the timing views, which hold no register, it counts them from the
-clock pin. Read as it stands, the func SDC leaves ``scan_en`` untimed and
-times only the hold of ``scan_in`` and ``scan_out``. Sign-off reads it with
-``SIGNOFF_MODE`` set, which holds ``scan_en`` at 0 and times the setup of
-``scan_out``.
+clock pin. Read as it stands, with neither ``SIGNOFF_MODE`` nor
+``PARTITION_VIEWS`` set, the func SDC limits the paths from ``scan_en`` to
+10 ns with no hold check, times only the hold of ``scan_in``, and times
+``scan_out`` at 410 ps. Sign-off reads it with ``SIGNOFF_MODE`` set, which
+holds ``scan_en`` at 0.
 
 6.2 Port Budgets
 ----------------
@@ -255,7 +260,10 @@ times only the hold of ``scan_in`` and ``scan_out``. Sign-off reads it with
 Every port is listed below by interface, with its external delay in each
 mode. A figure is the maximum input or output delay, "hold only" marks a
 port whose setup is not timed in that mode, "untimed" one with no timing at
-all, and "max delay" the path limit of a reset pin. The table is generated
+all, and "max delay" a path limit: that of a reset pin, and in func that
+of ``scan_en``, which the func SDC, read with neither sign-off's mode
+variable nor the partition views' one set, limits to 10 ns with no hold
+check (sign-off holds ``scan_en`` at 0 in func). The table is generated
 from the SDC and the pin order of a hand-off folder, with
 ``HANDOFF=build/handoff/A0 sta -no_init -no_splash -exit
 scripts/port_table.tcl``, and is generated again whenever either changes.
@@ -549,7 +557,7 @@ scripts/port_table.tcl``, and is generated again whenever either changes.
      - west
      - M4
      - ``clk``
-     - untimed
+     - max delay 10,000
      - constant 1
    * -
      - ``test_mode``
@@ -581,7 +589,7 @@ scripts/port_table.tcl``, and is generated again whenever either changes.
      - west
      - M4
      - ``clk``
-     - hold only
+     - 410
      - 2,000
    * -
      - ``scan_out[23]``
@@ -589,7 +597,7 @@ scripts/port_table.tcl``, and is generated again whenever either changes.
      - west
      - M4
      - ``aclk``
-     - hold only
+     - 410
      - 2,000
 
 7 Scan

@@ -321,18 +321,175 @@ a third pin is not known; the cause of the stranded pins was not found.
 ``signoff run signoff/inversion_lane.toml -j 3 --record`` and the
 partition views for the top started on the final database at 16:08.
 
-8. What Was Not Run
--------------------
+8. The Lane's Sign-Off at Head
+------------------------------
 
-The partition views for the top were written by 16:17. The lane's
-sign-off had not ended when this record was written: at 16:43 its first
-20 checks had passed and none had failed (among them slack, 36 of 36;
-electrical, 13 of 13; bench, 15 of 15; power and ir), and the rest were
-still running, so the lane has no verdict at head. Both revisions of the
-top were started on the new views at 16:17 (``finish``, 6 threads each). Both revisions of the top were not laid out on the third
-machine, so head has no sign-off at the lane or the top, no flat timing,
-no hand-off views and no input check. The crossing check of flat timing
-(section 2) has therefore not run on a routed design, and has not yet
-been seen to fail on a bad input. The tops' paths between the clocks are
-known only from the trial of section 2, before the ECO; their figures in
-the trials of section 5 were not read.
+The sign-off started at 16:08 was stopped at the end of that session, with
+20 checks passed and none failed, before its verdict. The machine and the
+build folder stayed, and the checkout was not laid anew, so in the next
+session it ran again from the start on the same final database::
+
+    signoff run signoff/inversion_lane.toml -j 3 --record
+
+It ran from 17:08 to 17:51 UTC and gave::
+
+    SIGNOFF PASS inversion_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+========================  ====================================================
+Check                     Result at head
+========================  ====================================================
+slack                     36 of 36; setup +3.4 ps at SS (``est_data[5]`` to
+                          ``u_banks.write_data[5]``), hold +3.4 ps at FF
+clocks                    10 of 10; slew 55.6 ps at TT (limit 60 ps)
+electrical                13 of 13; worst slew 277.2 ps at SS (limit 320 ps)
+ir                        VDD 0.46%, VSS 0.37% (limit 1%)
+power                     24.87 mW (workload, TT)
+mutants                   30 of 30 caught; control 19 of 20
+coverage                  lines 98.6%, branches 97.7%
+bench                     15 of 15; turnaround 31,208 cycles, lane interval
+                          2,120, partial turnaround 31,208
+routing, drc, lvs         pass; 0 router violations, 0 opens, 0 shorts
+========================  ====================================================
+
+``--record`` wrote the 20 figures of this database into
+``runs/signoff.csv`` in place of release 1.1's lane figures (setup +15.0 ps,
+hold +1.1 ps, 24.7 mW, die 18,341.6 um2) and added
+``bench_partial_turnaround_cycles``. The die grows to 18,428 um2 and the
+synthesized cells from 44,627 to 44,838 with the copy of section 1. The
+setup slack of the sign-off (+3.4 ps) is less than the flow's figure on
+the same database (+6.0 ps). The sign-off's worst path starts at the
+input ``est_data[5]``; the difference between the two figures was not
+traced.
+
+9. Both Tops at Head
+--------------------
+
+Both revisions' frozen flows had reached global route on the new partition
+views by 16:39, with 0 overflow and flow figures of setup +0.4 ps and hold
++15.0 ps (A0), +0.2 ps and +10.3 ps (B0). Their detailed routes were
+stopped at the end of that session. In the next session make took them up
+at detailed route (6 threads each) at 17:06 UTC: A0 routed to 0
+violations in 43 minutes, B0 in 38.
+
+A0's ECO:
+
+- Round 1 read setup WNS -63.3 ps, hold WNS -24.6 ps, 166 boundary hold
+  endpoints under 45 ps and 6 slew violations, and made 373 cells new or
+  resized (2,668 s).
+- Round 2 read setup WNS -24.2 ps, on the register read path from
+  ``u_regs.memory_addr[3]`` to ``u_regs.register_value_q[5]``, whose
+  launch clock arrives 96 ps after its capture clock; 31 cells (2,564 s).
+- Round 3 was clean (170 s). Final database at 19:22: flow figures setup
+  +6.2 ps, hold +10.1 ps.
+
+B0's ECO:
+
+- Round 1 read setup WNS -31.3 ps (``lambda[10]`` to
+  ``u_lane3/cfg_lambda[10]``), hold WNS -27.7 ps, 4 boundary hold endpoints
+  under 30 ps and 25 slew violations, and made 109 cells new or resized.
+  Its route stopped on DRT-1231 at ``u_regs.lane_drops_q[61]`` SI, a scan
+  pin on a net that the round had not touched, and ``eco.sh`` ran the round
+  again with that net routed anew from the start; 4,334 s for both tries.
+- Round 2 read setup WNS -30.2 ps, again on the LAMBDA register into
+  ``u_lane3``: ``lambda[12]`` stands at (62.5, 123.1) um, just above the
+  analog partition, and its wire runs up the spine to the central channel
+  at y = 360 um, west to an inverter at x = 66 um, and back east to the
+  lane's pin. Round 1's setup repair had ended at +30.1 ps on its own
+  estimate, which gives the nets of new buffers no wire. 26 cells
+  (2,447 s).
+- Rounds 3 and 4 each found one boundary hold endpoint under 30 ps and
+  made 19 and 3 cells new or resized (2,128 s and 2,387 s).
+
+A0's late change started on its final database at 19:24 (``bash
+eco/input_buffers.sh A0``, 6 threads). The frozen top had four inputs over
+their limit with 300 ps at the port, one more than in release 1.1::
+
+    _13122_/A                             320.00  517.85 -197.85 (VIOLATED)
+    input163/A                            320.00  328.91   -8.91 (VIOLATED)
+    hold3903/A                            320.00  328.65   -8.65 (VIOLATED)
+    hold4764/A                            320.00  323.02   -3.02 (VIOLATED)
+
+These are ``test_mode``, ``pc_ready``, ``scan_in[20]`` and ``scan_in[22]``.
+The change put a BUFx6f at ``pc_ready``, a BUFx2 at each of the two scan
+inputs, and a BUFx6f at ``test_mode`` with a BUFx6f repeater 107.8 um up
+its wire: five buffers at four ports, nine nets routed again, judged clean,
+2,845 s. Flow figures on its final database: setup +6.1 ps, hold +10.2 ps.
+
+The own checks of ``make signoff`` then ran on it, beside its sign-off:
+
+============================== ===============================================
+Check                          Result
+============================== ===============================================
+input slew, frozen top         fails, 4 ports (``test_mode`` 516.0 ps)
+input slew, late change        INPUT SLEW PASS, closest ``scan_in[23]``
+                               307.4 ps against 320 ps
+floorplan                      12 of 12 (widest plain channel 11.86 um,
+                               north strip 34.29 um, at least 32.12)
+scan flush                     24 of 24 chains, 43,228 flops
+flat timing                    pass: setup +6.40 ps and hold +17.43 ps at SS,
+                               hold +3.44 ps at FF (inside a lane)
+hand-off views                 ``make handoff-eco-A0`` written and read back
+============================== ===============================================
+
+The paths between the clocks, with the 50 ps pin offset, read in flat
+timing:
+
+====== ====== ======= ===== ========== ==================================
+Corner Launch Capture Check Slack (ps) Endpoint
+====== ====== ======= ===== ========== ==================================
+SS     clk    aclk    setup +95.73     ``s_axi_arready``
+SS     aclk   clk     setup +106.75    ``response_valid``
+FF     clk    aclk    hold  +16.19     ``s_axi_wready``
+FF     aclk   clk     hold  +24.27     ``mem_wdata[17]``
+====== ====== ======= ===== ========== ==================================
+
+The crossing check was then run on the same databases with the func SDC of
+release 1.1, which has no offset (``FUNC_SDC`` set to it, ``SESSIONS`` set
+to ``ff:func``). It failed as it should::
+
+    FLAT FAIL: setup path from clk to aclk has no inter-clock uncertainty
+    FLAT FAIL: hold path from clk to aclk has no inter-clock uncertainty
+    FLAT FAIL: setup path from aclk to clk has no inter-clock uncertainty
+    FLAT FAIL: hold path from aclk to clk has no inter-clock uncertainty
+    FLAT TIMING FAIL
+
+``signoff run signoff/eco/bfw_top.toml -D revision=A0 -j 7 --record`` ran
+from 20:12 to 21:21 and failed one check::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.3222e+05 (at most 1.3178e+05)
+    SIGNOFF FAIL bfw_top_eco_A0 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, record
+
+Every other check passed: setup +6.4 ps at SS, hold +10.2 ps at FF, IR
+drop 1.28% (VDD; VSS 1.02%), 132.6 mW, clock slew 38.4 ps at TT, 0 router
+and DRC violations, mutants 30 of 30 and control 16 of 20.
+
+The die is 205.848 x 642.330 um, 2.16 um taller than the outline frozen at
+RTL freeze (205.848 x 640.170 um). The top floorplan builds the die from
+the partitions' abstracts and the strips (``flow/top/floorplan.py``), and
+the lane, whose floorplan takes its height from its cell area, grew from
+229.50 to 230.58 um with the open-subband copy. Two rows of lanes add
+2.16 um, and the outline follows. The miss stands in ``signoff/pending``.
+Keeping the outline needs either the lane at its earlier height (a new lane
+layout, whose utilization would read about 55.2% instead of 54.9%) or 2.16
+um less in one of the top's strips or channels; the north strip cannot
+give it, since its margin above the B0 share is what leaves B0 rows above
+the upper lanes. Neither was tried in this session. B0's outline, 5% lower
+than A0's, is 125,611 um2 and within the goal.
+
+B0's frozen flow wrote its final database at 20:57 (flow figures setup
++30.5 ps, hold +10.1 ps). Its frozen top had six inputs over their limit
+(``test_mode`` 383.0 ps, ``scan_in[20]`` 362.4 ps, ``aresetn``, ``rst_n``,
+``pc_ready`` and ``scan_in[22]``), and its late change, started at 20:59,
+placed seven buffers at the six ports and routed 13 nets again.
+
+10. What Was Not Run
+--------------------
+
+B0's late change and sign-off had not ended when this record was written,
+so B0 has no verdict at head, and its flat timing, hand-off views,
+comparison with A0 and floorplan check against A0 were not run; nor was
+four-state. The A0 miss of the die area was not mended, and no layout with
+the frozen outline was tried. The integration notes' buffer and power
+tables were not generated again. None of head's layout was made by one
+uninterrupted ``make signoff`` from an empty build.

@@ -71,3 +71,7 @@ top-b0-trial-1,bfw_top B0,b5451e9,"trial on the same views as top-a0-trial-2; ro
 lane-14,inversion_lane,b5451e9,"third machine, empty build, RTL as lane-13: global route 02:51 to 03:24; detailed route 3 h 23 min to 0 violations (17,383 after pass 0, 1,909 after pass 1, as lane-13); ECO round 1 read and edited as lane-13's (6 cells), started with lane-13's stranded pin named, at 12 threads; its route stopped after 1 h 7 min on DRT-1231 at u_output.beat_store[625] SE, and the attempt with both nets routed anew was still routing when the runs stopped",,,,0,0 (router),,open_subband.rst
 analog-18,analog_weights,b5451e9,"third machine, empty build: detailed route 2 h 38 min, 22 passes to 0 violations; ECO rounds 1 and 2 edited (38 and 8 cells new or resized), round 3 clean; signoff run --release: SIGNOFF PASS (28 checks, record 22 of 22); floorplan 7 of 7 (47.9%), scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
 lane-15,inversion_lane,b5451e9,"third machine, next session, on lane-14's routed database (inputs equal at head): ECO round 1 at 12 threads with both stranded nets routed anew from the start, same six edits, route 1 h 33 min to 0 violations (712, 603, 604, 18, 2, 2, 0 after its passes), round 6,282 s; round 2 clean; final database 16:08 UTC; floorplan 7 of 7 (54.9%), scan flush 4 of 4; sign-off and views started then",+6.0 (flow at final),0.0 (flow at final),+3.4 (flow at final),0,0 (router),8214.2 (flow),open_subband.rst
+lane-16,inversion_lane,b5451e9,"sign-off on lane-15's final database, next session, same build folder: signoff run --record, 17:08 to 17:51 UTC at -j 3: SIGNOFF PASS (27 checks); 20 figures written to signoff.csv; die 79.92 x 230.58 um; clock slew 55.6 ps at TT; IR drop 0.46%; 24.9 mW",+3.4 (signoff SS),0,+3.4 (signoff FF),0,0 (router); drc passes,8090.9 (signoff),open_subband.rst
+top-a0-16,bfw_top A0,b5451e9,"frozen flow on the lane-15 and analog-18 views, 6 threads: global route 16:39 (0 overflow, flow +0.4 / +15.0 ps); detailed route 43 min to 0 violations; ECO round 1 (-63.3 ps setup, -24.6 ps hold, 166 boundary hold endpoints under 45 ps, 373 cells), round 2 (-24.2 ps on the register read path, 31 cells), round 3 clean; final 19:22",+6.2 (flow at final),0.0 (flow at final),+10.1 (flow at final),0,0 (router),2868.7 (flow),open_subband.rst
+top-b0-16,bfw_top B0,b5451e9,"frozen flow on the same views, 6 threads: global route 16:34 (0 overflow, flow +0.2 / +10.3 ps); detailed route 38 min to 0 violations; ECO round 1 (-31.3 ps on LAMBDA into u_lane3, -27.7 ps hold, 109 cells) stopped once on DRT-1231 at u_regs.lane_drops_q[61] SI and ran again (4,334 s); rounds 2 to 4 edited (26, 19, 3 cells), round 5 clean; final 20:57",+30.5 (flow at final),0.0 (flow at final),+10.1 (flow at final),0,0 (router),,open_subband.rst
+top-a0-eco-5,bfw_top A0,b5451e9,"late change on top-a0-16: 5 buffers at 4 ports (pc_ready, scan_in[20], scan_in[22], test_mode with a repeater), 9 nets routed again, judged clean (2,845 s); input slew pass (closest 307.4 ps), frozen refused (4 ports); floorplan 12 of 12; scan flush 24 of 24; flat timing pass (+6.40 / +17.43 ps at SS, +3.44 ps hold at FF; clock crossings with the 50 ps offset: hold +16.19 and +24.27 ps at FF), and it fails with release 1.1's SDC; hand-off views written; signoff run --record: SIGNOFF FAIL, 30 passed, goals failed on die_area_um2 132,222 against 131,778 (die 205.848 x 642.330 um)",+6.4 (signoff SS),0,+10.2 (signoff FF),0,0 (router); drc passes,2421.8 (signoff),open_subband.rst

@@ -32,35 +32,35 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
 - The reserved beam bits [31:22] are dropped at the top's beam port; the
   pins stay as unread inputs.
 
-The layout of head has been started twice, each time from an empty build
-folder on a machine new since release 1.1's, here called the second and
-the third (sections 4 to 6 of that record). On
-these machines detailed routing takes about twice as long as in release
-1.1, and no machine kept its build folder long enough for the whole chain
-of `make signoff`. The analog partition, whose RTL and scripts are
-unchanged, is **SIGNOFF PASS** at head: `signoff run --release` passed 28
-checks at b5451e9 on the second machine's database and again on the
-third's, every figure equal to the recorded ones (setup +13.1 ps at SS,
-hold +10.0 ps at FF); floorplan 7 of 7 (utilization 47.9%), scan flush 4
-of 4 chains. The lane was routed to 0 violations on the second machine
-(3 h 55 min) and again on the third (3 h 23 min, the same violation count
-after each of the first passes). Its ECO's first round made the same six
-edits on both machines, and its route stopped twice on a scan pin without
-an access point on a net that the round had not touched (DRT-1231). In a
-later session on the third machine, with both of those nets routed anew
-from the start, the round routed to 0 violations (1 h 33 min), the second
-round was clean, and the lane's final database was written at 16:08 UTC
-(flow figures setup +6.0 ps, hold +3.4 ps; floorplan 7 of 7 at 54.9%,
-scan flush 4 of 4 chains), and the partition views were written from it.
-Its sign-off had passed 20 checks with none failed when this was written,
-and had no verdict yet (section 7 of that record). Both revisions of the top were
-laid out only in trials, on partition views estimated from global route
-or written from the lane's routed database before its ECO. So head has no
-sign-off at the lane or the top.
+Head's layout was built on one machine over three sessions, stage by
+stage with the targets of `make signoff` and with `signoff run --record`,
+since no session there was long enough for one uninterrupted `make
+signoff` (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits,
+sections 4 to 9, in `runs/`). The figures below come from those runs on
+the databases of b5451e9, whose stage inputs equal head's.
 
-Until the layout of head is signed off, release 1.1 below is the last
-signed-off design. Its figures, pictures and hand-off views are of the RTL
-and constraints before these mends.
+- Inversion lane: **SIGNOFF PASS** (27 checks, `--record`): setup
+  +3.4 ps (SS), hold +3.4 ps (FF), IR drop 0.46% (VDD), 24.9 mW, die
+  79.92 x 230.58 um. Floorplan 7 of 7 (54.9%), scan flush 4 of 4 chains.
+- Analog partition (RTL and scripts as release 1.1): **SIGNOFF PASS**
+  (28 checks, `--release`, every figure equal to the recorded ones).
+- Top A0 with the late change: **SIGNOFF FAIL** on one check, `goals`:
+  the die is 205.848 x 642.330 um (132,222 um2) against the 131,778 um2 of
+  the outline frozen at RTL freeze, because the open-subband copy made the
+  lane 1.08 um taller and the top's outline is built from two rows of
+  lanes. The other 30 checks pass: setup +6.4 ps, hold +10.2 ps, IR drop
+  1.28%, 132.6 mW. The miss stands in `signoff/pending`. Floorplan 12 of
+  12, scan flush 24 of 24, inputs at 300 ps pass (closest 307.4 ps), flat
+  timing passes, and the hand-off views were written and read back.
+- Paths between `clk` and `aclk` with the 50 ps pin offset, in flat timing
+  of A0: worst hold +16.2 ps (clk to aclk) and +24.3 ps (aclk to clk) at
+  FF, worst setup +95.7 ps and +106.8 ps at SS. The crossing check fails,
+  as it should, with release 1.1's func SDC, which lacks the offset.
+- Top B0: laid out, ECO clean after five rounds; its late change and
+  sign-off had not ended when this was written.
+
+Until the layout of head is signed off at every level, release 1.1 below
+is the last signed-off design.
 
 ### Release 1.1
 
@@ -73,7 +73,7 @@ out every level, made the late change on each revision's frozen top (an
 input buffer at each input whose first pin inside went over its limit with
 300 ps at the port, `eco/`), and ran every sign-off with `signoff run
 --release`, which judges every check and compares each figure with
-`runs/signoff.csv`. `signoff/pending` is empty.
+`runs/signoff.csv`. `signoff/pending` was empty at that commit.
 
 - Inversion lane: **SIGNOFF PASS** (27 checks): setup +15.0 ps (SS), hold
   +1.1 ps (FF), IR drop 0.37% (VDD), 24.7 mW. Floorplan 7 of 7, scan flush
@@ -112,37 +112,40 @@ Empty Build): the same partitions and A0 frozen top, B0 with the other
 side of a mirroring tie in its clock tree (setup +29.3 ps, hold +9.1 ps),
 and hand-off views that limit every input to 100 ps.
 
-No level or target is left unsigned. What stays open, with its figure
-and cause, is under Open. The acceptance of the B0 abstract by the north
+In release 1.1 no level or target was left unsigned. What stays open
+at head, with its figure and cause, is under Open. The acceptance of the B0 abstract by the north
 neighbor's owner is outside this repository.
 
-Figures name their run. "Release run" is the release 1.1 run above.
-Sign-off figures are its `signoff run --release` runs', which equal the
-recorded ones in `runs/signoff.csv`.
+Figures name their run. "Head" marks the runs at head listed under
+Status (the lane's and A0's `signoff run --record`, the analog
+partition's `--release`, and the own checks beside them); "release run"
+is the release 1.1 run, whose figures stand where head has none yet.
+`runs/signoff.csv` holds head's figures for the lane and A0's late change,
+and release 1.1's for B0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
-| Setup / hold, lane | 0 ps | +15.0 ps (SS) / +1.1 ps (FF) | release run, SIGNOFF PASS |
-| Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | same |
-| Setup / hold, top A0 (late change) | 0 ps | +19.4 ps (SS) / +10.6 ps (FF) | same (`bfw_top_eco_A0`) |
-| Setup / hold, top B0 (late change) | 0 ps | +30.1 ps (SS) / +9.9 ps (FF) | same (`bfw_top_eco_B0`) |
-| Clock slew at TT | 60 ps | lane 44.5 ps, analog 40.8 ps, A0 40.4 ps, B0 37.3 ps | same, clocks |
-| Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um); B0 125,188.7 um2 | same, goals |
-| Utilization, lane / analog | 53% / 48% | lane 55.1%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, release run |
-| SLVT share | at most 32% | lane 6.6%, analog 7.5%, A0 7.6%, B0 7.4% | same |
-| Plain channels at the top | at most 12 um | 11.86 um (A0 and B0) | same |
-| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 and B0) | same |
-| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24, B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists, release run |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.37%, analog 0.62%, A0 and B0 1.28% (VDD; VSS 1.02%) | release run, `signoff run` |
-| DRC and LVS | clean | pass at every level (the top with its partitions merged); 0 router markers | same |
+| Setup / hold, lane | 0 ps | +3.4 ps (SS) / +3.4 ps (FF) | head, SIGNOFF PASS |
+| Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | head and release run, SIGNOFF PASS |
+| Setup / hold, top A0 (late change) | 0 ps | +6.4 ps (SS) / +10.2 ps (FF) | head (`bfw_top_eco_A0`, SIGNOFF FAIL on die area only) |
+| Setup / hold, top B0 (late change) | 0 ps | +30.1 ps (SS) / +9.9 ps (FF) | release run (`bfw_top_eco_B0`); head's not ended |
+| Clock slew at TT | 60 ps | lane 55.6 ps, analog 40.8 ps, A0 38.4 ps (head); B0 37.3 ps (release run) | `signoff run`, clocks |
+| Die area | at most 131,778 um2 | **A0 132,222.3 um2 (205.848 x 642.330 um), over** (head); release run: A0 131,777.7 um2, B0 125,188.7 um2 | `signoff run`, goals |
+| Utilization, lane / analog | 53% / 48% | lane 54.9%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, head |
+| SLVT share | at most 32% | lane 7.6%, analog 7.5%, A0 7.3% (head); B0 7.4% (release run) | same |
+| Plain channels at the top | at most 12 um | 11.86 um (A0 at head; A0 and B0 in the release run) | same |
+| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 at head; A0 and B0 in the release run) | same |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24 (head); B0 24 of 24 (release run) | `scripts/scan_flush.sh` on the final netlists |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.46%, analog 0.62%, A0 1.28% (VDD; VSS 1.02%) (head); B0 1.28% (release run) | `signoff run` |
+| DRC and LVS | clean | pass at the lane, the analog partition and A0 (head) and at every level in the release run (the top with its partitions merged); 0 router markers | `signoff run` |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, release run |
-| Hand-off views | read back without a missing pin or arc; every input at 300 ps | A0 pass, B0 pass, 300 ps on every input | `make handoff-eco-A0`, `-B0`, release run |
-| Inputs at 300 ps | no pin inside over its limit | A0 and B0 pass, closest 310.8 ps (A0) and 317.2 ps (B0) against 320 ps; the frozen tops fail on 3 inputs (`test_mode` 491.6 ps in A0) | `scripts/input_slew.tcl`, release run |
-| Flat timing (all levels linked) | 0 ps | A0 +19.4 ps setup / +16.0 ps hold at SS, +8.4 ps hold at FF; B0 +30.1 ps / +8.1 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh` on the late change, release run |
-| Power | none stated | lane 24.7 mW, analog 25.7 mW, A0 132.2 mW and B0 132.3 mW with their partitions | release run, `signoff run` |
-| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | release run, `signoff run` |
+| Hand-off views | read back without a missing pin or arc; every input at 300 ps | A0 pass (head); A0 and B0 pass (release run) | `make handoff-eco-A0`, `-B0` |
+| Inputs at 300 ps | no pin inside over its limit | A0 passes, closest 307.4 ps against 320 ps, and the frozen A0 fails on 4 inputs (`test_mode` 516.0 ps) (head); release run: A0 and B0 pass, closest 310.8 ps and 317.2 ps | `scripts/input_slew.tcl` |
+| Flat timing (all levels linked) | 0 ps | A0 +6.4 ps setup / +17.4 ps hold at SS, +3.4 ps hold at FF, paths between the clocks with the 50 ps offset +16.2 ps hold at worst (head); release run: B0 +30.1 ps / +8.1 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh` on the late change |
+| Power | none stated | lane 24.9 mW, analog 25.7 mW, A0 132.6 mW with its partitions (head); B0 132.3 mW (release run) | `signoff run` |
+| Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | head, `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view with
@@ -150,13 +153,13 @@ a 10% derate and are estimates.
 
 ![lane](doc/images/inversion_lane_final.png) ![analog](doc/images/analog_weights_final.png)
 
-The final lane (80 x 229.5 um) and analog partition (119.3 x 94.5 um),
-and below the final A0 and B0, top cells blue, partitions outlined. The
-partitions' pictures were drawn from release 1.0's `6_final.odb`, which
-the release 1.1 run rebuilt to the checksum; A0's and B0's, drawn again
-from the late change's `6_final.odb` of the release 1.1 run
-(`flow/scripts/image.tcl` and `image.py`), came out the same, byte for
-byte, as release 1.0's: four buffers do not show at this scale.
+The final lane at head (79.92 x 230.58 um) and the analog partition
+(119.3 x 94.5 um), and below the final A0 at head and B0 of the release
+1.1 run, top cells blue, partitions outlined. The lane's and A0's
+pictures were drawn from head's `6_final.odb` of the lane and of A0's late
+change (`flow/scripts/image.tcl` and `image.py`); the analog partition's
+and B0's from release 1.0's and release 1.1's databases, which head's
+analog partition equals in every recorded figure.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
@@ -185,7 +188,11 @@ bench of its own (`tests/unit/top/counter.sh`).
   lane mutant that survived the first two, made by hand in a copy of the
   RTL, fails the third.
 - The offset between the clock pins has a budget of 50 ps, early or
-  late, in the func SDC and the integration notes.
+  late, in the func SDC and the integration notes. Flat timing of A0 at
+  head times the paths between the clocks with it (worst hold +16.2 ps at
+  FF), and its crossing check fails on release 1.1's SDC, which lacks it.
+- The lane at head is SIGNOFF PASS (27 checks, `--record`), and its
+  figures replace release 1.1's in `runs/signoff.csv`.
 - The reserved beam bits no longer fill 60 flops of the top:
   `tests/unit/top/reserved_bits.sh` fails on the RTL of release 1.1 and
   passes now (in CI).
@@ -319,33 +326,32 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- Head's layout is not signed off at the lane or the top. The lane's
-  first ECO round stopped twice on a scan pin without an access point on
-  an untouched net (`u_output.beat_store[3085]` SI on the second machine,
-  `beat_store[625]` SE on the third), about an hour into each attempt,
-  and ended once both nets were routed anew from the start; why the
-  router strands such pins was not found, so a later ECO may meet it again.
-  Next are the lane's sign-off on its final database, then each revision's chain
-  of `make signoff` (frozen layout, late change, its sign-off, own
-  checks), all with `--record`, on a build folder that keeps the
-  partitions' databases. On these machines detailed routing took about
-  twice as long as in release 1.1's run (lane 3 h 23 min and 3 h 55 min
-  against 1 h 37 min, analog 2 h 38 min and 2 h 49 min against 1 h 27 min),
-  whose whole `make signoff` took 5 h 58 min; no run of it from an empty
-  build has been made on them. The crossing check of flat timing
-  has not yet run on a routed design, nor been seen to fail on a bad
-  input.
-- `runs/signoff.csv` holds release 1.1's figures for the lane and both
-  late changes. The lane's and the tops' figures change with head's RTL
-  and constraints, so the first `make signoff` at head must run with
-  `SIGNOFF_BAR=--record`, and its figures then be committed.
-- The hand-off views, the pictures, the port and buffer tables and the
-  power table of the integration notes are release 1.1's, of the design
-  before these mends.
-- The paths between the clocks with the 50 ps offset have been timed only
-  in the trial to global route (Open-Subband Copy, Clock-Pin Offset and
-  Reserved Beam Bits, section 2): ten hold endpoints below 0, worst
-  -48.4 ps at FF, before the closure ECO, which repairs hold.
+- A0's die at head is 205.848 x 642.330 um (132,222.3 um2), over the
+  131,778 um2 of the outline frozen at RTL freeze, and A0's sign-off fails
+  on that goal alone (`signoff/pending`). The open-subband copy grew the
+  lane from 229.50 to 230.58 um tall (its floorplan takes the height from
+  its cell area), and the top builds its outline from two rows of lane
+  abstracts and the strips (`flow/top/floorplan.py`). Keeping the frozen
+  outline needs the lane back at 229.50 um (a new lane layout) or 2.16 um
+  less in one of the top's strips or channels, and then both tops laid out
+  again; the north strip cannot give it, since its margin is what leaves
+  B0 rows above the upper lanes. Neither was tried (Open-Subband Copy,
+  Clock-Pin Offset and Reserved Beam Bits, section 9).
+- B0 at head: laid out and its ECO clean; its late change and sign-off had
+  not ended when this was written, so B0 has no verdict, flat timing,
+  hand-off views or comparison with A0 at head, and four-state was not
+  run. Its B0 share of the outline (125,611 um2) is within the goal.
+- Head's layout was built stage by stage over three sessions, not by one
+  uninterrupted `make signoff` from an empty build; on this machine
+  detailed routing takes about twice as long as in release 1.1's run, and
+  such a run does not fit in a session.
+- The router stranded an untouched scan pin in an ECO round three times
+  (DRT-1231: the lane's `u_output.beat_store[3085]` SI and `[625]` SE, and
+  B0's `u_regs.lane_drops_q[61]` SI); `eco.sh` routes such a net anew and
+  runs the round again, which cost B0 about 35 minutes. The cause was not
+  found.
+- The integration notes' buffer and power tables are still release 1.1's;
+  the port table was generated from head's A0 views.
 - The reserved bits' probe reaches inside the design, which the sign-off's
   bench may not, so it runs in CI only; no sign-off check shows the tie.
 - The far clock pins: the top's clock tree puts a few registers on a leaf
@@ -368,7 +374,10 @@ bench of its own (`tests/unit/top/counter.sh`).
   frozen flow's own ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
   one clock buffer). Marking every other net fixed and do-not-touch before
   the route did not keep them (one trial); restoring them was not tried.
-- The causes of the three inputs over their limit stay in the frozen flow,
+- At head the frozen A0 has four inputs over their limit (`scan_in[20]`
+  besides release 1.1's three) and the frozen B0 six (also `aresetn` and
+  `rst_n`, at their port buffers); the late change buffers all of them.
+  The causes of the three inputs of release 1.1 stay in the frozen flow,
   written down in Repeatable Stages and the Input-Buffer Late Change,
   section 3: `buffer_ports` leaves out inputs held constant (`test_mode`),
   global placement moves port buffers away from their pins (`pc_ready`),
@@ -376,15 +385,16 @@ bench of its own (`tests/unit/top/counter.sh`).
   (`scan_in[22]`). The late change mends the result; a re-implementation
   would fix the cause.
 - Inputs close to their limit at 300 ps after the late change: the delay
-  cell behind `scan_in[20]` in B0 reads 317.2 ps against 320 ps, and the
-  one behind `scan_in[21]` in A0 310.8 ps. They pass; the late change
+  cell behind `scan_in[23]` in A0 at head reads 307.4 ps against 320 ps
+  (release run: `scan_in[20]` in B0 317.2 ps). They pass; the late change
   buffers only ports whose first pin is over its limit.
 - The late change sizes its buffers by setup slack on the placement
   estimate of every net, which reads far below the routed figures (-42.9
   ps for the chosen BUFx6f at `pc_ready`); it serves only to compare
   sizes, and the routed judgement then reads +19.9 ps.
-- The lane's hold margin at FF is +1.1 ps (`cfg_lambda[31]` into
-  `lambda_q[31]`), met but thin; its ECO edits hold only below 0 ps.
+- The lane's hold margin at FF is +3.4 ps at head (the scan path from
+  `u_output.beat_store[4074]` to `beat_store[622]`), met but thin; its ECO
+  edits hold only below 0 ps.
 - Four mutants survive the top's bench in both revisions' sign-off runs
   (the check passes on its count): the `count_event[1]` condition of the
   counters' low-half flag (`rtl/top/top_regs.sv`, line 172), and in the
@@ -419,10 +429,11 @@ bench of its own (`tests/unit/top/counter.sh`).
   of every path between its taps, since each tap's delay cells sit on its
   own branch; sharing them was not built (Closure on the Rebuilt Layouts,
   section 3).
-- Size: the lane is 80 x 229.5 um rather than the planned 80 x 130 um,
-  because of the whole-precoder buffer (Precoder Turnaround and the Lane
-  Output Buffer), and the die is 205.848 x 640.170 um against the planned
-  206 x 436 um.
+- Size: the lane is 80 x 230.6 um at head (229.5 um in release 1.1)
+  rather than the planned 80 x 130 um, because of the whole-precoder
+  buffer (Precoder Turnaround and the Lane Output Buffer), and the A0 die
+  is 205.848 x 642.330 um at head (640.170 um in release 1.1) against the
+  planned 206 x 436 um.
 
 ## Use
 
