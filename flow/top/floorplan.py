@@ -38,6 +38,11 @@ east_strip      = 17.0
 south_strip     = 20.0
 spine           = 20.0
 channel         = 12.0
+# The channel between the analog partition and the lower lanes is narrower
+# than the others: with lanes 230.58 um tall, a 12 um channel there puts the
+# A0 outline at 205.848 x 642.330 um, over the die area of the locked goals
+# (131,778 um2); 9.84 um keeps it at 205.848 x 640.170 um.
+analog_channel  = 9.84
 keep_out        = 20.0
 b0_share        = 0.05
 north_margin    = 2.16
@@ -72,7 +77,7 @@ analog_height = analog.getMaster().getHeight() / micron
 # that B0 still has rows above the upper lanes.
 die_width = west_strip + 2 * lane_width + channel + east_strip
 die_width = math.ceil(die_width / site_width) * site_width
-below_north = south_strip + analog_height + channel + 2 * lane_height + spine
+below_north = south_strip + analog_height + analog_channel + 2 * lane_height + spine
 north_strip = b0_share / (1 - b0_share) * below_north + north_margin
 north_strip = math.ceil(north_strip / macro_grid_y) * macro_grid_y
 a0_height = math.ceil((below_north + north_strip) / row_height) * row_height
@@ -154,7 +159,7 @@ analog_y = math.ceil(max(south_strip, keep_out) / macro_grid_y) * macro_grid_y
 analog_x, analog_y = on_track(analog, analog_x, analog_y, "R0")
 left_x = snap(west_strip, macro_grid_x)
 right_x = snap(left_x + lane_width + channel, macro_grid_x)
-lower_y = snap(analog_y + analog_height + channel, macro_grid_y)
+lower_y = snap(analog_y + analog_height + analog_channel, macro_grid_y)
 upper_y = snap(lower_y + lane_height + spine, macro_grid_y)
 left_x, upper_y = on_track(lanes[0], left_x, upper_y, "R0")
 right_x, _ = on_track(lanes[1], right_x, upper_y, "R0")
@@ -200,7 +205,7 @@ for name in ("M1", "M2", "M3", "M4", "M5"):
 # Rows
 # -----------------------------------------------------------------------------
 # Rows stop at the partitions' halos and at the keep-out. The flow's tap
-# stage then taps every row, the 12 um channel rows included.
+# stage then taps every row, the short channel rows included.
 site = None
 for library in database.getLibs():
     site = site or library.findSite("asap7sc7p5t")
