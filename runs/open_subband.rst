@@ -483,13 +483,81 @@ B0's frozen flow wrote its final database at 20:57 (flow figures setup
 ``pc_ready`` and ``scan_in[22]``), and its late change, started at 20:59,
 placed seven buffers at the six ports and routed 13 nets again.
 
-10. What Was Not Run
+B0's late change was judged clean at 21:42 (2,586 s). Its input check
+passed with 300 ps at every data input (closest the delay cell behind
+``scan_in[23]``, 307.1 ps against 320 ps), the same check refused the
+frozen B0 as it should, and the floorplan check against A0's late change
+passed. ``signoff run signoff/eco/bfw_top.toml -D revision=B0 ... -j 12
+--record`` started at 21:42 and had passed 10 checks, none failed, when the
+machine stopped at about 21:55 with every run on it.
+
+10. A Fourth Machine
 --------------------
 
-B0's late change and sign-off had not ended when this record was written,
-so B0 has no verdict at head, and its flat timing, hand-off views,
-comparison with A0 and floorplan check against A0 were not run; nor was
-four-state. The A0 miss of the die area was not mended, and no layout with
-the frozen outline was tried. The integration notes' buffer and power
-tables were not generated again. None of head's layout was made by one
-uninterrupted ``make signoff`` from an empty build.
+On 2026-12-28 at 22:00 UTC the machine was new again, with an empty build
+folder, so none of the databases of sections 4 to 9 was at hand. The
+partitions were laid out again from synthesis at head with the make
+targets that ``make signoff`` runs (lane 8 threads, analog 7), from 22:01.
+The lane's run named both stranded pins of section 6 in
+``ECO_STRANDED_PINS`` from the start, as in section 7. The lane reached
+global route at 22:19 with the flow figures of sections 4 and 6 (setup
++6.3 ps, hold +15.0 ps, 0 overflow), and the analog partition at 22:04.
+
+11. The Frozen Outline Kept
+---------------------------
+
+The top's outline is built from the partitions and the strips
+(``flow/top/floorplan.py``). The channel between the analog partition and
+the lower lanes is now 9.84 um, against 12 um for the other channels, so
+that two rows of 230.58 um lanes fit the A0 outline of 205.848 x 640.170
+um again (131,777.7 um2, within the 131,778 um2 of the goal); B0 stays 5%
+lower. The plain channels are at most 12 um wide (Specification), so the
+narrower one keeps that rule. The lanes' estimate and precoder pins face
+the spine, not this channel.
+
+Trials of both revisions ran to global route in a folder of their own
+(``VARIANT=trial``), on partition views written from each partition's
+global route of section 10, with the analog partition's stop on slew
+(two scan-in buffers at 337.9 and 349.3 ps with 300 ps at its inputs)
+made a note in a copy of ``views.tcl`` outside the repository:
+
+=================================== ========================= =========================
+figure (flow, at global route)      A0 trial                  B0 trial
+=================================== ========================= =========================
+die                                 205.848 x 640.170 um      205.848 x 608.161 um
+core area                           129,955.0 um2             123,410.5 um2
+setup WNS / hold WNS                +0.2 ps / +7.3 ps         -0.9 ps / -80.3 ps
+overflow                            0 (4.41% of M2 to M7)     0 (5.14%)
+floorplan check                     12 of 12 (widest plain    13 of 13 against the A0
+                                    channel 11.86 um, north   trial (2.28 um of north
+                                    strip 34.29 um, at least  strip left in B0)
+                                    32.01)
+=================================== ========================= =========================
+
+B0's hold figure is one path, from the ``elem_ready`` port to
+``u_beam_path.elem_ready_last``: the port's budget counts from the
+register nearest the mean clock arrival, and this flop's leaf of the
+south tap arrives about 70 ps later (at FF, 497.2 ps against 567.1 ps), so
+the path reads -64.3 ps at FF and -82.9 ps at SS with +305.5 ps
+of setup slack at SS; the global-route stage's hold repair resized two cells
+and left it. A control trial of B0 with the 12 um channel
+(``flow/top/floorplan.py`` of 4a4f5ba, same views, ``VARIANT=control``)
+read setup +0.1 ps and hold -85.9 ps at the same endpoint, so the
+narrower channel does not cause it. B0's frozen flow on the final views
+of section 9 read +10.3 ps of hold at global route.
+
+The views of these trials are estimates, so their figures judge only the
+outline and congestion; the frozen flow on the final partition views
+gave +0.4 ps and +15.0 ps at global route in A0 with the 12 um channel
+(section 9).
+
+12. What Was Not Run
+--------------------
+
+B0's sign-off at head was stopped with the third machine, so B0 has no
+verdict at head, and its flat timing, hand-off views and comparison with
+A0 were not run. Neither top has been laid out in full with the narrower
+analog channel of section 11, so the die-area miss of section 9 still
+stands in ``signoff/pending``. The integration notes' power table was not
+generated again. None of head's layout was made by one uninterrupted
+``make signoff`` from an empty build.

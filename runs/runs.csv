@@ -75,3 +75,6 @@ lane-16,inversion_lane,b5451e9,"sign-off on lane-15's final database, next sessi
 top-a0-16,bfw_top A0,b5451e9,"frozen flow on the lane-15 and analog-18 views, 6 threads: global route 16:39 (0 overflow, flow +0.4 / +15.0 ps); detailed route 43 min to 0 violations; ECO round 1 (-63.3 ps setup, -24.6 ps hold, 166 boundary hold endpoints under 45 ps, 373 cells), round 2 (-24.2 ps on the register read path, 31 cells), round 3 clean; final 19:22",+6.2 (flow at final),0.0 (flow at final),+10.1 (flow at final),0,0 (router),2868.7 (flow),open_subband.rst
 top-b0-16,bfw_top B0,b5451e9,"frozen flow on the same views, 6 threads: global route 16:34 (0 overflow, flow +0.2 / +10.3 ps); detailed route 38 min to 0 violations; ECO round 1 (-31.3 ps on LAMBDA into u_lane3, -27.7 ps hold, 109 cells) stopped once on DRT-1231 at u_regs.lane_drops_q[61] SI and ran again (4,334 s); rounds 2 to 4 edited (26, 19, 3 cells), round 5 clean; final 20:57",+30.5 (flow at final),0.0 (flow at final),+10.1 (flow at final),0,0 (router),,open_subband.rst
 top-a0-eco-5,bfw_top A0,b5451e9,"late change on top-a0-16: 5 buffers at 4 ports (pc_ready, scan_in[20], scan_in[22], test_mode with a repeater), 9 nets routed again, judged clean (2,845 s); input slew pass (closest 307.4 ps), frozen refused (4 ports); floorplan 12 of 12; scan flush 24 of 24; flat timing pass (+6.40 / +17.43 ps at SS, +3.44 ps hold at FF; clock crossings with the 50 ps offset: hold +16.19 and +24.27 ps at FF), and it fails with release 1.1's SDC; hand-off views written; signoff run --record: SIGNOFF FAIL, 30 passed, goals failed on die_area_um2 132,222 against 131,778 (die 205.848 x 642.330 um)",+6.4 (signoff SS),0,+10.2 (signoff FF),0,0 (router); drc passes,2421.8 (signoff),open_subband.rst
+top-a0-trial-3,bfw_top A0,46c428e,"fourth machine; the 9.84 um analog channel; trial to global route in a folder of its own (VARIANT=trial) on views from each partition's global route (the analog partition's slew stop made a note in a copy of views.tcl outside the repository), 2 threads; die 205.848 x 640.170 um; floorplan 12 of 12",+0.2 (flow at global route),0.0,+7.3 (flow at global route),0,,2818.0 (global route),open_subband.rst
+top-b0-trial-2,bfw_top B0,46c428e,"as top-a0-trial-3 in B0: die 205.848 x 608.161 um; hold from elem_ready to u_beam_path.elem_ready_last (south tap 70 ps later than the port budget's reference register); floorplan 13 of 13 against top-a0-trial-3",-0.9 (flow at global route),-1.7,-80.3 (flow at global route),0,,2803.3 (global route),open_subband.rst
+top-b0-control-1,bfw_top B0,4a4f5ba,"control of top-b0-trial-2 with the 12 um analog channel (floorplan.py of 4a4f5ba), same views and threads: same hold endpoint",+0.1 (flow at global route),0.0,-85.9 (flow at global route),0,,2794.0 (global route),open_subband.rst

@@ -31,13 +31,22 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
   the flow, sign-off and flat timing read (Integration Notes, section 4).
 - The reserved beam bits [31:22] are dropped at the top's beam port; the
   pins stay as unread inputs.
+- The channel between the analog partition and the lower lanes is 9.84 um
+  (the others 12 um), so that the taller lanes fit the A0 outline of
+  205.848 x 640.170 um again (`flow/top/floorplan.py`). Trials of both
+  revisions to global route on estimated partition views read 0 overflow
+  and pass the floorplan check; neither revision has been laid out in
+  full with it (Open-Subband Copy, Clock-Pin Offset and Reserved Beam
+  Bits, section 11).
 
 Head's layout was built on one machine over three sessions, stage by
 stage with the targets of `make signoff` and with `signoff run --record`,
 since no session there was long enough for one uninterrupted `make
 signoff` (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits,
 sections 4 to 9, in `runs/`). The figures below come from those runs on
-the databases of b5451e9, whose stage inputs equal head's.
+the databases of b5451e9. Head's partitions have the stage inputs of
+b5451e9; head's tops differ from them by the narrower analog channel
+alone, so the top figures below are those of the 12 um channel.
 
 - Inversion lane: **SIGNOFF PASS** (27 checks, `--record`): setup
   +3.4 ps (SS), hold +3.4 ps (FF), IR drop 0.46% (VDD), 24.9 mW, die
@@ -49,15 +58,17 @@ the databases of b5451e9, whose stage inputs equal head's.
   the outline frozen at RTL freeze, because the open-subband copy made the
   lane 1.08 um taller and the top's outline is built from two rows of
   lanes. The other 30 checks pass: setup +6.4 ps, hold +10.2 ps, IR drop
-  1.28%, 132.6 mW. The miss stands in `signoff/pending`. Floorplan 12 of
+  1.28%, 132.6 mW. The miss stands in `signoff/pending` until the tops
+  are laid out with head's floorplan. Floorplan 12 of
   12, scan flush 24 of 24, inputs at 300 ps pass (closest 307.4 ps), flat
   timing passes, and the hand-off views were written and read back.
 - Paths between `clk` and `aclk` with the 50 ps pin offset, in flat timing
   of A0: worst hold +16.2 ps (clk to aclk) and +24.3 ps (aclk to clk) at
   FF, worst setup +95.7 ps and +106.8 ps at SS. The crossing check fails,
   as it should, with release 1.1's func SDC, which lacks the offset.
-- Top B0: laid out, ECO clean after five rounds; its late change and
-  sign-off had not ended when this was written.
+- Top B0: laid out, ECO clean after five rounds; its late change was
+  judged clean and passed the input and floorplan checks, and its
+  sign-off was stopped with the machine after 10 checks had passed.
 
 Until the layout of head is signed off at every level, release 1.1 below
 is the last signed-off design.
@@ -132,7 +143,7 @@ and release 1.1's for B0's.
 | Setup / hold, top A0 (late change) | 0 ps | +6.4 ps (SS) / +10.2 ps (FF) | head (`bfw_top_eco_A0`, SIGNOFF FAIL on die area only) |
 | Setup / hold, top B0 (late change) | 0 ps | +30.1 ps (SS) / +9.9 ps (FF) | release run (`bfw_top_eco_B0`); head's not ended |
 | Clock slew at TT | 60 ps | lane 55.6 ps, analog 40.8 ps, A0 38.4 ps (head); B0 37.3 ps (release run) | `signoff run`, clocks |
-| Die area | at most 131,778 um2 | **A0 132,222.3 um2 (205.848 x 642.330 um), over** (head); release run: A0 131,777.7 um2, B0 125,188.7 um2 | `signoff run`, goals |
+| Die area | at most 131,778 um2 | **A0 132,222.3 um2 (205.848 x 642.330 um), over**, with the 12 um analog channel (b5451e9's databases); head's floorplan: A0 205.848 x 640.170 um and B0 205.848 x 608.161 um in the trials to global route; release run: A0 131,777.7 um2, B0 125,188.7 um2 | `signoff run`, goals |
 | Utilization, lane / analog | 53% / 48% | lane 54.9%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, head |
 | SLVT share | at most 32% | lane 7.6%, analog 7.5%, A0 7.3% (head); B0 7.4% (release run) | same |
 | Plain channels at the top | at most 12 um | 11.86 um (A0 at head; A0 and B0 in the release run) | same |
@@ -326,21 +337,19 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- A0's die at head is 205.848 x 642.330 um (132,222.3 um2), over the
-  131,778 um2 of the outline frozen at RTL freeze, and A0's sign-off fails
-  on that goal alone (`signoff/pending`). The open-subband copy grew the
-  lane from 229.50 to 230.58 um tall (its floorplan takes the height from
-  its cell area), and the top builds its outline from two rows of lane
-  abstracts and the strips (`flow/top/floorplan.py`). Keeping the frozen
-  outline needs the lane back at 229.50 um (a new lane layout) or 2.16 um
-  less in one of the top's strips or channels, and then both tops laid out
-  again; the north strip cannot give it, since its margin is what leaves
-  B0 rows above the upper lanes. Neither was tried (Open-Subband Copy,
-  Clock-Pin Offset and Reserved Beam Bits, section 9).
-- B0 at head: laid out and its ECO clean; its late change and sign-off had
-  not ended when this was written, so B0 has no verdict, flat timing,
-  hand-off views or comparison with A0 at head, and four-state was not
-  run. Its B0 share of the outline (125,611 um2) is within the goal.
+- A0's die with the 12 um analog channel was 205.848 x 642.330 um
+  (132,222.3 um2), over the 131,778 um2 of the outline frozen at RTL
+  freeze, and A0's sign-off failed on that goal alone (`signoff/pending`):
+  the open-subband copy grew the lane from 229.50 to 230.58 um tall, and
+  the top builds its outline from two rows of lanes. Head narrows the
+  analog channel to 9.84 um, which gives the frozen outline back in the
+  trials to global route; both tops still have to be laid out with it,
+  changed late and signed off before the pending row can go (Open-Subband
+  Copy, Clock-Pin Offset and Reserved Beam Bits, section 11).
+- B0 at head has no sign-off verdict: its sign-off was stopped with the
+  machine, and its flat timing, hand-off views and comparison with A0
+  were not run. Four-state passed at head in CI. Its outline is within
+  the goal.
 - Head's layout was built stage by stage over three sessions, not by one
   uninterrupted `make signoff` from an empty build; on this machine
   detailed routing takes about twice as long as in release 1.1's run, and
