@@ -51,6 +51,7 @@ session eco_input.log eco/input_buffers.tcl \
   ECO_START="$frozen/6_final.odb" ECO_START_SPEF="$frozen/6_final.spef" \
   INPUT_SLEW="${INPUT_SLEW:-300}" ECO_FILLER_WINDOW="${ECO_FILLER_WINDOW:-5}" \
   ECO_INPUT_REPEATERS="${ECO_INPUT_REPEATERS:-4}" ECO_INPUT_SLEW_TARGET="${ECO_INPUT_SLEW_TARGET:-100}" \
+  ECO_INPUT_BLOCK_MARGIN="${ECO_INPUT_BLOCK_MARGIN:-3}" \
   ECO_INPUT_BUFFERS="${ECO_INPUT_BUFFERS:-BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}"
 grep -h "^ECO input" "$logs/eco_input.log"
 session eco_extract.log flow/scripts/extract.tcl EXTRACT_IN=6_eco.odb

@@ -18,7 +18,8 @@
 #    whose loads see at most ECO_INPUT_SLEW_TARGET ps at SS on the
 #    placement estimate, the one that leaves the most setup slack through
 #    it. A wire that no size can drive so gets repeaters, evenly spaced on the line from the pin to the
-#    farthest load (up to ECO_INPUT_REPEATERS), each sized the same way: on
+#    farthest load (up to ECO_INPUT_REPEATERS), moved out of any partition
+#    that the line crosses, each sized the same way: on
 #    release 1.0's A0, a BUFx12 at the test_mode pin still left 300.0 ps at
 #    its INVx1 load 210 um away.
 # 3. The port's net and the new net lose their wires and are routed again,
@@ -145,6 +146,31 @@ proc stage_slack {inst} {
   return $slack
 }
 
+# A point on the line from a pin to its load may fall inside a partition,
+# which has no rows: on the A0 with the 9.84 um analog channel, the line
+# from the pc_ready pin to its port buffer in the spine crossed u_lane3. Such
+# a point moves to the nearest side of the partition, ECO_INPUT_BLOCK_MARGIN
+# um outside it, where detailed placement finds rows.
+proc outside_partitions {x y} {
+  set block [ord::get_db_block]
+  set margin [expr {int($::env(ECO_INPUT_BLOCK_MARGIN) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set sides [lsort -real -index 0 [list [list [expr {$x - $x0}] x $x0] [list [expr {$x1 - $x}] x $x1] \
+                                          [list [expr {$y - $y0}] y $y0] [list [expr {$y1 - $y}] y $y1]]]
+    lassign [lindex $sides 0] distance axis value
+    set $axis $value
+    puts "ECO input: a repeater's place inside [$inst getName] moves [format %.2f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um to its side"
+  }
+  return [list $x $y]
+}
+
 # A chain of COUNT + 1 buffers from the port's pin towards its farthest
 # load: the first at (X, Y), the others evenly spaced on the straight line
 # to (LX, LY). The port keeps its net, which then holds the first buffer's
@@ -165,7 +191,8 @@ proc build_chain {bterm loads count x y lx ly name} {
     [$inst findITerm A] connect $from
     [$inst findITerm Y] connect $out
     set fraction [expr {double($j) / ($count + 1)}]
-    $inst setLocation [expr {int($x + ($lx - $x) * $fraction)}] [expr {int($y + ($ly - $y) * $fraction)}]
+    $inst setLocation {*}[outside_partitions [expr {int($x + ($lx - $x) * $fraction)}] \
+                            [expr {int($y + ($ly - $y) * $fraction)}]]
     $inst setPlacementStatus PLACED
     lappend chain $inst
     set from $out
