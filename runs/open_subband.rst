@@ -551,13 +551,90 @@ outline and congestion; the frozen flow on the final partition views
 gave +0.4 ps and +15.0 ps at global route in A0 with the 12 um channel
 (section 9).
 
-12. What Was Not Run
+12. Every Level With the Narrower Channel
+-----------------------------------------
+
+On the fourth machine the partitions' flows of section 10 ran on to their
+final databases, with the same figures as on the third machine at every
+stage that both reached:
+
+============================ ========================= =========================
+stage                        lane (8 threads)          analog (7 threads)
+============================ ========================= =========================
+synthesis to global route    22:01 to 22:19            22:01 to 22:04
+detailed route               to 23:41, 0 violations    to 23:09, 0 violations
+                             (1,909 after pass 1,
+                             1,265, 32, 0)
+ECO                          round 1 as in section 7   rounds 1 and 2 edited
+                             (43 slew violations, 12   (setup -6.6 ps, hold
+                             clock pins over 60 ps,    -53.1 ps; then hold
+                             worst 72.0 ps; route      -7.3 ps), round 3
+                             passes 712, 603, 604,     clean, as in section 6
+                             18, ..., 0), round 2
+                             clean
+final database               00:47 (flow +6.0 ps /     23:43
+                             +3.4 ps)
+============================ ========================= =========================
+
+Detailed routing took about a third of the third machine's time (lane
+1 h 22 min against 3 h 23 min). The analog partition's ``signoff run
+--release`` passed (28 checks, record 22 of 22, 876 s), and so did its
+floorplan check and scan flush, with the broken chain refused.
+
+``make signoff`` then ran at 0bcba90 with ``SIGNOFF_BAR=--record`` from
+00:48; it took the partitions' databases as they were. The lane's sign-off
+passed 27 checks and the analog partition's 27, and neither changed a
+figure in ``signoff.csv``, so both partitions repeat the recorded ones.
+The floorplan checks and scan flushes of both partitions and the
+four-state check passed. Both tops were laid out with the 9.84 um analog
+channel on the final partition views (6 threads each):
+
+============================ ========================= =========================
+stage                        A0                        B0
+============================ ========================= =========================
+global route                 01:08, 0 overflow, flow   01:06, 0 overflow, flow
+                             +0.2 ps / +15.0 ps        +1.0 ps / +15.0 ps
+detailed route               to 01:28, 0 violations    to 01:25, 0 violations
+ECO round 1                  setup -25.3 ps, hold      setup -43.6 ps, hold
+                             -5.5 ps, 199 boundary     -19.7 ps, 13 boundary
+                             hold endpoints under 45   hold endpoints under 30
+                             ps, 5 slew violations;    ps, 32 slew violations;
+                             edited (1,343 s)          edited (1,128 s)
+ECO round 2                  setup -3.4 ps, 1          clean (90 s)
+                             boundary endpoint, 1
+                             slew violation; edited
+                             (1,040 s)
+ECO round 3                  clean (74 s)
+final database               02:10, flow +30.0 ps /    01:47, flow +11.6 ps /
+                             +10.1 ps                  +10.9 ps
+============================ ========================= =========================
+
+The late change then stopped in both revisions at detailed placement::
+
+    [INFO DPL-0035]  eco_input_0_1
+    [ERROR DPL-0036] Detailed placement failed.
+
+Both frozen tops had ``pc_ready`` over its limit (337.7 ps in A0, 365.8
+ps in B0 at its port buffer ``input163``), and with the BUFx6f at the
+pin its loads still read 109.1 ps against the 100 ps target, so the
+change added a repeater on the line from the pin, at (205.5, 332.6) um on
+the east edge beside ``u_lane3``, to ``input163`` at (117.5, 356.4) um in
+the spine. The line's midpoint lies inside ``u_lane3``, which has no
+rows, and only filler near the new cells gives way, so no site was free.
+The late change now moves such a point to the nearest side of the
+partition, 3 um outside it (616c603); there it moved 13.86 um (A0) and
+13.46 um (B0), into the spine. Both late changes were started again at
+03:28 with their sign-off runs and own checks after them.
+
+13. What Was Not Run
 --------------------
 
-B0's sign-off at head was stopped with the third machine, so B0 has no
-verdict at head, and its flat timing, hand-off views and comparison with
-A0 were not run. Neither top has been laid out in full with the narrower
-analog channel of section 11, so the die-area miss of section 9 still
-stands in ``signoff/pending``. The integration notes' power table was not
-generated again. None of head's layout was made by one uninterrupted
-``make signoff`` from an empty build.
+At the commit that adds this section, the late changes of both tops, their
+sign-off runs, flat timing, hand-off views and the comparison of B0 with
+A0 were still running or not started, so neither top has a verdict with
+the narrower channel, and the die-area miss of section 9 still stands in
+``signoff/pending``. B0's sign-off of section 9 was stopped with the third
+machine. The integration notes' power table was not generated again.
+``make signoff`` at 0bcba90 did not lay out the partitions itself (their
+flows had been started by the same make targets before it), and it stopped
+at the late change.

@@ -33,18 +33,21 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
   pins stay as unread inputs.
 - The channel between the analog partition and the lower lanes is 9.84 um
   (the others 12 um), so that the taller lanes fit the A0 outline of
-  205.848 x 640.170 um again (`flow/top/floorplan.py`). Trials of both
-  revisions to global route on estimated partition views read 0 overflow
-  and pass the floorplan check; neither revision has been laid out in
-  full with it (Open-Subband Copy, Clock-Pin Offset and Reserved Beam
-  Bits, section 11).
+  205.848 x 640.170 um again (`flow/top/floorplan.py`). Both frozen tops
+  were laid out with it, routed to 0 violations and closed by their ECO
+  rounds (flow figures A0 +30.0 ps / +10.1 ps, B0 +11.6 ps / +10.9 ps);
+  their late changes and sign-off runs had not ended at this commit
+  (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits, sections
+  11 and 12).
 
 Head's layout was built on one machine over three sessions, stage by
 stage with the targets of `make signoff` and with `signoff run --record`,
 since no session there was long enough for one uninterrupted `make
 signoff` (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits,
-sections 4 to 9, in `runs/`). The figures below come from those runs on
-the databases of b5451e9. Head's partitions have the stage inputs of
+sections 4 to 9, in `runs/`). On a fourth machine the partitions were
+laid out again from synthesis and signed off with the same figures
+(section 12). The figures below come from those runs on the databases of
+b5451e9. Head's partitions have the stage inputs of
 b5451e9; head's tops differ from them by the narrower analog channel
 alone, so the top figures below are those of the 12 um channel.
 
@@ -342,10 +345,14 @@ bench of its own (`tests/unit/top/counter.sh`).
   freeze, and A0's sign-off failed on that goal alone (`signoff/pending`):
   the open-subband copy grew the lane from 229.50 to 230.58 um tall, and
   the top builds its outline from two rows of lanes. Head narrows the
-  analog channel to 9.84 um, which gives the frozen outline back in the
-  trials to global route; both tops still have to be laid out with it,
-  changed late and signed off before the pending row can go (Open-Subband
-  Copy, Clock-Pin Offset and Reserved Beam Bits, section 11).
+  analog channel to 9.84 um, which gives the frozen outline back; both
+  frozen tops are laid out with it, and their late changes and sign-off
+  runs must end before the pending row can go (Open-Subband Copy,
+  Clock-Pin Offset and Reserved Beam Bits, sections 11 and 12).
+- With the narrower channel, the late change's repeater on `pc_ready`
+  first fell inside `u_lane3` and could not be placed; the change now
+  moves such a repeater to the partition's nearest side (616c603). That
+  path has not yet ended in a routed, judged late change.
 - B0 at head has no sign-off verdict: its sign-off was stopped with the
   machine, and its flat timing, hand-off views and comparison with A0
   were not run. Four-state passed at head in CI. Its outline is within
