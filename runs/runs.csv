@@ -78,3 +78,5 @@ top-a0-eco-5,bfw_top A0,b5451e9,"late change on top-a0-16: 5 buffers at 4 ports 
 top-a0-trial-3,bfw_top A0,46c428e,"fourth machine; the 9.84 um analog channel; trial to global route in a folder of its own (VARIANT=trial) on views from each partition's global route (the analog partition's slew stop made a note in a copy of views.tcl outside the repository), 2 threads; die 205.848 x 640.170 um; floorplan 12 of 12",+0.2 (flow at global route),0.0,+7.3 (flow at global route),0,,2818.0 (global route),open_subband.rst
 top-b0-trial-2,bfw_top B0,46c428e,"as top-a0-trial-3 in B0: die 205.848 x 608.161 um; hold from elem_ready to u_beam_path.elem_ready_last (south tap 70 ps later than the port budget's reference register); floorplan 13 of 13 against top-a0-trial-3",-0.9 (flow at global route),-1.7,-80.3 (flow at global route),0,,2803.3 (global route),open_subband.rst
 top-b0-control-1,bfw_top B0,4a4f5ba,"control of top-b0-trial-2 with the 12 um analog channel (floorplan.py of 4a4f5ba), same views and threads: same hold endpoint",+0.1 (flow at global route),0.0,-85.9 (flow at global route),0,,2794.0 (global route),open_subband.rst
+lane-17,inversion_lane,0bcba90,"fourth machine, empty build, stage inputs as lane-15: synthesis 22:01, global route 22:19, detailed route 1 h 22 min to 0 violations, ECO round 1 with both stranded pins named (same reading, edits and route passes as lane-15), round 2 clean, final 00:47; signoff run --record in make signoff: SIGNOFF PASS (27 checks), no figure changed; floorplan 7 of 7, scan flush 4 of 4",+3.4 (signoff SS),0,+3.4 (signoff FF),0,0 (router); drc passes,8090.9 (signoff),open_subband.rst
+analog-19,analog_weights,0bcba90,"fourth machine, empty build: detailed route to 23:09, ECO rounds 1 and 2 edited, round 3 clean, final 23:43; signoff run --release: SIGNOFF PASS (28 checks, record 22 of 22); --record in make signoff: SIGNOFF PASS, no figure changed; floorplan 7 of 7, scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
