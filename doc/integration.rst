@@ -28,12 +28,13 @@ hands over the views of the late change, built in its release run
 ``runs/``); release 1.0 (380a10a) handed over the frozen views. The
 design described here is head's, whose lane, beam port and func SDC
 differ from release 1.1's (Open-Subband Copy, Clock-Pin Offset and
-Reserved Beam Bits, in ``runs/``). Head's A0 views were built from its
-late change and read back, with the clock-pin offset of section 4 in their
-SDC; head's A0 die exceeds the frozen outline (section 9 of that record
-gives the cause), and B0's views at head were not built. The port table
-of section 6.2 comes from head's A0 views and the buffer table of section
-2.1 from head's late changes; the power table of section 8 is still the
+Reserved Beam Bits, in ``runs/``). Head's views of both revisions were
+built from their late changes and read back, with the clock-pin offset of
+section 4 in their SDC, and A0's die is within the frozen outline; B0 at
+head fails its static IR drop limit on VSS (section 13 of that record).
+The buffer table of section 2.1 comes from head's late changes and the
+port table of section 6.2 from an earlier A0 build of head's design with
+the 12 um analog channel; the power table of section 8 is still the
 release run's, of the design before those changes.
 
 The views of each revision are listed below.
@@ -111,44 +112,44 @@ Port                                          Reason
 
 With 300 ps at every data input, some inputs of the frozen databases take
 their first pin inside over its 320 ps limit. At head these are
-``test_mode`` (an INVx1 far from the pin, 516.0 ps in A0 and 383.0 ps in
-B0), ``pc_ready`` (its port buffer), ``scan_in[20]`` and ``scan_in[22]``
-(the chains' scan-in buffers and hold cells) in both revisions, and in B0
-also ``aresetn`` and ``rst_n`` (their port buffers). The late change
-(``make eco-A0``, ``make eco-B0``; ``eco/input_buffers.sh``) finds them by
-query and puts a buffer next to each of their pins, with one repeater on
-``test_mode``'s wire. No pin, partition, clock tree cell or other cell
-moves, and the sign-off's ``[frozen]`` table finds no change in ports,
-logic, pins, outline, clock tree or placement. The router may still redraw
-wires of other nets next to the new cells: in release 1.1 it redrew 13
-(A0) and 16 (B0) clock nets of the trunk taps (Repeatable Stages and the
-Input-Buffer Late Change, section 6); at head this was not counted. Its
-cells at head (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits,
-section 9):
+``test_mode`` (an INVx1 far from the pin, 460.4 ps in A0 and 431.4 ps in
+B0), ``pc_ready`` (its port buffer in the spine, 337.7 ps and 365.8 ps)
+and ``scan_in[20]`` (a wire repeater) in both revisions, and in A0 also
+``scan_in[22]`` (a hold cell). The late change (``make eco-A0``, ``make
+eco-B0``; ``eco/input_buffers.sh``) finds them by query and puts a buffer
+next to each of their pins, with repeaters where one buffer cannot drive
+the wire: on ``test_mode`` and on ``pc_ready``, whose repeater moves out
+of ``u_lane3`` into the spine. No pin, partition, clock tree cell or other
+cell moves, and the sign-off's ``[frozen]`` table finds no change in
+ports, logic, pins, outline, clock tree or placement. The router may still
+redraw wires of other nets next to the new cells: in release 1.1 it
+redrew 13 (A0) and 16 (B0) clock nets of the trunk taps (Repeatable
+Stages and the Input-Buffer Late Change, section 6); at head this was not
+counted. Its cells at head (Open-Subband Copy, Clock-Pin Offset and
+Reserved Beam Bits, section 13):
 
 ======== =============== ================= ====== ========================================
 Revision Port            Cell              Master Place (um), distance from the pin
 ======== =============== ================= ====== ========================================
-A0       ``pc_ready``    ``eco_input_0``   BUFx6f (204.120, 334.800), 1.4 um
-A0       ``scan_in[20]`` ``eco_input_1``   BUFx2  (1.188, 38.340), 1.3 um
-A0       ``scan_in[22]`` ``eco_input_2``   BUFx2  (1.188, 39.420), 1.2 um
-A0       ``test_mode``   ``eco_input_3``   BUFx6f (1.188, 28.350), 1.3 um
-A0       ``test_mode``   ``eco_input_3_1`` BUFx6f (1.566, 134.460), 107.8 um, on the wire
-B0       ``aresetn``     ``eco_input_0``   BUFx6f (1.188, 249.210), 1.3 um
-B0       ``pc_ready``    ``eco_input_1``   BUFx6f (204.120, 334.800), 1.4 um
-B0       ``rst_n``       ``eco_input_2``   BUFx6f (1.188, 246.780), 1.4 um
-B0       ``scan_in[20]`` ``eco_input_3``   BUFx4  (1.188, 38.340), 1.3 um
-B0       ``scan_in[22]`` ``eco_input_4``   BUFx2  (1.188, 39.420), 1.2 um
-B0       ``test_mode``   ``eco_input_5``   BUFx2  (1.188, 28.350), 1.2 um
-B0       ``test_mode``   ``eco_input_5_1`` BUFx2  (1.350, 85.590), 58.6 um, on the wire
+A0       ``pc_ready``    ``eco_input_0``   BUFx6f (204.120, 332.640), 1.6 um
+A0       ``pc_ready``    ``eco_input_0_1`` BUFx6f (160.974, 358.290), about 70 um, in the spine
+A0       ``scan_in[20]`` ``eco_input_1``   BUFx3  (1.188, 38.340), 1.3 um
+A0       ``scan_in[22]`` ``eco_input_2``   BUFx2  (1.188, 39.420), 1.1 um
+A0       ``test_mode``   ``eco_input_3``   BUFx6f (1.188, 28.350), 1.2 um
+A0       ``test_mode``   ``eco_input_3_1`` BUFx6f (1.404, 132.840), about 105 um, on the wire
+B0       ``pc_ready``    ``eco_input_0``   BUFx6f (204.120, 332.640), 1.6 um
+B0       ``pc_ready``    ``eco_input_0_1`` BUFx6f (154.872, 358.290), about 76 um, in the spine
+B0       ``scan_in[20]`` ``eco_input_1``   BUFx2  (1.188, 38.340), 1.3 um
+B0       ``test_mode``   ``eco_input_2``   BUFx3  (1.188, 28.350), 1.2 um
+B0       ``test_mode``   ``eco_input_2_1`` BUFx3  (1.350, 106.380), about 78 um, on the wire
 ======== =============== ================= ====== ========================================
 
 With the buffers, every data input accepts 300 ps, and no pin of the
 block is over its limit (``scripts/input_slew.tcl`` at head). The closest
-are the delay cells behind ``scan_in[23]``, 307.4 ps in A0 and 307.1 ps in
-B0, against 320 ps. The views of the late change therefore carry 300 ps as
-the ``max_transition`` of every input and check tables from 5 to 300 ps,
-as the partitions' views do.
+are the delay cells behind ``scan_in[23]`` in A0 (307.5 ps) and
+``scan_in[22]`` in B0 (316.9 ps), against 320 ps. The views of the late
+change therefore carry 300 ps as the ``max_transition`` of every input and
+check tables from 5 to 300 ps, as the partitions' views do.
 
 3 Pins, Outline and Layers
 ==========================

@@ -626,15 +626,98 @@ partition, 3 um outside it (616c603); there it moved 13.86 um (A0) and
 13.46 um (B0), into the spine. Both late changes were started again at
 03:28 with their sign-off runs and own checks after them.
 
-13. What Was Not Run
+13. The Late Changes and Sign-Off With the Narrower Channel
+-----------------------------------------------------------
+
+The late changes started at 03:28 on the frozen tops of section 12:
+
+======== =================================================================
+Revision Late change
+======== =================================================================
+A0       ``pc_ready`` (337.7 ps), ``scan_in[20]`` (340.6 ps),
+         ``scan_in[22]`` (324.5 ps) and ``test_mode`` (460.4 ps) over
+         their limit; BUFx6f at ``pc_ready`` with a BUFx6f repeater moved
+         13.86 um out of ``u_lane3``, BUFx3 at ``scan_in[20]``, BUFx2 at
+         ``scan_in[22]``, BUFx6f at ``test_mode`` with a BUFx6f repeater:
+         6 buffers at 4 ports, 10 nets routed again, judged clean
+         (1,384 s)
+B0       ``pc_ready`` (365.8 ps), ``scan_in[20]`` (326.0 ps) and
+         ``test_mode`` (431.4 ps) over their limit; BUFx6f at ``pc_ready``
+         with a BUFx6f repeater moved 13.46 um out of ``u_lane3``, BUFx2 at
+         ``scan_in[20]``, BUFx3 at ``test_mode`` with a BUFx3 repeater: 5
+         buffers at 3 ports, 8 nets routed again, judged clean (1,278 s)
+======== =================================================================
+
+``signoff run signoff/eco/bfw_top.toml -j 7 --record`` then ran on each:
+
+- A0 passed 30 checks and failed ``goals`` on the pending row alone::
+
+      fail pending/die_area_um2: nothing fails under the pending row bfw_top_eco_A0:goals:die_area_um2: remove the row
+
+  The die is 205.848 x 640.170 um (131,777.7 um2), within the goal, so
+  the row was removed, and the same run again (``-j 10 --record``, 04:32
+  to 05:05) ended::
+
+      SIGNOFF PASS bfw_top_eco_A0: 31 passed; not applicable: antenna, rebuilt, record
+
+  Setup +19.4 ps at SS, hold +10.1 ps at FF, IR drop 1.29% (VDD; VSS
+  1.08%), 132.55 mW, clock slew 35.9 ps at TT, mutants 30 of 30 and
+  control 16 of 20; both runs wrote the same figures.
+- B0 passed 30 checks and failed ``ir``::
+
+      fail drop/VSS: 2.2414 % (at most 2), 15.7 mV at clkload72 (68.499, 355.86)
+
+  VDD read 1.29%. Setup +12.8 ps at SS, hold +11.0 ps at FF, 132.39 mW,
+  die 125,189 um2.
+
+Both drops peak on the first row above ``u_lane2`` (y = 355.86 um; A0's
+VSS peak of 1.08% is at (50.949, 355.86)). That row's VSS rail, at the
+partition's top edge plus the placement halo, meets no M5 strap along
+``u_lane2``'s width: the straps of the top grid end at the next VSS rail
+(356.40 um), and between x = 16.9 and 96.8 um only M7, M8 and M9
+straps cross the rail (``odb`` query of both databases), while
+``flow/top/pdn.tcl`` connects M2 to M5 alone. The rail is fed along M1 and M2
+from the central channel and the west strip, up to 52 um away. The grid
+halo of ``flow/top/pdn.tcl`` was meant to give that row a strap (its
+comment names a 2.80% VSS drop in A0 on the same row); on these
+databases it does not. The grid was not changed in this
+session, since a new grid means laying both tops out again.
+
+The own checks of ``make signoff`` ran on both late changes:
+
+============================== ========================= =========================
+Check                          A0                        B0
+============================== ========================= =========================
+input slew, frozen top         fails, 4 ports            fails, 3 ports
+input slew, late change        pass, closest             pass, closest
+                               ``scan_in[23]`` 307.5 ps  ``scan_in[22]`` 316.9 ps
+floorplan                      12 of 12                  13 of 13 against A0
+scan flush                     24 of 24                  24 of 24
+flat timing                    pass: +19.40 / +17.43 ps  pass: +12.75 / +17.43 ps
+                               at SS, +3.44 ps hold at   at SS, +3.44 ps hold at
+                               FF                        FF
+hand-off views                 written and read back     written and read back
+============================== ========================= =========================
+
+``scripts/check_b0_gds.py`` then compared B0's views with A0's: 22 of 22
+pass. The paths between the clocks with the 50 ps pin offset, in flat
+timing:
+
+====== ====== ======= ===== ========= =========
+Corner Launch Capture Check A0 (ps)   B0 (ps)
+====== ====== ======= ===== ========= =========
+SS     clk    aclk    setup +124.73   +44.80
+SS     aclk   clk     setup +30.90    +40.74
+FF     clk    aclk    hold  +12.32    +11.91
+FF     aclk   clk     hold  +15.58    +15.52
+====== ====== ======= ===== ========= =========
+
+14. What Was Not Run
 --------------------
 
-At the commit that adds this section, the late changes of both tops, their
-sign-off runs, flat timing, hand-off views and the comparison of B0 with
-A0 were still running or not started, so neither top has a verdict with
-the narrower channel, and the die-area miss of section 9 still stands in
-``signoff/pending``. B0's sign-off of section 9 was stopped with the third
-machine. The integration notes' power table was not generated again.
-``make signoff`` at 0bcba90 did not lay out the partitions itself (their
-flows had been started by the same make targets before it), and it stopped
-at the late change.
+B0's IR drop was not mended: the grid in ``flow/top/pdn.tcl`` was not
+changed, and neither top was laid out again. The crossing check with
+release 1.1's SDC was run on the third machine's A0 only. The integration
+notes' power table and north pin table were not generated again, and the
+port table is the third machine's. ``make signoff`` did not run
+uninterrupted from an empty build (section 12).

@@ -80,3 +80,5 @@ top-b0-trial-2,bfw_top B0,46c428e,"as top-a0-trial-3 in B0: die 205.848 x 608.16
 top-b0-control-1,bfw_top B0,4a4f5ba,"control of top-b0-trial-2 with the 12 um analog channel (floorplan.py of 4a4f5ba), same views and threads: same hold endpoint",+0.1 (flow at global route),0.0,-85.9 (flow at global route),0,,2794.0 (global route),open_subband.rst
 lane-17,inversion_lane,0bcba90,"fourth machine, empty build, stage inputs as lane-15: synthesis 22:01, global route 22:19, detailed route 1 h 22 min to 0 violations, ECO round 1 with both stranded pins named (same reading, edits and route passes as lane-15), round 2 clean, final 00:47; signoff run --record in make signoff: SIGNOFF PASS (27 checks), no figure changed; floorplan 7 of 7, scan flush 4 of 4",+3.4 (signoff SS),0,+3.4 (signoff FF),0,0 (router); drc passes,8090.9 (signoff),open_subband.rst
 analog-19,analog_weights,0bcba90,"fourth machine, empty build: detailed route to 23:09, ECO rounds 1 and 2 edited, round 3 clean, final 23:43; signoff run --release: SIGNOFF PASS (28 checks, record 22 of 22); --record in make signoff: SIGNOFF PASS, no figure changed; floorplan 7 of 7, scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
+top-a0-17,bfw_top A0,616c603,"fourth machine, make signoff at 0bcba90 then the late change at 616c603: 9.84 um analog channel; global route 01:08 (0 overflow, +0.2 / +15.0 ps), detailed route to 0 violations 01:28, ECO rounds 1 and 2 edited, round 3 clean, final 02:10 (+30.0 / +10.1 ps); late change 6 buffers at 4 ports, judged clean; signoff run --record: 30 passed and goals failed on the pending row alone, then with the row removed SIGNOFF PASS (31 checks); input slew, floorplan 12 of 12, scan flush 24 of 24, flat timing, hand-off views pass",+19.4 (signoff SS),0,+10.1 (signoff FF),0,0 (router); drc passes,2389.7 (signoff),open_subband.rst
+top-b0-17,bfw_top B0,616c603,"as top-a0-17 in B0: global route 01:06 (0 overflow, +1.0 / +15.0 ps), detailed route to 0 violations 01:25, ECO round 1 edited, round 2 clean, final 01:47 (+11.6 / +10.9 ps); late change 5 buffers at 3 ports, judged clean; signoff run --record: SIGNOFF FAIL on ir alone (VSS 2.24% against 2% on the first row above u_lane2), 30 passed; floorplan against A0 13 of 13, scan flush 24 of 24, flat timing, hand-off views, B0 views against A0 22 of 22 pass",+12.8 (signoff SS),0,+11.0 (signoff FF),0,0 (router); drc passes,2383.8 (signoff),open_subband.rst

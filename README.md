@@ -18,7 +18,8 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-**Head is not signed off.** It mends three faults of release 1.1 (Open-Subband
+**Head is not signed off: B0 fails its IR drop limit.** The lane, the
+analog partition and A0 are SIGNOFF PASS at head. Head mends three faults of release 1.1 (Open-Subband
 Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
 
 - A subband left open in a lane's fill bank no longer holds back the
@@ -33,45 +34,47 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
   pins stay as unread inputs.
 - The channel between the analog partition and the lower lanes is 9.84 um
   (the others 12 um), so that the taller lanes fit the A0 outline of
-  205.848 x 640.170 um again (`flow/top/floorplan.py`). Both frozen tops
-  were laid out with it, routed to 0 violations and closed by their ECO
-  rounds (flow figures A0 +30.0 ps / +10.1 ps, B0 +11.6 ps / +10.9 ps);
-  their late changes and sign-off runs had not ended at this commit
-  (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits, sections
-  11 and 12).
+  205.848 x 640.170 um again (`flow/top/floorplan.py`).
 
-Head's layout was built on one machine over three sessions, stage by
-stage with the targets of `make signoff` and with `signoff run --record`,
-since no session there was long enough for one uninterrupted `make
-signoff` (Open-Subband Copy, Clock-Pin Offset and Reserved Beam Bits,
-sections 4 to 9, in `runs/`). On a fourth machine the partitions were
-laid out again from synthesis and signed off with the same figures
-(section 12). The figures below come from those runs on the databases of
-b5451e9. Head's partitions have the stage inputs of
-b5451e9; head's tops differ from them by the narrower analog channel
-alone, so the top figures below are those of the 12 um channel.
+Head's layout was built on a fourth machine from an empty build in one
+session, the layout stages at 0bcba90 and the late changes at 616c603
+(the stage inputs of head), with the make targets that `make signoff` runs and
+`signoff run --record`; `make signoff` itself took over the partitions'
+finished databases and stopped at the first late change, whose fault is
+mended at 616c603, after which each revision's late change, sign-off and
+own checks ran as `make signoff` runs them (Open-Subband Copy, Clock-Pin
+Offset and Reserved Beam Bits, sections 10 to 13, in `runs/`). The
+figures below come from those runs.
 
-- Inversion lane: **SIGNOFF PASS** (27 checks, `--record`): setup
-  +3.4 ps (SS), hold +3.4 ps (FF), IR drop 0.46% (VDD), 24.9 mW, die
-  79.92 x 230.58 um. Floorplan 7 of 7 (54.9%), scan flush 4 of 4 chains.
+- Inversion lane: **SIGNOFF PASS** (27 checks, `--record`, every figure
+  equal to the recorded ones): setup +3.4 ps (SS), hold +3.4 ps (FF), IR
+  drop 0.46% (VDD), 24.9 mW, die 79.92 x 230.58 um. Floorplan 7 of 7
+  (54.9%), scan flush 4 of 4 chains.
 - Analog partition (RTL and scripts as release 1.1): **SIGNOFF PASS**
   (28 checks, `--release`, every figure equal to the recorded ones).
-- Top A0 with the late change: **SIGNOFF FAIL** on one check, `goals`:
-  the die is 205.848 x 642.330 um (132,222 um2) against the 131,778 um2 of
-  the outline frozen at RTL freeze, because the open-subband copy made the
-  lane 1.08 um taller and the top's outline is built from two rows of
-  lanes. The other 30 checks pass: setup +6.4 ps, hold +10.2 ps, IR drop
-  1.28%, 132.6 mW. The miss stands in `signoff/pending` until the tops
-  are laid out with head's floorplan. Floorplan 12 of
-  12, scan flush 24 of 24, inputs at 300 ps pass (closest 307.4 ps), flat
-  timing passes, and the hand-off views were written and read back.
-- Paths between `clk` and `aclk` with the 50 ps pin offset, in flat timing
-  of A0: worst hold +16.2 ps (clk to aclk) and +24.3 ps (aclk to clk) at
-  FF, worst setup +95.7 ps and +106.8 ps at SS. The crossing check fails,
-  as it should, with release 1.1's func SDC, which lacks the offset.
-- Top B0: laid out, ECO clean after five rounds; its late change was
-  judged clean and passed the input and floorplan checks, and its
-  sign-off was stopped with the machine after 10 checks had passed.
+- Top A0 with the late change: **SIGNOFF PASS** (31 checks, `--record`,
+  the `[frozen]` table against the frozen top included): setup +19.4 ps
+  (SS), hold +10.1 ps (FF), IR drop 1.29% (VDD; VSS 1.08%), 132.5 mW,
+  clock slew 35.9 ps at TT, die 205.848 x 640.170 um (131,777.7 um2).
+  Floorplan 12 of 12, scan flush 24 of 24, inputs at 300 ps pass (closest
+  307.5 ps), flat timing passes (+19.40 ps / +17.43 ps at SS, +3.44 ps
+  hold at FF), hand-off views written and read back.
+- Top B0 with the late change: **SIGNOFF FAIL** on one check, `ir`: the
+  static VSS drop is 2.24% against 2% (15.7 mV at a clock load cell at
+  (68.5, 355.86) um, the first row above `u_lane2`). That row's VSS rail
+  has no M5 strap along the partition's width and is fed along the rails
+  from the channels (section 13 of the record). The other 30 checks pass:
+  setup +12.8 ps, hold +11.0 ps, VDD drop 1.29%, 132.4 mW, die 205.848 x
+  608.161 um (125,189 um2). Floorplan against A0 13 of 13, scan flush 24
+  of 24, inputs at 300 ps pass (closest 316.9 ps), flat timing passes
+  (+12.75 ps / +17.43 ps at SS, +3.44 ps hold at FF), hand-off views
+  written and read back.
+- Paths between `clk` and `aclk` with the 50 ps pin offset, in flat
+  timing: worst hold +12.3 ps (A0) and +11.9 ps (B0) at FF, clk to aclk;
+  worst setup +30.9 ps (A0) and +40.7 ps (B0) at SS, aclk to clk. The
+  crossing check fails, as it should, with release 1.1's func SDC, which
+  lacks the offset (run on the third machine's A0).
+- B0's hand-off views against A0's: 22 of 22 pass (`scripts/check_b0_gds.py`).
 
 Until the layout of head is signed off at every level, release 1.1 below
 is the last signed-off design.
@@ -130,35 +133,33 @@ In release 1.1 no level or target was left unsigned. What stays open
 at head, with its figure and cause, is under Open. The acceptance of the B0 abstract by the north
 neighbor's owner is outside this repository.
 
-Figures name their run. "Head" marks the runs at head listed under
-Status (the lane's and A0's `signoff run --record`, the analog
-partition's `--release`, and the own checks beside them); "release run"
-is the release 1.1 run, whose figures stand where head has none yet.
-`runs/signoff.csv` holds head's figures for the lane and A0's late change,
-and release 1.1's for B0's.
+Figures name their run. "Head" marks the runs listed under Status (the
+`signoff run --record` of the lane and both late changes, the analog
+partition's `--release`, and the own checks beside them);
+`runs/signoff.csv` holds their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 64-subband turnaround | 39,321 cycles | 31,208 | bench, workload, in every sign-off run |
 | Beam request to first element word | 11 cycles | 9 | same |
 | Setup / hold, lane | 0 ps | +3.4 ps (SS) / +3.4 ps (FF) | head, SIGNOFF PASS |
-| Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | head and release run, SIGNOFF PASS |
-| Setup / hold, top A0 (late change) | 0 ps | +6.4 ps (SS) / +10.2 ps (FF) | head (`bfw_top_eco_A0`, SIGNOFF FAIL on die area only) |
-| Setup / hold, top B0 (late change) | 0 ps | +30.1 ps (SS) / +9.9 ps (FF) | release run (`bfw_top_eco_B0`); head's not ended |
-| Clock slew at TT | 60 ps | lane 55.6 ps, analog 40.8 ps, A0 38.4 ps (head); B0 37.3 ps (release run) | `signoff run`, clocks |
-| Die area | at most 131,778 um2 | **A0 132,222.3 um2 (205.848 x 642.330 um), over**, with the 12 um analog channel (b5451e9's databases); head's floorplan: A0 205.848 x 640.170 um and B0 205.848 x 608.161 um in the trials to global route; release run: A0 131,777.7 um2, B0 125,188.7 um2 | `signoff run`, goals |
+| Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | head, SIGNOFF PASS |
+| Setup / hold, top A0 (late change) | 0 ps | +19.4 ps (SS) / +10.1 ps (FF) | head (`bfw_top_eco_A0`, SIGNOFF PASS) |
+| Setup / hold, top B0 (late change) | 0 ps | +12.8 ps (SS) / +11.0 ps (FF) | head (`bfw_top_eco_B0`, SIGNOFF FAIL on IR drop only) |
+| Clock slew at TT | 60 ps | lane 55.6 ps, analog 40.8 ps, A0 35.9 ps, B0 35.4 ps | head, `signoff run`, clocks |
+| Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um), B0 125,189 um2 (205.848 x 608.161 um) | head, `signoff run`, goals |
 | Utilization, lane / analog | 53% / 48% | lane 54.9%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, head |
-| SLVT share | at most 32% | lane 7.6%, analog 7.5%, A0 7.3% (head); B0 7.4% (release run) | same |
-| Plain channels at the top | at most 12 um | 11.86 um (A0 at head; A0 and B0 in the release run) | same |
-| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes (A0 at head; A0 and B0 in the release run) | same |
-| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 24 of 24 (head); B0 24 of 24 (release run) | `scripts/scan_flush.sh` on the final netlists |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.46%, analog 0.62%, A0 1.28% (VDD; VSS 1.02%) (head); B0 1.28% (release run) | `signoff run` |
-| DRC and LVS | clean | pass at the lane, the analog partition and A0 (head) and at every level in the release run (the top with its partitions merged); 0 router markers | `signoff run` |
-| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, release run |
-| Hand-off views | read back without a missing pin or arc; every input at 300 ps | A0 pass (head); A0 and B0 pass (release run) | `make handoff-eco-A0`, `-B0` |
-| Inputs at 300 ps | no pin inside over its limit | A0 passes, closest 307.4 ps against 320 ps, and the frozen A0 fails on 4 inputs (`test_mode` 516.0 ps) (head); release run: A0 and B0 pass, closest 310.8 ps and 317.2 ps | `scripts/input_slew.tcl` |
-| Flat timing (all levels linked) | 0 ps | A0 +6.4 ps setup / +17.4 ps hold at SS, +3.4 ps hold at FF, paths between the clocks with the 50 ps offset +16.2 ps hold at worst (head); release run: B0 +30.1 ps / +8.1 ps at SS, +8.4 ps hold at FF | `scripts/flat_timing.sh` on the late change |
-| Power | none stated | lane 24.9 mW, analog 25.7 mW, A0 132.6 mW with its partitions (head); B0 132.3 mW (release run) | `signoff run` |
+| SLVT share | at most 32% | lane 7.6%, analog 7.5%, A0 7.7%, B0 7.4% | same |
+| Plain channels at the top | at most 12 um | 11.86 um in A0 and B0 (the analog channel 9.84 um) | same |
+| Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes in A0 and B0 | same |
+| Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 and B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists, head |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.46%, analog 0.62%, A0 1.29% (VDD; VSS 1.08%), **B0 2.24% (VSS), over**; VDD 1.29% | head, `signoff run` |
+| DRC and LVS | clean | pass at every level; 0 router markers | head, `signoff run` |
+| B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, head |
+| Hand-off views | read back without a missing pin or arc; every input at 300 ps | A0 and B0 pass | head, `make handoff-eco-A0`, `-B0` |
+| Inputs at 300 ps | no pin inside over its limit | A0 and B0 pass, closest 307.5 ps (A0, `scan_in[23]`) and 316.9 ps (B0, `scan_in[22]`) against 320 ps; the frozen tops fail on 4 (A0) and 3 (B0) inputs | head, `scripts/input_slew.tcl` |
+| Flat timing (all levels linked) | 0 ps | A0 +19.40 ps setup / +17.43 ps hold at SS, B0 +12.75 / +17.43 ps, both +3.44 ps hold at FF; paths between the clocks with the 50 ps offset +11.9 ps hold at worst (B0) | head, `scripts/flat_timing.sh` on the late change |
+| Power | none stated | lane 24.9 mW, analog 25.7 mW, A0 132.6 mW and B0 132.4 mW with their partitions | head, `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | head, `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
 
@@ -168,12 +169,13 @@ a 10% derate and are estimates.
 ![lane](doc/images/inversion_lane_final.png) ![analog](doc/images/analog_weights_final.png)
 
 The final lane at head (79.92 x 230.58 um) and the analog partition
-(119.3 x 94.5 um), and below the final A0 at head and B0 of the release
-1.1 run, top cells blue, partitions outlined. The lane's and A0's
-pictures were drawn from head's `6_final.odb` of the lane and of A0's late
-change (`flow/scripts/image.tcl` and `image.py`); the analog partition's
-and B0's from release 1.0's and release 1.1's databases, which head's
-analog partition equals in every recorded figure.
+(119.3 x 94.5 um), and below the final A0 and B0 at head, top cells blue,
+partitions outlined. The lane's picture was drawn from the third
+machine's `6_final.odb`, which the fourth machine's equals in every
+recorded figure, and the tops' from the fourth machine's late changes
+(`flow/scripts/image.tcl` and `image.py`); the analog partition's from
+release 1.0's database, which head's analog partition equals in every
+recorded figure.
 
 ![A0](doc/images/bfw_top_a0_final.png) ![B0](doc/images/bfw_top_b0_final.png)
 
@@ -202,11 +204,17 @@ bench of its own (`tests/unit/top/counter.sh`).
   lane mutant that survived the first two, made by hand in a copy of the
   RTL, fails the third.
 - The offset between the clock pins has a budget of 50 ps, early or
-  late, in the func SDC and the integration notes. Flat timing of A0 at
-  head times the paths between the clocks with it (worst hold +16.2 ps at
-  FF), and its crossing check fails on release 1.1's SDC, which lacks it.
-- The lane at head is SIGNOFF PASS (27 checks, `--record`), and its
-  figures replace release 1.1's in `runs/signoff.csv`.
+  late, in the func SDC and the integration notes. Flat timing of both
+  revisions at head times the paths between the clocks with it (worst
+  hold +11.9 ps at FF), and its crossing check fails on release 1.1's
+  SDC, which lacks it.
+- The lane and the analog partition at head are SIGNOFF PASS, on two
+  machines from empty builds with the same figures.
+- The A0 die is back within its outline (205.848 x 640.170 um, 131,777.7
+  um2) with the 9.84 um analog channel (46c428e), and `signoff/pending`
+  is empty again.
+- The late change places a repeater whose line crosses a partition beside
+  it (616c603).
 - The reserved beam bits no longer fill 60 flops of the top:
   `tests/unit/top/reserved_bits.sh` fails on the RTL of release 1.1 and
   passes now (in CI).
@@ -340,34 +348,28 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- A0's die with the 12 um analog channel was 205.848 x 642.330 um
-  (132,222.3 um2), over the 131,778 um2 of the outline frozen at RTL
-  freeze, and A0's sign-off failed on that goal alone (`signoff/pending`):
-  the open-subband copy grew the lane from 229.50 to 230.58 um tall, and
-  the top builds its outline from two rows of lanes. Head narrows the
-  analog channel to 9.84 um, which gives the frozen outline back; both
-  frozen tops are laid out with it, and their late changes and sign-off
-  runs must end before the pending row can go (Open-Subband Copy,
-  Clock-Pin Offset and Reserved Beam Bits, sections 11 and 12).
-- With the narrower channel, the late change's repeater on `pc_ready`
-  first fell inside `u_lane3` and could not be placed; the change now
-  moves such a repeater to the partition's nearest side (616c603). That
-  path has not yet ended in a routed, judged late change.
-- B0 at head has no sign-off verdict: its sign-off was stopped with the
-  machine, and its flat timing, hand-off views and comparison with A0
-  were not run. Four-state passed at head in CI. Its outline is within
-  the goal.
-- Head's layout was built stage by stage over three sessions, not by one
-  uninterrupted `make signoff` from an empty build; on this machine
-  detailed routing takes about twice as long as in release 1.1's run, and
-  such a run does not fit in a session.
+- B0's static VSS drop is 2.24% against 2% at the top, on the first row
+  above `u_lane2` (a clock load cell at (68.5, 355.86) um); A0 reads
+  1.08% on the same row. That row's VSS rail meets no M5 strap along the
+  partition's width: the grid halo of `flow/top/pdn.tcl` leaves the top's
+  straps ending at the next VSS rail, and the rail is fed along M1 and M2
+  from the channels, up to 52 um away (Open-Subband Copy, Clock-Pin
+  Offset and Reserved Beam Bits, section 13). Mending it means a grid that
+  straps that rail and both tops laid out again; not done in this
+  session.
+- Head's layout was built from an empty build in one session, but not by
+  one uninterrupted `make signoff`: the partitions' flows were started by
+  the same make targets before it, and it stopped at the late change's
+  fault mended at 616c603, after which the late changes, sign-off runs and
+  own checks were run as `make signoff` runs them.
 - The router stranded an untouched scan pin in an ECO round three times
   (DRT-1231: the lane's `u_output.beat_store[3085]` SI and `[625]` SE, and
   B0's `u_regs.lane_drops_q[61]` SI); `eco.sh` routes such a net anew and
   runs the round again, which cost B0 about 35 minutes. The cause was not
   found.
-- The integration notes' buffer and power tables are still release 1.1's;
-  the port table was generated from head's A0 views.
+- The integration notes' power table is still release 1.1's; the port
+  table was generated from the third machine's A0 views and the buffer
+  table from head's late changes.
 - The reserved bits' probe reaches inside the design, which the sign-off's
   bench may not, so it runs in CI only; no sign-off check shows the tie.
 - The far clock pins: the top's clock tree puts a few registers on a leaf
@@ -390,9 +392,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   frozen flow's own ECO rounds redraw the same nets (release 1.0's A0, round 3, which added
   one clock buffer). Marking every other net fixed and do-not-touch before
   the route did not keep them (one trial); restoring them was not tried.
-- At head the frozen A0 has four inputs over their limit (`scan_in[20]`
-  besides release 1.1's three) and the frozen B0 six (also `aresetn` and
-  `rst_n`, at their port buffers); the late change buffers all of them.
+- At head the frozen A0 has four inputs over their limit (`pc_ready`,
+  `scan_in[20]`, `scan_in[22]`, `test_mode`) and the frozen B0 three (all
+  but `scan_in[22]`); the late change buffers all of them.
   The causes of the three inputs of release 1.1 stay in the frozen flow,
   written down in Repeatable Stages and the Input-Buffer Late Change,
   section 3: `buffer_ports` leaves out inputs held constant (`test_mode`),
@@ -401,8 +403,8 @@ bench of its own (`tests/unit/top/counter.sh`).
   (`scan_in[22]`). The late change mends the result; a re-implementation
   would fix the cause.
 - Inputs close to their limit at 300 ps after the late change: the delay
-  cell behind `scan_in[23]` in A0 at head reads 307.4 ps against 320 ps
-  (release run: `scan_in[20]` in B0 317.2 ps). They pass; the late change
+  cell behind `scan_in[23]` in A0 reads 307.5 ps and the one behind
+  `scan_in[22]` in B0 316.9 ps, against 320 ps. They pass; the late change
   buffers only ports whose first pin is over its limit.
 - The late change sizes its buffers by setup slack on the placement
   estimate of every net, which reads far below the routed figures (-42.9
@@ -448,8 +450,7 @@ bench of its own (`tests/unit/top/counter.sh`).
 - Size: the lane is 80 x 230.6 um at head (229.5 um in release 1.1)
   rather than the planned 80 x 130 um, because of the whole-precoder
   buffer (Precoder Turnaround and the Lane Output Buffer), and the A0 die
-  is 205.848 x 642.330 um at head (640.170 um in release 1.1) against the
-  planned 206 x 436 um.
+  is 205.848 x 640.170 um against the planned 206 x 436 um.
 
 ## Use
 
