@@ -88,7 +88,7 @@ SYNTH_SETTINGS     = $(DESIGN) $(RTL) $(SYNTH_PERIOD) $(VT_LIST) $(DONT_USE) $(M
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(UTILIZATION) $(GROWTH) \
                       $(HOLD_BUFFER) $(HOLD_BUFFERS) $(MACRO_HALO) $(BANK_CHANNEL) $(PORT_STRIP) $(BEAM_PIN_X) \
                       $(TAP_DISTANCE) $(SCAN_EXCLUDE) $(FLOORPLAN_PY)
-PDN_SETTINGS       = $(PDN_TCL)
+PDN_SETTINGS       = $(PDN_TCL) $(PDN_SOURCES)
 GLOBAL_SETTINGS    = $(PLACE_DENSITY) $(PLACE_PADDING)
 SCAN_SETTINGS      = $(SCAN_CHAINS)
 # Hold margin of the repair at global route: the ECO's (ECO_HOLD_MARGIN) and
@@ -148,7 +148,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(SCRIPTS)/floorplan.tcl $(FLOO
 	$(PYROAD) -log $(LOGS)/2_3_taps.log $(SCRIPTS)/taps.py
 	$(PYROAD) -log $(LOGS)/2_4_scan_swap.log $(SCRIPTS)/scan_swap.py
 
-$(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb $(PDN_TCL) $(RESULTS)/.pdn.settings
+$(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb $(PDN_TCL) $(PDN_SOURCES) $(RESULTS)/.pdn.settings
 	$(OPENROAD) -log $(LOGS)/3_pdn.log $(PDN_TCL)
 
 $(RESULTS)/4_1_global.odb: $(RESULTS)/3_pdn.odb $(SDC) $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl \

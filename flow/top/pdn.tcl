@@ -42,35 +42,26 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # Each partition's supply pins are M6 straps, reached from the top's M7.
 # pdngen cuts the top's straps at a partition's halo and trims them back to
-# their last rail; a rail that lies on the halo's edge meets no strap (2.80%
-# VSS static drop in A0 on the first row above lanes 2 and 3, where the grid
-# halo equalled the placement halo). So the halo below and above each
-# partition is taken from the row grid: it ends half a row beyond the last
-# row boundary beside the partition, wherever the rows fall. Where the rows
-# on a side span less than a strap channel (STRAP_CHANNEL; in B0 two rows,
-# 0.54 um, lie above the upper lanes), pdngen cannot repair the channel: the
-# halo then reaches past the core's edge, and those rows are fed along their
-# rails from the straps beside the partition.
+# their last rail; a rail that lies inside the halo meets no strap. So the
+# halo below and above each partition is taken from the row grid: it ends
+# half a row beyond the last row boundary beside the partition, wherever the
+# rows fall. pdngen reads -halo in the partition's own frame, so a mirrored
+# partition (MX, R180: the lower lanes) gets its two values swapped. Where the
+# rows on a side span less than a strap channel (STRAP_CHANNEL; in B0 two
+# rows, 0.54 um, lie above the upper lanes), pdngen cannot repair the
+# channel: the halo then reaches past the core's edge, and those rows are fed
+# along their rails from the straps beside the partition.
 set block     [ord::get_db_block]
 set micron    [$block getDbUnitsPerMicron]
 set core      [$block getCoreArea]
 set halo_x    1.0
 set half_row  0.135
 set strap_channel 2.0
+source [file join [file dirname [info script]] first_rails.tcl]
 proc rail_halo {partition} {
   upvar block block micron micron core core half_row half_row strap_channel strap_channel
   set box [$partition getBBox]
-  set below {}
-  set above {}
-  foreach row [$block getRows] {
-    set area [$row getBBox]
-    if {[$area xMax] <= [$box xMin] || [$area xMin] >= [$box xMax]} continue
-    if {[$area yMax] <= [$box yMin]} {
-      if {$below eq "" || [$area yMax] > $below} { set below [$area yMax] }
-    } elseif {[$area yMin] >= [$box yMax]} {
-      if {$above eq "" || [$area yMin] < $above} { set above [$area yMin] }
-    }
-  }
+  lassign [row_bounds $partition] below above
   if {$below eq "" || ($below - [$core yMin]) / double($micron) < $strap_channel} {
     set bottom [expr {([$box yMin] - [$core yMin]) / double($micron) + 0.1}]
   } else {
@@ -94,12 +85,23 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_analog} {
     error "partition $name: no room for a halo (bottom $bottom, top $top um)"
   }
   puts [format "grid halo of %s: %.3f um below, %.3f um above" $name $bottom $top]
+  if {[$partition getOrient] in {MX R180}} {
+    set halo [list $halo_x $top $halo_x $bottom]
+  } else {
+    set halo [list $halo_x $bottom $halo_x $top]
+  }
   define_pdn_grid -name grid_$name -macro -instances $name \
-    -voltage_domains CORE -halo [list $halo_x $bottom $halo_x $top]
+    -voltage_domains CORE -halo $halo
   add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch 0.078
 }
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# First rails beside the partitions
+# -----------------------------------------------------------------------------
+draw_first_rails
+check_first_rails
 
 # -----------------------------------------------------------------------------
 # Bumps

@@ -52,6 +52,7 @@ TOP_ROUTING_LAYER = M7
 
 # Power grid
 PDN_TCL           = flow/top/pdn.tcl
+PDN_SOURCES       = flow/top/first_rails.tcl
 
 # Placement
 PLACE_DENSITY     = 0.55
