@@ -28,14 +28,14 @@ hands over the views of the late change, built in its release run
 ``runs/``); release 1.0 (380a10a) handed over the frozen views. The
 design described here is head's, whose lane, beam port and func SDC
 differ from release 1.1's (Open-Subband Copy, Clock-Pin Offset and
-Reserved Beam Bits, in ``runs/``). Head's views of both revisions were
-built from their late changes and read back, with the clock-pin offset of
-section 4 in their SDC, and A0's die is within the frozen outline; B0 at
-head fails its static IR drop limit on VSS (section 13 of that record).
-The buffer table of section 2.1 comes from head's late changes and the
-port table of section 6.2 from an earlier A0 build of head's design with
-the 12 um analog channel; the power table of section 8 is still the
-release run's, of the design before those changes.
+Reserved Beam Bits, in ``runs/``). Both revisions at head are SIGNOFF
+PASS with their late changes (section 14 of that record), and their views
+were built from those late changes and read back, with the clock-pin
+offset of section 4 in their SDC; A0's die is within the frozen outline.
+The buffer table of section 2.1, the power table of section 8.3, the port
+table of section 6.2 and the north pin table of section 10 come from those
+runs; the port and north pin tables, generated again from head's views,
+are unchanged.
 
 The views of each revision are listed below.
 
@@ -112,8 +112,8 @@ Port                                          Reason
 
 With 300 ps at every data input, some inputs of the frozen databases take
 their first pin inside over its 320 ps limit. At head these are
-``test_mode`` (an INVx1 far from the pin, 460.4 ps in A0 and 431.4 ps in
-B0), ``pc_ready`` (its port buffer in the spine, 337.7 ps and 365.8 ps)
+``test_mode`` (an INVx1 far from the pin, 462.2 ps in A0 and 431.2 ps in
+B0), ``pc_ready`` (its port buffer in the spine, 377.9 ps and 379.1 ps)
 and ``scan_in[20]`` (a wire repeater) in both revisions, and in A0 also
 ``scan_in[22]`` (a hold cell). The late change (``make eco-A0``, ``make
 eco-B0``; ``eco/input_buffers.sh``) finds them by query and puts a buffer
@@ -126,13 +126,13 @@ redraw wires of other nets next to the new cells: in release 1.1 it
 redrew 13 (A0) and 16 (B0) clock nets of the trunk taps (Repeatable
 Stages and the Input-Buffer Late Change, section 6); at head this was not
 counted. Its cells at head (Open-Subband Copy, Clock-Pin Offset and
-Reserved Beam Bits, section 13):
+Reserved Beam Bits, section 14):
 
 ======== =============== ================= ====== ========================================
 Revision Port            Cell              Master Place (um), distance from the pin
 ======== =============== ================= ====== ========================================
 A0       ``pc_ready``    ``eco_input_0``   BUFx6f (204.120, 332.640), 1.6 um
-A0       ``pc_ready``    ``eco_input_0_1`` BUFx6f (160.974, 358.290), about 70 um, in the spine
+A0       ``pc_ready``    ``eco_input_0_1`` BUFx6f (160.920, 358.290), about 70 um, in the spine
 A0       ``scan_in[20]`` ``eco_input_1``   BUFx3  (1.188, 38.340), 1.3 um
 A0       ``scan_in[22]`` ``eco_input_2``   BUFx2  (1.188, 39.420), 1.1 um
 A0       ``test_mode``   ``eco_input_3``   BUFx6f (1.188, 28.350), 1.2 um
@@ -147,7 +147,7 @@ B0       ``test_mode``   ``eco_input_2_1`` BUFx3  (1.350, 106.380), about 78 um,
 With the buffers, every data input accepts 300 ps, and no pin of the
 block is over its limit (``scripts/input_slew.tcl`` at head). The closest
 are the delay cells behind ``scan_in[23]`` in A0 (307.5 ps) and
-``scan_in[22]`` in B0 (316.9 ps), against 320 ps. The views of the late
+``scan_in[22]`` in B0 (318.0 ps), against 320 ps. The views of the late
 change therefore carry 300 ps as the ``max_transition`` of every input and
 check tables from 5 to 300 ps, as the partitions' views do.
 
@@ -671,19 +671,18 @@ The figures of each level are listed below.
 =================== ========= ====================== ============= ============= ========
 Level               Instances Power each (mW)        IR drop VDD   IR drop VSS   Limit
 =================== ========= ====================== ============= ============= ========
-``inversion_lane``  4         24.7                   0.37%         0.33%         1%
+``inversion_lane``  4         24.9                   0.46%         0.37%         1%
 ``analog_weights``  1         25.7                   0.58%         0.62%         1%
-Top logic, A0       1         7.5                    1.28%         1.02%         2%
-Top logic, B0       1         7.7                    1.28%         1.02%         2%
-Block               1         132.2 (A0), 132.3 (B0)
+Top logic, A0       1         7.4                    1.29%         1.02%         2%
+Top logic, B0       1         7.2                    1.29%         1.02%         2%
+Block               1         132.6 (A0), 132.4 (B0)
 =================== ========= ====================== ============= ============= ========
 
-The figures come from the sign-off runs of Release 1.0: One Make Signoff
-From an Empty Build, section 4 (the top's power with its partitions, less the
-partitions' own runs, gives the top logic's). The sign-off runs of the
-release 1.1 run (Release 1.1: The Input-Buffer Late Change From an Empty
-Build, section 5) read the same figures for the partitions and for both
-late changes. Power and IR drop are
+The figures come from head's sign-off runs (Open-Subband Copy, Clock-Pin
+Offset and Reserved Beam Bits, sections 12 and 14, in ``runs/``): the
+lane's and both late changes' ``--record`` runs and the analog
+partition's ``--release`` run. The top logic's power is the block's less
+the partitions' own. Power and IR drop are
 estimates, as stated in section 9.
 
 9 Estimates

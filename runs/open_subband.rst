@@ -712,12 +712,127 @@ FF     clk    aclk    hold  +12.32    +11.91
 FF     aclk   clk     hold  +15.58    +15.52
 ====== ====== ======= ===== ========= =========
 
-14. What Was Not Run
+14. The First Rail Above the Lower Lanes
+----------------------------------------
+
+The missing strap of section 13 has two causes in ``pdngen``, both seen
+by ``odb`` queries of the A0 grid (``3_pdn.odb``, before placement):
+
+- ``-halo`` is read in the partition's own frame. The lower lanes
+  (``u_lane2``, ``u_lane3``) are mirrored (MX), so their halo below
+  (0.675 um, set from the rows below) stood above them and covered the
+  first rail above (y = 355.86 um), and their 0.405 um stood below. With
+  the two values swapped for a mirrored partition, 3 of the 15 VSS straps
+  over each lower lane reached that rail.
+- Next to a mirrored lane's M5 signal pins, ``pdngen`` still stopped the
+  other 12 one rail short (at 356.40 um), whatever the halo: with 0.270
+  and 0.105 um above, 3 of 15 again. The straps that reached the rail
+  were those more than 1.1 um from the nearest pin. In front of the
+  unmirrored upper lanes, with the same pins at the same distance, all
+  15 reach their first rail.
+
+The grid is mended at bcae76b: ``flow/top/pdn.tcl`` swaps the halo of a
+mirrored partition, and ``flow/top/first_rails.tcl`` draws each M5 strap
+that ends short of the first rail of its net beside a partition on to that
+rail, with a copy of the via stack at its end: the same shapes as in
+front of the upper lanes. It then stops the flow if a first rail still
+misses a strap of its net. In both revisions it drew 24 pieces and logged
+15 of 15 straps on every lane's first rails, 21 of 21 below and 22 of 22
+above ``u_analog``. Read alone, the check fails on the grid of the
+former ``pdn.tcl`` (0 of 15 above ``u_lane2`` and ``u_lane3``) and on the
+grid with the swapped halo only (3 of 15). The ``3_pdn.odb`` of both
+revisions is the same to the checksum when it is built again.
+
+Both tops were laid out again from the grid with ``make -f flow/flow.mk
+LEVEL=bfw_top LEVEL_MK=flow/top/top.mk REVISION=A0|B0 THREADS=6 finish``
+(on 29 December, times in UTC), on the partitions and views of section
+12:
+
+============================ ========================= =========================
+stage                        A0                        B0
+============================ ========================= =========================
+grid                         14:58 to 15:01            14:58 to 15:00
+global route                 15:11, 0 overflow, flow   15:08, 0 overflow, flow
+                             +0.2 ps / +15.0 ps        +0.4 ps / +15.0 ps
+detailed route               to 15:36, 0 violations    to 15:33, 0 violations
+ECO round 1                  setup -34.6 ps, hold      setup -38.9 ps, hold
+                             -6.6 ps, 199 boundary     -12.2 ps, 14 boundary
+                             hold endpoints under 45   hold endpoints under 30
+                             ps, 8 slew violations;    ps, 28 slew violations;
+                             edited                    edited
+ECO round 2                  2 boundary endpoints, 1   1 boundary endpoint;
+                             slew violation; edited    edited
+ECO round 3                  clean                     clean
+final database               16:22, flow +30.4 ps /    16:16, flow +31.4 ps /
+                             +10.3 ps                  +10.4 ps
+============================ ========================= =========================
+
+The late changes then made the same buffers as in section 13 (A0: 6
+buffers at 4 ports, 10 nets routed again, 1,471 s; B0: 5 at 3 ports, 8
+nets, 1,386 s). The steps that ``make signoff`` runs after a late change
+(``revision`` in ``scripts/signoff.sh``) then ran for each revision by
+hand, with ``--record``: ``signoff run signoff/eco/bfw_top.toml -j 7``
+(B0 with ``-D revision=B0 -D results=build/bfw_top_eco/B0 -D
+frozen=build/bfw_top/B0``) and the own checks.
+
+- A0::
+
+      SIGNOFF PASS bfw_top_eco_A0: 31 passed; not applicable: antenna, rebuilt, record
+
+  Setup +28.4 ps at SS, hold +10.5 ps at FF, IR drop 1.28% (VDD; VSS
+  1.02%), 132.55 mW, clock slew 35.9 ps at TT, die 131,777.7 um2 (2,155 s).
+- B0::
+
+      SIGNOFF PASS bfw_top_eco_B0: 31 passed; not applicable: antenna, rebuilt, record
+
+  Setup +31.1 ps at SS, hold +10.6 ps at FF, IR drop 1.29% (VDD; VSS
+  1.02%), 132.39 mW, clock slew 35.6 ps at TT, die 125,188.7 um2
+  (2,019 s).
+
+The worst static drop of the first row above the lower lanes
+(``scripts/rail_drop.py`` on sign-off's VSS map) fell from 2.24% to
+0.27% in B0 and from 1.08% to 0.22% in A0. Both revisions' VSS peak is
+now 1.02% at y = 68.04 um, beside the analog partition.
+
+============================== ========================= =========================
+Check                          A0                        B0
+============================== ========================= =========================
+input slew, frozen top         fails, 4 ports            fails, 3 ports
+input slew, late change        pass, closest             pass, closest
+                               ``scan_in[23]`` 307.5 ps  ``scan_in[22]`` 318.0 ps
+floorplan                      12 of 12                  13 of 13 against A0
+scan flush                     24 of 24                  24 of 24
+flat timing                    pass: +28.41 / +17.43 ps  pass: +32.43 / +17.43 ps
+                               at SS, +3.44 ps hold at   at SS, +3.44 ps hold at
+                               FF                        FF
+hand-off views                 written and read back     written and read back
+============================== ========================= =========================
+
+The paths between the clocks with the 50 ps pin offset, in flat timing:
+
+====== ====== ======= ===== ========= =========
+Corner Launch Capture Check A0 (ps)   B0 (ps)
+====== ====== ======= ===== ========= =========
+SS     clk    aclk    setup +114.53   +46.92
+SS     aclk   clk     setup +133.55   +54.09
+FF     clk    aclk    hold  +14.39    +11.22
+FF     aclk   clk     hold  +11.57    +15.25
+====== ====== ======= ===== ========= =========
+
+``scripts/check_b0_gds.py`` compared B0's new views with A0's: 22 of 22
+pass. The port table and the north pin table of the integration notes,
+generated again from these views (``scripts/port_table.tcl``,
+``scripts/north_pins.py``), equal the ones there. A continuous integration
+run on a clean clone of bcae76b with an empty home folder passed 14 of 14
+in 1,223 s.
+
+15. What Was Not Run
 --------------------
 
-B0's IR drop was not mended: the grid in ``flow/top/pdn.tcl`` was not
-changed, and neither top was laid out again. The crossing check with
-release 1.1's SDC was run on the third machine's A0 only. The integration
-notes' power table and north pin table were not generated again, and the
-port table is the third machine's. ``make signoff`` did not run
-uninterrupted from an empty build (section 12).
+``make signoff`` did not run uninterrupted from an empty build: the
+partitions come from section 12, and the tops were laid out and signed
+off stage by stage with the commands that ``make signoff`` runs (section
+14). The crossing check with release 1.1's SDC was run on the third
+machine's A0 only. Why ``pdngen`` keeps the straps further from a mirrored
+lane's pins than from an unmirrored one's was not traced into its source;
+``first_rails.tcl`` mends the result and checks it.

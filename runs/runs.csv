@@ -82,3 +82,5 @@ lane-17,inversion_lane,0bcba90,"fourth machine, empty build, stage inputs as lan
 analog-19,analog_weights,0bcba90,"fourth machine, empty build: detailed route to 23:09, ECO rounds 1 and 2 edited, round 3 clean, final 23:43; signoff run --release: SIGNOFF PASS (28 checks, record 22 of 22); --record in make signoff: SIGNOFF PASS, no figure changed; floorplan 7 of 7, scan flush 4 of 4",+13.1 (signoff SS),0,+10.0 (signoff FF),0,0 (router); drc passes,2368.8 (signoff),open_subband.rst
 top-a0-17,bfw_top A0,616c603,"fourth machine, make signoff at 0bcba90 then the late change at 616c603: 9.84 um analog channel; global route 01:08 (0 overflow, +0.2 / +15.0 ps), detailed route to 0 violations 01:28, ECO rounds 1 and 2 edited, round 3 clean, final 02:10 (+30.0 / +10.1 ps); late change 6 buffers at 4 ports, judged clean; signoff run --record: 30 passed and goals failed on the pending row alone, then with the row removed SIGNOFF PASS (31 checks); input slew, floorplan 12 of 12, scan flush 24 of 24, flat timing, hand-off views pass",+19.4 (signoff SS),0,+10.1 (signoff FF),0,0 (router); drc passes,2389.7 (signoff),open_subband.rst
 top-b0-17,bfw_top B0,616c603,"as top-a0-17 in B0: global route 01:06 (0 overflow, +1.0 / +15.0 ps), detailed route to 0 violations 01:25, ECO round 1 edited, round 2 clean, final 01:47 (+11.6 / +10.9 ps); late change 5 buffers at 3 ports, judged clean; signoff run --record: SIGNOFF FAIL on ir alone (VSS 2.24% against 2% on the first row above u_lane2), 30 passed; floorplan against A0 13 of 13, scan flush 24 of 24, flat timing, hand-off views, B0 views against A0 22 of 22 pass",+12.8 (signoff SS),0,+11.0 (signoff FF),0,0 (router); drc passes,2383.8 (signoff),open_subband.rst
+top-a0-18,bfw_top A0,bcae76b,"fourth machine, from the power grid at bcae76b (first rails strapped, 15 of 15 over the lower lanes) on the partitions of lane-17 and analog-19: global route 15:11 (0 overflow, +0.2 / +15.0 ps), detailed route to 0 violations 15:36, ECO rounds 1 and 2 edited, round 3 clean, final 16:22 (+30.4 / +10.3 ps); late change 6 buffers at 4 ports, judged clean; signoff run --record: SIGNOFF PASS (31 checks), IR drop 1.29% VDD / 1.02% VSS; input slew, floorplan 12 of 12, scan flush 24 of 24, flat timing, hand-off views pass",+28.4 (signoff SS),0,+10.5 (signoff FF),0,0 (router); drc passes,2389.9 (signoff),open_subband.rst
+top-b0-18,bfw_top B0,bcae76b,"as top-a0-18 in B0: global route 15:08 (0 overflow, +0.4 / +15.0 ps), detailed route to 0 violations 15:33, ECO rounds 1 and 2 edited, round 3 clean, final 16:16 (+31.4 / +10.4 ps); late change 5 buffers at 3 ports, judged clean; signoff run --record: SIGNOFF PASS (31 checks), IR drop 1.29% VDD / 1.02% VSS (first row above u_lane2 0.27%, before 2.24%); floorplan against A0 13 of 13, scan flush 24 of 24, flat timing, hand-off views, B0 views against A0 22 of 22 pass",+31.1 (signoff SS),0,+10.6 (signoff FF),0,0 (router); drc passes,2383.4 (signoff),open_subband.rst

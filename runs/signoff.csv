@@ -67,19 +67,19 @@ bfw_top_eco_A0,bench_turnaround_cycles,31208
 bfw_top_eco_A0,bench_turnaround_grouped_cycles,31208
 bfw_top_eco_A0,bench_turnaround_stride2_cycles,31208
 bfw_top_eco_A0,bench_turnaround_stride4_cycles,31208
-bfw_top_eco_A0,cell_area_um2,2389.69
+bfw_top_eco_A0,cell_area_um2,2389.92
 bfw_top_eco_A0,core_area_um2,129955
 bfw_top_eco_A0,die_area_um2,131778
 bfw_top_eco_A0,excepted_endpoints,36
 bfw_top_eco_A0,exceptions,8
-bfw_top_eco_A0,hold_slack_ns,0.010073
+bfw_top_eco_A0,hold_slack_ns,0.010456
 bfw_top_eco_A0,max_delays_ns,1.01725
 bfw_top_eco_A0,period_ns,1.01725
-bfw_top_eco_A0,power_mw,132.549
-bfw_top_eco_A0,setup_slack_ns,0.019405
+bfw_top_eco_A0,power_mw,132.551
+bfw_top_eco_A0,setup_slack_ns,0.028408
 bfw_top_eco_A0,synth_cells,13282
 bfw_top_eco_A0,timed_endpoints,13607
-bfw_top_eco_A0,wire_length_um,172715
+bfw_top_eco_A0,wire_length_um,172731
 bfw_top_eco_B0,bench_beam_latency_cycles,9
 bfw_top_eco_B0,bench_cycles,36985
 bfw_top_eco_B0,bench_lane_interval_cycles,2120
@@ -88,19 +88,19 @@ bfw_top_eco_B0,bench_turnaround_cycles,31208
 bfw_top_eco_B0,bench_turnaround_grouped_cycles,31208
 bfw_top_eco_B0,bench_turnaround_stride2_cycles,31208
 bfw_top_eco_B0,bench_turnaround_stride4_cycles,31208
-bfw_top_eco_B0,cell_area_um2,2383.79
+bfw_top_eco_B0,cell_area_um2,2383.44
 bfw_top_eco_B0,core_area_um2,123410
 bfw_top_eco_B0,die_area_um2,125189
 bfw_top_eco_B0,excepted_endpoints,36
 bfw_top_eco_B0,exceptions,8
-bfw_top_eco_B0,hold_slack_ns,0.010951
+bfw_top_eco_B0,hold_slack_ns,0.010572
 bfw_top_eco_B0,max_delays_ns,1.01725
 bfw_top_eco_B0,period_ns,1.01725
-bfw_top_eco_B0,power_mw,132.388
-bfw_top_eco_B0,setup_slack_ns,0.012751
+bfw_top_eco_B0,power_mw,132.393
+bfw_top_eco_B0,setup_slack_ns,0.031102
 bfw_top_eco_B0,synth_cells,13282
 bfw_top_eco_B0,timed_endpoints,13607
-bfw_top_eco_B0,wire_length_um,173561
+bfw_top_eco_B0,wire_length_um,173560
 inversion_lane,bench_beam_latency_cycles,9
 inversion_lane,bench_cycles,36985
 inversion_lane,bench_lane_interval_cycles,2120

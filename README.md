@@ -18,9 +18,10 @@ keep-out (red) at the south-west corner, and the pins by interface.
 
 ## Status
 
-**Head is not signed off: B0 fails its IR drop limit.** The lane, the
-analog partition and A0 are SIGNOFF PASS at head. Head mends three faults of release 1.1 (Open-Subband
-Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
+**Every level at head is SIGNOFF PASS:** the lane, the analog partition
+and both revisions of the top with their late changes. Head mends three
+faults of release 1.1 (Open-Subband Copy, Clock-Pin Offset and Reserved
+Beam Bits, in `runs/`):
 
 - A subband left open in a lane's fill bank no longer holds back the
   complete subbands beside it: at a bank swap the lane copies the open
@@ -35,16 +36,19 @@ Copy, Clock-Pin Offset and Reserved Beam Bits, in `runs/`):
 - The channel between the analog partition and the lower lanes is 9.84 um
   (the others 12 um), so that the taller lanes fit the A0 outline of
   205.848 x 640.170 um again (`flow/top/floorplan.py`).
+- Every first row rail beside a partition meets the top grid's M5 straps
+  of its net (bcae76b): the halo of a mirrored lane is given in its own
+  frame, and `flow/top/first_rails.tcl` draws the straps that `pdngen`
+  stops one rail short on to that rail and stops the flow if one still
+  misses. Before, the first row above the lower lanes was fed only along
+  its rails, and B0's static VSS drop there was 2.24%, over the 2% limit;
+  now 0.27% (section 14 of the record).
 
-Head's layout was built on a fourth machine from an empty build in one
-session, the layout stages at 0bcba90 and the late changes at 616c603
-(the stage inputs of head), with the make targets that `make signoff` runs and
-`signoff run --record`; `make signoff` itself took over the partitions'
-finished databases and stopped at the first late change, whose fault is
-mended at 616c603, after which each revision's late change, sign-off and
-own checks ran as `make signoff` runs them (Open-Subband Copy, Clock-Pin
-Offset and Reserved Beam Bits, sections 10 to 13, in `runs/`). The
-figures below come from those runs.
+Head's layout was built on a fourth machine: the partitions from an
+empty build at 0bcba90 (sections 10 to 12 of the record), both tops from
+the power grid on at bcae76b, and their late changes (scripts as at
+616c603), with the make targets and steps that `make signoff` runs and
+`signoff run --record` (section 14). The figures below come from those runs.
 
 - Inversion lane: **SIGNOFF PASS** (27 checks, `--record`, every figure
   equal to the recorded ones): setup +3.4 ps (SS), hold +3.4 ps (FF), IR
@@ -53,31 +57,28 @@ figures below come from those runs.
 - Analog partition (RTL and scripts as release 1.1): **SIGNOFF PASS**
   (28 checks, `--release`, every figure equal to the recorded ones).
 - Top A0 with the late change: **SIGNOFF PASS** (31 checks, `--record`,
-  the `[frozen]` table against the frozen top included): setup +19.4 ps
-  (SS), hold +10.1 ps (FF), IR drop 1.29% (VDD; VSS 1.08%), 132.5 mW,
+  the `[frozen]` table against the frozen top included): setup +28.4 ps
+  (SS), hold +10.5 ps (FF), IR drop 1.29% (VDD; VSS 1.02%), 132.6 mW,
   clock slew 35.9 ps at TT, die 205.848 x 640.170 um (131,777.7 um2).
   Floorplan 12 of 12, scan flush 24 of 24, inputs at 300 ps pass (closest
-  307.5 ps), flat timing passes (+19.40 ps / +17.43 ps at SS, +3.44 ps
+  307.5 ps), flat timing passes (+28.41 ps / +17.43 ps at SS, +3.44 ps
   hold at FF), hand-off views written and read back.
-- Top B0 with the late change: **SIGNOFF FAIL** on one check, `ir`: the
-  static VSS drop is 2.24% against 2% (15.7 mV at a clock load cell at
-  (68.5, 355.86) um, the first row above `u_lane2`). That row's VSS rail
-  has no M5 strap along the partition's width and is fed along the rails
-  from the channels (section 13 of the record). The other 30 checks pass:
-  setup +12.8 ps, hold +11.0 ps, VDD drop 1.29%, 132.4 mW, die 205.848 x
-  608.161 um (125,189 um2). Floorplan against A0 13 of 13, scan flush 24
-  of 24, inputs at 300 ps pass (closest 316.9 ps), flat timing passes
-  (+12.75 ps / +17.43 ps at SS, +3.44 ps hold at FF), hand-off views
-  written and read back.
+- Top B0 with the late change: **SIGNOFF PASS** (31 checks, `--record`):
+  setup +31.1 ps (SS), hold +10.6 ps (FF), IR drop 1.29% (VDD; VSS
+  1.02%), 132.4 mW, clock slew 35.6 ps at TT, die 205.848 x 608.161 um
+  (125,188.7 um2). Floorplan against A0 13 of 13, scan flush 24 of 24,
+  inputs at 300 ps pass (closest 318.0 ps), flat timing passes (+32.43 ps
+  / +17.43 ps at SS, +3.44 ps hold at FF), hand-off views written and
+  read back.
 - Paths between `clk` and `aclk` with the 50 ps pin offset, in flat
-  timing: worst hold +12.3 ps (A0) and +11.9 ps (B0) at FF, clk to aclk;
-  worst setup +30.9 ps (A0) and +40.7 ps (B0) at SS, aclk to clk. The
+  timing: worst hold +11.6 ps (A0, aclk to clk) and +11.2 ps (B0, clk to
+  aclk) at FF; worst setup +114.5 ps (A0) and +46.9 ps (B0) at SS. The
   crossing check fails, as it should, with release 1.1's func SDC, which
   lacks the offset (run on the third machine's A0).
 - B0's hand-off views against A0's: 22 of 22 pass (`scripts/check_b0_gds.py`).
 
-Until the layout of head is signed off at every level, release 1.1 below
-is the last signed-off design.
+Head is not yet a release: its layout was not made by one uninterrupted
+`make signoff` (under Open). Release 1.1 below is the last release.
 
 ### Release 1.1
 
@@ -144,21 +145,21 @@ partition's `--release`, and the own checks beside them);
 | Beam request to first element word | 11 cycles | 9 | same |
 | Setup / hold, lane | 0 ps | +3.4 ps (SS) / +3.4 ps (FF) | head, SIGNOFF PASS |
 | Setup / hold, analog partition | 0 ps | +13.1 ps (SS) / +10.0 ps (FF) | head, SIGNOFF PASS |
-| Setup / hold, top A0 (late change) | 0 ps | +19.4 ps (SS) / +10.1 ps (FF) | head (`bfw_top_eco_A0`, SIGNOFF PASS) |
-| Setup / hold, top B0 (late change) | 0 ps | +12.8 ps (SS) / +11.0 ps (FF) | head (`bfw_top_eco_B0`, SIGNOFF FAIL on IR drop only) |
-| Clock slew at TT | 60 ps | lane 55.6 ps, analog 40.8 ps, A0 35.9 ps, B0 35.4 ps | head, `signoff run`, clocks |
+| Setup / hold, top A0 (late change) | 0 ps | +28.4 ps (SS) / +10.5 ps (FF) | head (`bfw_top_eco_A0`, SIGNOFF PASS) |
+| Setup / hold, top B0 (late change) | 0 ps | +31.1 ps (SS) / +10.6 ps (FF) | head (`bfw_top_eco_B0`, SIGNOFF PASS) |
+| Clock slew at TT | 60 ps | lane 55.6 ps, analog 40.8 ps, A0 35.9 ps, B0 35.6 ps | head, `signoff run`, clocks |
 | Die area | at most 131,778 um2 | A0 131,777.7 um2 (205.848 x 640.170 um), B0 125,189 um2 (205.848 x 608.161 um) | head, `signoff run`, goals |
 | Utilization, lane / analog | 53% / 48% | lane 54.9%; analog 47.9% | `scripts/check_floorplan.py` on `6_final.odb`, head |
-| SLVT share | at most 32% | lane 7.6%, analog 7.5%, A0 7.7%, B0 7.4% | same |
+| SLVT share | at most 32% | lane 7.6%, analog 7.5%, A0 7.8%, B0 7.6% | same |
 | Plain channels at the top | at most 12 um | 11.86 um in A0 and B0 (the analog channel 9.84 um) | same |
 | Keep-out 20 x 20 um | no cells, no M1-M5 shapes | 0 cells, 0 shapes in A0 and B0 | same |
 | Scan chains | every chain shifts | lane 4 of 4, analog 4 of 4, A0 and B0 24 of 24 | `scripts/scan_flush.sh` on the final netlists, head |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.46%, analog 0.62%, A0 1.29% (VDD; VSS 1.08%), **B0 2.24% (VSS), over**; VDD 1.29% | head, `signoff run` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.46%, analog 0.62%, A0 and B0 1.29% (VDD; VSS 1.02%) | head, `signoff run` |
 | DRC and LVS | clean | pass at every level; 0 router markers | head, `signoff run` |
 | B0 views against A0 | pins kept, north edge 5% lower, partitions unchanged | 22 of 22 pass | `scripts/check_b0_gds.py` on the hand-off views, head |
 | Hand-off views | read back without a missing pin or arc; every input at 300 ps | A0 and B0 pass | head, `make handoff-eco-A0`, `-B0` |
-| Inputs at 300 ps | no pin inside over its limit | A0 and B0 pass, closest 307.5 ps (A0, `scan_in[23]`) and 316.9 ps (B0, `scan_in[22]`) against 320 ps; the frozen tops fail on 4 (A0) and 3 (B0) inputs | head, `scripts/input_slew.tcl` |
-| Flat timing (all levels linked) | 0 ps | A0 +19.40 ps setup / +17.43 ps hold at SS, B0 +12.75 / +17.43 ps, both +3.44 ps hold at FF; paths between the clocks with the 50 ps offset +11.9 ps hold at worst (B0) | head, `scripts/flat_timing.sh` on the late change |
+| Inputs at 300 ps | no pin inside over its limit | A0 and B0 pass, closest 307.5 ps (A0, `scan_in[23]`) and 318.0 ps (B0, `scan_in[22]`) against 320 ps; the frozen tops fail on 4 (A0) and 3 (B0) inputs | head, `scripts/input_slew.tcl` |
+| Flat timing (all levels linked) | 0 ps | A0 +28.41 ps setup / +17.43 ps hold at SS, B0 +32.43 / +17.43 ps, both +3.44 ps hold at FF; paths between the clocks with the 50 ps offset +11.2 ps hold at worst (B0) | head, `scripts/flat_timing.sh` on the late change |
 | Power | none stated | lane 24.9 mW, analog 25.7 mW, A0 132.6 mW and B0 132.4 mW with their partitions | head, `signoff run` |
 | Mutants caught, top / lane / analog | 26 of 30, 14 of 20 | 30 and 16 / 30 and 19 / 29 and 20 | head, `signoff run` |
 | Line and branch coverage | 90% | above 97% at every level | `signoff --only coverage` (in CI) |
@@ -172,8 +173,8 @@ The final lane at head (79.92 x 230.58 um) and the analog partition
 (119.3 x 94.5 um), and below the final A0 and B0 at head, top cells blue,
 partitions outlined. The lane's picture was drawn from the third
 machine's `6_final.odb`, which the fourth machine's equals in every
-recorded figure, and the tops' from the fourth machine's late changes
-(`flow/scripts/image.tcl` and `image.py`); the analog partition's from
+recorded figure, and the tops' from the late changes of section 14 of
+the record (`flow/scripts/image.tcl` and `image.py`); the analog partition's from
 release 1.0's database, which head's analog partition equals in every
 recorded figure.
 
@@ -206,8 +207,11 @@ bench of its own (`tests/unit/top/counter.sh`).
 - The offset between the clock pins has a budget of 50 ps, early or
   late, in the func SDC and the integration notes. Flat timing of both
   revisions at head times the paths between the clocks with it (worst
-  hold +11.9 ps at FF), and its crossing check fails on release 1.1's
+  hold +11.2 ps at FF), and its crossing check fails on release 1.1's
   SDC, which lacks it.
+- Both tops at head are SIGNOFF PASS: B0's static VSS drop on the first
+  row above the lower lanes fell from 2.24% to 0.27% with the grid of
+  bcae76b, whose check fails on the former grid.
 - The lane and the analog partition at head are SIGNOFF PASS, on two
   machines from empty builds with the same figures.
 - The A0 die is back within its outline (205.848 x 640.170 um, 131,777.7
@@ -348,28 +352,21 @@ bench of its own (`tests/unit/top/counter.sh`).
 
 ### Open
 
-- B0's static VSS drop is 2.24% against 2% at the top, on the first row
-  above `u_lane2` (a clock load cell at (68.5, 355.86) um); A0 reads
-  1.08% on the same row. That row's VSS rail meets no M5 strap along the
-  partition's width: the grid halo of `flow/top/pdn.tcl` leaves the top's
-  straps ending at the next VSS rail, and the rail is fed along M1 and M2
-  from the channels, up to 52 um away (Open-Subband Copy, Clock-Pin
-  Offset and Reserved Beam Bits, section 13). Mending it means a grid that
-  straps that rail and both tops laid out again; not done in this
-  session.
-- Head's layout was built from an empty build in one session, but not by
-  one uninterrupted `make signoff`: the partitions' flows were started by
-  the same make targets before it, and it stopped at the late change's
-  fault mended at 616c603, after which the late changes, sign-off runs and
-  own checks were run as `make signoff` runs them.
+- Head's layout was not made by one uninterrupted `make signoff`: the
+  partitions' flows were started by the same make targets before it, it
+  stopped at the late change's fault mended at 616c603, and the tops were
+  laid out again from the grid after bcae76b; the tops' flows, late
+  changes, sign-off runs and own checks ran by hand as `make signoff` runs
+  them. On this machine the whole run takes about 5.5 hours.
+- Why `pdngen` stops the top's M5 straps one rail short next to a
+  mirrored lane's pins, and not next to an unmirrored one's, was not
+  traced; `flow/top/first_rails.tcl` draws the missing pieces and checks
+  every first rail.
 - The router stranded an untouched scan pin in an ECO round three times
   (DRT-1231: the lane's `u_output.beat_store[3085]` SI and `[625]` SE, and
   B0's `u_regs.lane_drops_q[61]` SI); `eco.sh` routes such a net anew and
   runs the round again, which cost B0 about 35 minutes. The cause was not
   found.
-- The integration notes' power table is still release 1.1's; the port
-  table was generated from the third machine's A0 views and the buffer
-  table from head's late changes.
 - The reserved bits' probe reaches inside the design, which the sign-off's
   bench may not, so it runs in CI only; no sign-off check shows the tie.
 - The far clock pins: the top's clock tree puts a few registers on a leaf
@@ -404,7 +401,7 @@ bench of its own (`tests/unit/top/counter.sh`).
   would fix the cause.
 - Inputs close to their limit at 300 ps after the late change: the delay
   cell behind `scan_in[23]` in A0 reads 307.5 ps and the one behind
-  `scan_in[22]` in B0 316.9 ps, against 320 ps. They pass; the late change
+  `scan_in[22]` in B0 318.0 ps, against 320 ps. They pass; the late change
   buffers only ports whose first pin is over its limit.
 - The late change sizes its buffers by setup slack on the placement
   estimate of every net, which reads far below the routed figures (-42.9
