@@ -50,17 +50,21 @@ top THREADS=4 views > build/top_views.log 2>&1 || { echo "FAIL  partition views"
 # -----------------------------------------------------------------------------
 # Partitions' sign-off, beside the top
 # -----------------------------------------------------------------------------
-# The top's levels check reads the partitions' runs, which end long before
-# the late change's sign-off starts.
+# The top's levels check reads the partitions' runs, and a run empties its
+# folder when it starts: each late change's sign-off waits for this flag.
+# With the partitions already built, the late changes end before the
+# partitions' runs do.
 partitions() {
   check signoff_inversion_lane signoff run signoff/inversion_lane.toml -j 3 "$bar"
   check signoff_analog_weights signoff run signoff/analog_weights.toml -j 3 "$bar"
+  touch "$out/partitions_signed.ended"
   for level in inversion_lane analog_weights; do
     check "floorplan_$level" openroad -python -no_splash -exit scripts/check_floorplan.py build/$level/6_final.odb
     check "scan_flush_$level" bash scripts/scan_flush.sh $level
   done
   refuse scan_flush_broken bash scripts/scan_flush.sh --break 1 analog_weights
 }
+rm -f "$out/partitions_signed.ended"
 chain partitions partitions
 
 # -----------------------------------------------------------------------------
@@ -84,6 +88,7 @@ revision() {
   touch "$out/eco_$revision.ended"
   [ $status -eq 0 ] || return 1
   echo "top $revision late change ended $(date -u '+%H:%M:%S') UTC"
+  while [ ! -f "$out/partitions_signed.ended" ]; do sleep 60; done
   check "signoff_bfw_top_eco_$revision" signoff run signoff/eco/bfw_top.toml -D revision="$revision" \
     -D results="$eco" -D frozen="${eco/_eco/}" -j 7 "$bar"
   refuse "input_slew_frozen_$revision" bash scripts/input_slew.sh "$revision"
