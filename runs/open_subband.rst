@@ -826,13 +826,64 @@ generated again from these views (``scripts/port_table.tcl``,
 run on a clean clone of bcae76b with an empty home folder passed 14 of 14
 in 1,223 s.
 
-15. What Was Not Run
+15. Make Signoff on the Built Databases
+---------------------------------------
+
+``SIGNOFF_BAR=--release make signoff`` then ran at 95c85ce from 17:47,
+on the build folder of sections 12 and 14. Every layout stage was up to
+date, so it ran the late changes again and every sign-off run and own
+check with ``--release``:
+
+- The lane (2,350 s) and the analog partition (1,052 s): SIGNOFF PASS,
+  every figure equal to the recorded ones; their floorplan checks and
+  scan flushes pass, and the broken chain is refused. Four-state passes.
+- The late changes made the same cells (A0 1,683 s, B0 1,633 s).
+- Both late changes' runs failed two checks, with the other 30 passed and
+  every other figure equal to the recorded ones::
+
+      fail analog_weights: no run of its own has judged this GDS; see 'signoff help levels'
+      fail power_mw: 106.86, recorded as 132.55 (within 2.65)
+
+  (A0; B0 named ``inversion_lane`` and read 32.909 mW). With the layout
+  stages up to date the late changes ended at 18:15, before the
+  partitions' runs: the lane's ended at 18:26, and the analog partition's
+  started then. A run empties its folder when it starts, so each top read
+  a partition without a judged run, and its power left that partition
+  out. ``scripts/signoff.sh`` assumed that the partitions' runs end long
+  before a late change does, which holds only from an empty build; it now
+  makes each late change's sign-off wait for the partitions' runs.
+- The own checks of both revisions passed as in section 14.
+
+The sign-off runs of both late changes were then run again by hand with
+``--release`` once the partitions' runs had ended:
+
+- A0 (18:57 to 19:41)::
+
+      SIGNOFF PASS bfw_top_eco_A0: 32 passed; not applicable: antenna, rebuilt
+
+  ``record`` passed 23 of 23: every figure equal to the recorded ones.
+- B0 (from 18:57) was ended by the machine's out-of-memory killer at
+  19:06, during ``crossings``, with the A0 run, the own checks of ``make
+  signoff`` and a continuous integration run beside it; 14 checks had
+  passed. It was not run again before the session ended. B0's sign-off
+  is the ``--record`` run of section 14; in the run of this section its
+  figures but power equal the recorded ones.
+
+``make signoff`` itself then stopped at its end with a shell error
+(``unexpected EOF``), since ``scripts/signoff.sh`` was edited while bash
+was still reading it; every chain had ended and passed as listed above.
+Its last step, ``scripts/check_b0_gds.py`` on the views that its own
+checks wrote again, was run by hand: 22 of 22 pass.
+
+16. What Was Not Run
 --------------------
 
 ``make signoff`` did not run uninterrupted from an empty build: the
-partitions come from section 12, and the tops were laid out and signed
-off stage by stage with the commands that ``make signoff`` runs (section
-14). The crossing check with release 1.1's SDC was run on the third
-machine's A0 only. Why ``pdngen`` keeps the straps further from a mirrored
-lane's pins than from an unmirrored one's was not traced into its source;
-``first_rails.tcl`` mends the result and checks it.
+partitions come from section 12, and the tops were laid out stage by
+stage with the commands that ``make signoff`` runs (section 14); on the
+built databases it ran with the race of section 15, and B0's sign-off run
+with ``--release`` after it did not finish. The crossing check
+with release 1.1's SDC was run on the third machine's A0 only. Why
+``pdngen`` keeps the straps further from a mirrored lane's pins than from
+an unmirrored one's was not traced into its source; ``first_rails.tcl``
+mends the result and checks it.

@@ -77,6 +77,14 @@ the power grid on at bcae76b, and their late changes (scripts as at
   lacks the offset (run on the third machine's A0).
 - B0's hand-off views against A0's: 22 of 22 pass (`scripts/check_b0_gds.py`).
 
+`SIGNOFF_BAR=--release make signoff` then ran on these databases
+(section 15): the partitions passed with every figure equal to the
+recorded ones, the late changes repeated, and the own checks passed; the
+tops' sign-off runs started before the partitions' had ended and failed
+on that (mended at 148ac30). Run again with `--release`, A0 is SIGNOFF
+PASS with every figure equal to the recorded ones (32 checks); B0's run
+was ended by the out-of-memory killer and not repeated.
+
 Head is not yet a release: its layout was not made by one uninterrupted
 `make signoff` (under Open). Release 1.1 below is the last release.
 
@@ -358,6 +366,9 @@ bench of its own (`tests/unit/top/counter.sh`).
   laid out again from the grid after bcae76b; the tops' flows, late
   changes, sign-off runs and own checks ran by hand as `make signoff` runs
   them. On this machine the whole run takes about 5.5 hours.
+- B0's sign-off run with `--release` on the databases that `make
+  signoff` rebuilt did not finish (out of memory beside other runs); its
+  sign-off is the `--record` run before it (section 14 of the record).
 - Why `pdngen` stops the top's M5 straps one rail short next to a
   mirrored lane's pins, and not next to an unmirrored one's, was not
   traced; `flow/top/first_rails.tcl` draws the missing pieces and checks
