@@ -26,7 +26,7 @@ lane_chain() {
 top_chain() {
   check counter bash tests/unit/top/counter.sh
   check reserved_bits bash tests/unit/top/reserved_bits.sh
-  check signoff_bfw_top signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage \
+  check signoff_bfw_top signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage,faults \
     -j 4 --out "$out/signoff_bfw_top"
   # the late change's configuration, read with the top's limits (its checks
   # are those of bfw_top.toml, on the late change's databases)

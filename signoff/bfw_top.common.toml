@@ -68,6 +68,13 @@ patch   = "tests/faults/bvalid_no_reset.patch"
 command = "bash scripts/check_four_state.sh"
 says    = "FOUR-STATE FAIL"
 
+# The merge's grant left set by rst_n holds every precoder behind lane 0;
+# only a run whose first subband after the reset leaves lane 0 empty shows it.
+[[fault]]
+patch   = "tests/faults/pc_merge_granted_reset.patch"
+command = "bash tests/unit/top/bench_case.sh first_lane_empty"
+says    = "BENCH FAIL"
+
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------

@@ -2257,6 +2257,38 @@ module bfw_tb;
     wait_idle(15000, "reset lambda");
     check_counters();
     check_status(5'b0);
+
+    // After rst_n alone the merge waits for a lane with a precoder ready
+    // (Specification, sections 3.3 and 8). The first subband is cut short
+    // by a tag change, so lane 0 stays empty, and the next one, in lane 1,
+    // must leave on its own.
+    first_lane_empty();
+  endtask
+
+  task automatic first_lane_empty();
+    int lane_cut;
+    int lane_full;
+    pulse_clk_reset(CLK_RESET_CYCLES);
+    precoder_deadline = 3200;
+    lane_cut  = planned_partial(24, 40, 10);
+    lane_full = planned_subband(25, 41);
+    if (lane_cut != 0 || lane_full != 1) begin
+      fail($sformatf("first_lane_empty: lane choice model gave lanes %0d and %0d, not 0 and 1", lane_cut, lane_full));
+    end
+    wait_estimates_taken(800, "first_lane_empty");
+    ticks(40);
+    check_lane_busy("first_lane_empty");
+    check_lane_drops("first_lane_empty");
+    wait_idle(8000, "first_lane_empty: precoder of lane 1 with lane 0 empty since rst_n");
+    precoder_deadline = 0;
+    choice_idle();
+    check_counters();
+    check_status(5'b0);
+  endtask
+
+  task automatic test_first_lane_empty();
+    start_up(0);
+    first_lane_empty();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2712,6 +2744,7 @@ module bfw_tb;
       "partial_pause"      : test_partial_pause();
       "partial_turnaround" : test_partial_turnaround();
       "partial_resume"     : test_partial_resume();
+      "first_lane_empty"   : test_first_lane_empty();
       default              : fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
